@@ -1,0 +1,319 @@
+.. ============================================================================
+.. specification.rst  Manacor-RFC specification and plan
+.. ============================================================================
+
+=============================
+Manacor-RFC specification
+=============================
+
+1. Design
+=========
+
+Manacor-RFC compresses the reconstructed 10-bit pixels of a video encoder at
+a fixed ratio. Every block of 128 samples is stored in exactly 512 bits, one
+64-byte burst, so motion search can fetch any block directly. Blocks enter on
+a 160-bit stream at 16 samples a beat and leave in input order on a 128-bit
+stream at four beats a block. The sustained rate is one block every 16 core
+cycles at 1.125 GHz.
+
+Each sample is predicted from the reconstruction of the sample before it in
+the block. For each candidate quantizer step 2^k, a two-state Viterbi trellis
+decides for every sample whether its level is the floor or the ceiling of the
+scaled residual and keeps the path with the least squared error. The
+candidate with the least total error wins, and its code fills the 512 bits
+exactly.
+
+The design has two levels. ``rfc_slice`` holds one compression pipeline and
+is hardened once and placed eight times. ``manacor_rfc`` holds the eight
+slices, the input distributor, the output merger, the AXI4-Lite registers,
+the IEEE 1149.1 TAP, the BIST sequencer and the reset synchronizers.
+
+2. Block code
+=============
+
+2.1 Layout
+----------
+
+The code of a block has the fixed layout given in the following table. Bit 0
+is sent first, in bit 0 of the first output beat.
+
+============  ==============================================
+Bits          Field
+============  ==============================================
+1:0           candidate index c
+11:2          sample 0, raw
+487:12        levels of samples 1 to 119, 4 bits each
+511:488       levels of samples 120 to 127, 3 bits each
+============  ==============================================
+
+The level of sample i (1 to 119) stands at bit 12 + 4(i - 1), and the level
+of sample i (120 to 127) at bit 488 + 3(i - 120). Levels are two's
+complement. A level of samples 1 to 119 lies in -8 to 7, and a level of
+samples 120 to 127 in -4 to 3.
+
+2.2 Decoding
+------------
+
+The decoder reads the candidate's shift k from the step table and forms the
+reconstruction as follows.
+
+.. code-block:: text
+
+   rec[0] = sample 0 field
+   rec[i] = clamp(rec[i-1] + level[i] * 2^k, 0, 1023)      i = 1 .. 127
+
+2.3 Encoding
+------------
+
+For a candidate with shift k, a sample i of 1 or more and a predecessor
+reconstruction p, the two branches are formed as follows (ch is 0 for the
+floor and 1 for the ceiling).
+
+.. code-block:: text
+
+   r        = x[i] - p                                    -1023 .. 1023
+   f        = r >>> k                                     floor of r / 2^k
+   level    = clamp(f + ch, low(i), high(i))
+   rec      = clamp(p + level * 2^k, 0, 1023)
+   metric   = (x[i] - rec)^2
+
+The trellis state is the choice ch made at the sample. At sample 0 both
+states load rec = x[0] and a cost of 0. At each later sample, the new state
+ch takes the predecessor state s with the lower sum cost[s] + metric(rec[s],
+ch), and state 0 on a tie. The survivor bit of (i, ch) records that s. After
+sample 127 the final state is the one with the lower cost, state 0 on a tie,
+and its cost is the candidate's cost. Costs are unsigned and 27 bits wide,
+which holds the worst case of 127 x 1023^2.
+
+The winner is the enabled candidate with the least cost, the lower index on
+a tie. Candidate 0 is always enabled, and the others follow the register
+field CTRL.cand_enable. Traceback starts at the final state s[127] and forms
+s[i-1] = survivor(i, s[i]) for i = 127 down to 2. Re-encoding walks the block
+forward once more with the chosen choices s[1] to s[127] and writes the levels
+into the layout of section 2.1. The encoder's reconstruction then equals the
+decoder's exactly.
+
+2.4 Step table
+--------------
+
+The step table is a parameter of the specification. NUM_CANDIDATES is 2 to 4
+and sets the size of the slice, not its throughput. The table used for each
+value was chosen from the reference model's measured error on the project's
+test content, as given in section 8.
+
+3. Units and schedule
+=====================
+
+3.1 Slice units
+---------------
+
+Each slice contains the units listed in the following table.
+
+============  =================================================================
+Unit          Function
+============  =================================================================
+ingest        eight-beat staging buffer, 160-to-64-bit repacking, row-buffer
+              writes at the lowest port priority
+row buffer    fakeram_256x64, twelve slots of 20 words, port arbiter, BIST collar
+slot list     free list and the in-order queue of blocks
+pass control  forward-pass start rule and lane assignment
+fetch         sample fetch for the four lanes of a forward pass
+trellis       all candidates by two states, one sample a cycle, four lanes
+survivor      fakeram7_256x32, two halves of 128 words, BIST collar
+traceback     one survivor word read a cycle, 4 x 127 choice bits
+re-encode     levels from the chosen path, two samples a cycle over the lanes
+packer        header and levels into 64-bit code words, written into the slot
+output        fixed-latency burst of the oldest completed block
+============  =================================================================
+
+3.2 Schedule
+------------
+
+Block n goes to slice n mod 8 in one round-robin order that runs on across
+frames, so at full rate a slice receives one block every 128 cycles and the
+slices are staggered by 16 cycles. The distributor sends a block only while
+the slice holds a credit. A credit stands for a free staging buffer and a
+free row-buffer slot, and a slice has at most one credit outstanding.
+
+A slice starts a forward pass as soon as its trellis is free and at least one
+block is fully written into its row buffer. The pass takes the blocks that are
+in, up to four, and runs empty lanes idle. Sample i of lane b enters the
+trellis in cycle 4i + b of the pass, so a pass takes 512 cycles. The phases of
+one group of four blocks follow each other as shown in the following table,
+where P is the start of the forward pass.
+
+=============  ================================================================
+Cycles from P  Phase
+=============  ================================================================
+-384 to 0      blocks 0 to 3 arrive, 20 words each
+0 to 512       forward trellis
+512 to ~680    traceback, 126 survivor reads, sharing the port with the next pass
+~680 to ~940   re-encode, codes written into the blocks' own slots
+~940 onwards   output, one block per 128 cycles on the merger's request
+=============  ================================================================
+
+The row-buffer port is used 304 of every 512 cycles at full rate (80 ingest
+writes, 80 fetch reads, 80 re-encode reads, 32 code writes and 32 output
+reads). The survivor port is used by 127 writes and 126 reads a period. Port
+priority on the row buffer is, from the highest: output reads, fetch reads,
+re-encode reads, code writes, ingest writes.
+
+A block's slot is freed when its last code word has been read out. When the
+output is held, slots stop being freed and input is refused through the
+credits, so nothing is dropped.
+
+3.3 Trellis loop
+----------------
+
+The reconstruction of sample i of a lane returns as the prediction of its
+sample i + 1 four cycles later. The loop is built as four stages:
+
+1. residual and clamped levels of both choices, per state and candidate
+2. reconstruction, clamp to 0 to 1023, and error formed from the residual
+3. square
+4. add-compare-select of the 27-bit costs
+
+No stage holds both a carry chain and the square. The SRAMs are outside the
+loop, behind registers.
+
+3.4 Memory layout
+-----------------
+
+Row-buffer slot s occupies words 20s to 20s + 19. The 1,280 sample bits of a
+block form one string with sample j at bits 10j + 9 to 10j, and word w of the
+slot holds string bits 64w + 63 to 64w. The code overwrites words 0 to 7 of
+the slot, with code bits 64w + 63 to 64w in word w. Word w is written only
+after re-encode has read it.
+
+A survivor word holds the decisions of one sample index for the four lanes.
+Bit 8b + 2c + s is the survivor of lane b, candidate c and state s. The words
+of a pass stand at 128h + i, where the half h alternates between passes.
+
+4. Clocks, resets and modes
+===========================
+
+4.1 Clocks
+----------
+
+The clocks are listed in the following table. Their SDC names are the port
+names.
+
+=======  ==================================  =========  ====================
+Clock    Period (func, capture, bist)        Shift      Domain
+=======  ==================================  =========  ====================
+clk      888.8 ps                            10 ns      slices, distributor,
+                                                        merger, BIST
+aclk     1777.6 ps, edge-aligned with clk    10 ns      AXI4-Lite registers
+tck      10 ns, asynchronous                 10 ns      TAP
+=======  ==================================  =========  ====================
+
+The SoC divides aclk from clk and delivers it edge-aligned at the block's
+pins, so clk and aclk are timed as related clocks and need no synchronizer.
+The pin skew between them is limited in the integration notes. In shift mode
+aclk is delivered undivided, equal to clk, because the chains run through
+both domains. tck crosses to clk through two-flop synchronizers.
+
+4.2 Resets
+----------
+
+Each domain has its own reset. rst_n and aresetn are synchronized in both
+assertion and release by two plain flip-flops and a reset register of their
+domain, and every other flip-flop of the domain resets synchronously from that
+register. Ports are therefore gated only by register outputs, and no output to
+running logic changes except at a clock edge. The synchronized reset gates
+every ready and valid output of its domain and forces every clock gate of
+the domain open. trst_n clears the TAP controller, the instruction register
+and the TAP's BIST status asynchronously, as IEEE 1149.1 requires. What each
+reset alone does, and its minimum length, are given in the interface
+specification.
+
+4.3 Modes
+---------
+
+The modes are listed in the following table. Every mode is signed off at the
+SS and FF corners with 25 ps setup and 8 ps hold uncertainty and 5% on-chip
+variation.
+
+=========  ==========  ===========  ===========================================
+Mode       test_mode   scan_en      Clocks
+=========  ==========  ===========  ===========================================
+func       0           0            clk 888.8 ps, aclk 1777.6 ps, tck 10 ns
+shift      1           1            all clocks 10 ns
+capture    1           0            as func
+bist       0           0            as func, the BIST sequencer owns the SRAMs
+=========  ==========  ===========  ===========================================
+
+5. Floorplan
+============
+
+The top is a 2:1 rectangle. Slices stand in two rows of four, with every
+channel between slices at most 12 um wide. The 30 x 45 um keep-out for the
+SoC's process monitor and thermal sensor is centred on the south edge, so the
+slice array stands on a 45 um band along the south edge that holds the
+keep-out, top logic and decap. The top row of slices is mirrored about the x
+axis, so every slice faces the centre channel with its pins. The west strip
+holds the pixel input registers and the distributor, the east strip the
+merger and its FIFO, and a thin north strip the registers, the TAP, the BIST
+sequencer and the clock and reset entry. The centre channel carries the
+160-bit beat bus, the 64-bit output bus and their controls with their
+pipeline registers. Scan and other north-bound nets leave the channel on M7
+over the slices.
+
+With slice width w and height h, the top is 4w + 3 x 12 + 2 x 10 wide and
+45 + 2h + 12 + 10 high, and the 2:1 ratio gives w = h + 18.5. The row buffer
+sits in the slice's south-west corner with its pins facing east, and the
+survivor memory in the south-east corner with its pins facing west. The
+trellis stands between them, and all slice pins are on the north edge. The
+slice size is set from the first synthesis at 54% utilization.
+
+Slices route on M1 to M6, with M1 and M2 rails, M5 and M6 straps and supply
+pins on M6. The top routes on M1 to M7, with M7 straps over the slices joined
+to their M6 pins, and M8 and M9 carry power only. Bumps stand on a 50 um grid,
+VDD and VSS alternating, none in the keep-out, each modelled as a source the
+size of its pad on wide M9 and M8 straps.
+
+6. Test
+=======
+
+Scan flip-flops replace flip-flops after synthesis by the project's own
+script. Chains are ordered by placement, hold at most 400 flip-flops each and
+lie within 5% of one another. They run inside each slice and continue into
+the top's aclk domain, with a lockup latch at every slice boundary and every
+change of clock. The TAP flip-flops are not on chains. Clock gates are ICG
+cells whose test enable is scan_en, so that they are forced open in shift and
+follow their functional enables in capture.
+
+Memory BIST runs March C- at core clock on all sixteen SRAMs at once over a
+pipelined broadcast bus. Each collar compares its read data and keeps a sticky
+fail bit. The TAP starts the run and reads one fail bit per macro and a done
+bit. BIST destroys the memory contents, so it starts only once the datapath
+has drained, and input stays closed after it until a core reset.
+
+7. Budgets
+==========
+
+The main budgets are derived in the following table.
+
+====================  =========================================================
+Item                  Budget
+====================  =========================================================
+core period           888.8 ps, less 25 ps uncertainty and 5% OCV, leaves
+                      about 820 ps
+pixel input           355 ps outside, about 465 ps to the first register
+compressed output     445 ps outside, about 375 ps from the last register
+AXI4-Lite             800 ps outside on a 1777.6 ps period
+clk to aclk skew      20 ps at the pins, added to inter-clock uncertainty
+SRAM read             218 ps typical clock to data, 10% derate, then a register
+IR drop               3% at 1.25 x the worse workload is 2.4% at 1 x, shared as
+                      0.3% slice and 2.1% top
+SRAM power for IR     2.5 mW per 256x64, 1.5 mW per 256x32
+cells                 25,000 a slice, 12,000 in the top, 212,000 in all
+SLVT                  at most 25% of cells
+====================  =========================================================
+
+8. Reference model and step table
+=================================
+
+The Python reference model in model/ is bit exact to section 2 and is the
+expected result of every testbench run. Its measured error on the project's
+test content is given in the model notes.
