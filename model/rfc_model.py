@@ -42,11 +42,12 @@ def parse_package(text):
     code = re.sub(r"/\*.*?\*/", "", code, flags=re.DOTALL)
 
     candidates = re.findall(r"localparam\s+int\s+NUM_CANDIDATES\s*=\s*(\d+)\s*;", code)
-    steps = re.findall(r"localparam\s+\w+\s+STEP_SHIFT\s*=\s*'\{([^}]*)\}\s*;", code)
-    if len(candidates) != 1 or len(steps) != 1:
-        raise ValueError("package must declare NUM_CANDIDATES and STEP_SHIFT exactly once")
+    steps = re.findall(r"localparam\s+int\s+STEP_SHIFT_(\d+)\s*=\s*(\d+)\s*;", code)
+    indices = [int(index) for index, _ in steps]
+    if len(candidates) != 1 or not steps or sorted(indices) != list(range(len(steps))):
+        raise ValueError("package must declare NUM_CANDIDATES once and STEP_SHIFT_0 upwards once each")
 
-    table = tuple(int(item.strip()) for item in steps[0].split(","))
+    table = tuple(int(value) for _, value in sorted(steps, key=lambda entry: int(entry[0])))
     return int(candidates[0]), table
 
 

@@ -79,8 +79,11 @@ def test_parse_package_text():
     text = """
       // localparam int NUM_CANDIDATES = 2;
       localparam int NUM_CANDIDATES     = 3;
-      /* localparam step_table_t STEP_SHIFT = '{9, 9, 9, 9}; */
-      localparam step_table_t STEP_SHIFT = '{1, 3, 5, 8};
+      /* localparam int STEP_SHIFT_0 = 9; */
+      localparam int STEP_SHIFT_0 = 1;
+      localparam int STEP_SHIFT_1 = 3;
+      localparam int STEP_SHIFT_2 = 5;
+      localparam int STEP_SHIFT_3 = 8;
     """
     assert rfc_model.parse_package(text) == (3, (1, 3, 5, 8))
 
@@ -91,7 +94,10 @@ def test_parse_package_rejects_missing_and_duplicate():
     with pytest.raises(ValueError):
         rfc_model.parse_package(
             "localparam int NUM_CANDIDATES = 4; localparam int NUM_CANDIDATES = 3; "
-            "localparam step_table_t STEP_SHIFT = '{0, 2, 4, 6};")
+            "localparam int STEP_SHIFT_0 = 0; localparam int STEP_SHIFT_1 = 2;")
+    with pytest.raises(ValueError):
+        rfc_model.parse_package(
+            "localparam int NUM_CANDIDATES = 2; localparam int STEP_SHIFT_0 = 0; localparam int STEP_SHIFT_2 = 6;")
 
 
 def test_repository_package_parses():

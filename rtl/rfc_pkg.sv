@@ -5,7 +5,7 @@
 package rfc_pkg;
 
   // Sizing
-  localparam int NUM_CANDIDATES     = 4;
+  localparam int NUM_CANDIDATES     = 2;
   localparam int NUM_SLICES         = 8;
   localparam int NUM_LANES          = 4;
   localparam int NUM_SLOTS          = 12;
@@ -29,8 +29,15 @@ package rfc_pkg;
   localparam int NARROW_LEVEL_MAX   = 3;
 
   // Candidate steps
-  typedef int step_table_t [4];
-  localparam step_table_t STEP_SHIFT = '{0, 2, 6, 9};
+  localparam int STEP_SHIFT_0       = 0;
+  localparam int STEP_SHIFT_1       = 6;
+
+  function automatic int step_shift(input int candidate);
+    case (candidate)
+      0:       return STEP_SHIFT_0;
+      default: return STEP_SHIFT_1;
+    endcase
+  endfunction
 
   // Slice output timing
   localparam int SLICE_OUT_LATENCY  = 4;

@@ -43,8 +43,8 @@ module rfc_reencode import rfc_pkg::*; (
     int largest;
     largest = 0;
     for (int cand = 0; cand < NUM_CANDIDATES; cand++) begin
-      if (STEP_SHIFT[cand] > largest) begin
-        largest = STEP_SHIFT[cand];
+      if (step_shift(cand) > largest) begin
+        largest = step_shift(cand);
       end
     end
     return largest;
@@ -409,7 +409,7 @@ module rfc_reencode import rfc_pkg::*; (
         logic signed [3:0]  low;
         logic signed [3:0]  high;
         logic signed [10:0] ceiling_low;
-        floor_level   = $signed(stage2_residual[path]) >>> STEP_SHIFT[cand];
+        floor_level   = $signed(stage2_residual[path]) >>> step_shift(cand);
         low           = narrow_step ? 4'(NARROW_LEVEL_MIN) : 4'(WIDE_LEVEL_MIN);
         high          = narrow_step ? 4'(NARROW_LEVEL_MAX) : 4'(WIDE_LEVEL_MAX);
         ceiling_low   = narrow_step ? 11'(NARROW_LEVEL_MIN - 1) : 11'(WIDE_LEVEL_MIN - 1);
@@ -417,7 +417,7 @@ module rfc_reencode import rfc_pkg::*; (
         level_ceiling = floor_level < ceiling_low ? low : floor_level >= high ? high : floor_level[3:0] + 4'd1;
         if (cand_head[path] == cand) begin
           level      = choice_head[path] ? level_ceiling : level_floor;
-          level_step = SUM_WIDTH'(level) <<< STEP_SHIFT[cand];
+          level_step = SUM_WIDTH'(level) <<< step_shift(cand);
         end
       end
       if (first_step) begin

@@ -142,10 +142,10 @@ module rfc_trellis
 
   for (genvar c = 0; c < NUM_CANDIDATES; c++) begin : gen_candidate
     rfc_trellis_candidate #(
-      .SHIFT         (STEP_SHIFT[c])
+      .SHIFT         (step_shift(c))
     ) u_candidate (
       .clk           (clk),
-      .sample        (input_sample),
+      .in_sample     (in_sample),
       .narrow        (input_narrow),
       .stage1_sample (stage1_sample),
       .stage1_first  (stage1_first),

@@ -8,7 +8,7 @@ module rfc_trellis_candidate
   parameter int SHIFT = 0
 ) (
   input  logic                      clk,
-  input  logic [SAMPLE_BITS-1:0]    sample,
+  input  logic [SAMPLE_BITS-1:0]    in_sample,
   input  logic                      narrow,
   input  logic [SAMPLE_BITS-1:0]    stage1_sample,
   input  logic                      stage1_first,
@@ -42,6 +42,18 @@ module rfc_trellis_candidate
 
   logic [SAMPLE_BITS-1:0] ring_rec  [2];
   logic [COST_BITS-1:0]   ring_path [2][2];
+
+  // ==========================================================================
+  // Input register
+  // ==========================================================================
+
+  // Each candidate registers its own copy of the sample, so that the sample
+  // fans out to two residuals only and not to those of every candidate.
+  logic [SAMPLE_BITS-1:0] sample;
+
+  always_ff @(posedge clk) begin
+    sample <= in_sample;
+  end
 
   // ==========================================================================
   // Stage 1: residual, levels and survivor cost
