@@ -195,9 +195,10 @@ rst_n clears the distributor, the merger, every slice and the counters, and
 aborts a BIST run. A block that was partly transferred on either stream is
 abandoned. After rst_n the encoder must start again at beat 0 of a new block,
 and the memory fabric must discard a partly received block. Both round robins
-restart at slice 0. pix_ready and cmp_valid are 0 from the first clk edge at
-which the reset register is set until the first edge after it clears, and no
-beat is transferred in that time. CTRL keeps its value. A BIST request that
+restart at slice 0. rst_n passes two synchronizer flip-flops, the reset register and a unit reset
+register, so a transfer can still complete on the first four rising clk edges
+at which rst_n is low. From the fifth edge until the third edge after rst_n
+rises, pix_ready and cmp_valid are 0 and no beat is transferred. CTRL keeps its value. A BIST request that
 is held by the TAP survives the reset and its run starts after release. The
 held BIST result is not cleared, so a core reset cannot change what the TAP
 reads.
@@ -206,7 +207,8 @@ reads.
 ------------------------
 
 aresetn clears the AXI4-Lite slave and CTRL. All AXI ready and valid outputs
-are 0 while it is active, and an access that was in progress is abandoned
+are 0 from the fourth rising aclk edge at which aresetn is low until the
+third edge after it rises, and an access that was in progress is abandoned
 without a response. The datapath keeps running, and passes that start after
 the reset use the reset value of CTRL.cand_enable.
 

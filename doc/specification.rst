@@ -158,6 +158,13 @@ reads). The survivor port is used by 127 writes and 126 reads a period. Port
 priority on the row buffer is, from the highest: output reads, fetch reads,
 re-encode reads, code writes, ingest writes.
 
+The merger requests one block at a time from a slice, and the slice answers
+with its eight code words on eight consecutive cycles, four cycles after the
+request. A slice takes a new request at most once every 24 cycles, because
+four back-to-back bursts at the top port priority would starve the fetch of
+the forward pass. The merger requests each slice once every 64 cycles at the
+most, so the pacing never limits throughput.
+
 A block's slot is freed when its last code word has been read out. When the
 output is held, slots stop being freed and input is refused through the
 credits, so nothing is dropped.
@@ -173,7 +180,11 @@ sample i + 1 four cycles later. The loop is built as four stages:
 3. square
 4. add-compare-select of the 27-bit costs
 
-No stage holds both a carry chain and the square. The SRAMs are outside the
+No stage holds both a carry chain and the square. Stage 4 decides the
+compare with a single carry chain, because stage 2 already forms the
+difference of the two state costs and stage 4 adds the two metrics to it in
+carry-save form. Each candidate keeps its own copy of the sample register, so
+that stage 1 drives no shared net. The SRAMs are outside the
 loop, behind registers.
 
 3.4 Memory layout
@@ -218,8 +229,9 @@ both domains. tck crosses to clk through two-flop synchronizers.
 
 Each domain has its own reset. rst_n and aresetn are synchronized in both
 assertion and release by two plain flip-flops and a reset register of their
-domain, and every other flip-flop of the domain resets synchronously from that
-register. Ports are therefore gated only by register outputs, and no output to
+domain, and every control flip-flop of the domain resets synchronously from that
+register. Registers that hold only data behind a valid flag, such as the
+staging buffer, the lane words and the pipeline data, have no reset. Ports are therefore gated only by register outputs, and no output to
 running logic changes except at a clock edge. The synchronized reset gates
 every ready and valid output of its domain and forces every clock gate of
 the domain open. trst_n clears the TAP controller, the instruction register
@@ -314,6 +326,9 @@ SLVT                  at most 25% of cells
 8. Reference model and step table
 =================================
 
-The Python reference model in model/ is bit exact to section 2 and is the
-expected result of every testbench run. Its measured error on the project's
-test content is given in the model notes.
+The Python reference model in model/ is bit exact to section 2 and gives the
+expected result of every testbench run. NUM_CANDIDATES is 2, the value whose
+first synthesis came nearest the planned slice size, and the step table is
+0, 6. The model's measured error of every table, and the choice of 0, 2, 6, 9,
+0, 3, 9 and 0, 6 for four, three and two candidates, are given in the
+reference model notes, section 4 (Step table).
