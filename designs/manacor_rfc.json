@@ -101,7 +101,8 @@
   "model": "model/rfc_model.py",
   "macros": [
     "fakeram_256x64",
-    "fakeram7_256x32"
+    "fakeram7_256x32",
+    "rfc_slice"
   ],
   "platform": "asap7",
   "flow": {

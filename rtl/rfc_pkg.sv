@@ -43,7 +43,7 @@ package rfc_pkg;
   localparam int SLICE_OUT_LATENCY  = 4;
 
   // Scan
-  localparam int SLICE_SCAN_CHAINS  = 12;
-  localparam int TOP_SCAN_CHAINS    = 96;
+  localparam int SLICE_SCAN_CHAINS  = 16;
+  localparam int TOP_SCAN_CHAINS    = 128;
 
 endpackage

@@ -465,12 +465,14 @@ module rfc_slice import rfc_pkg::*; (
     .read_data       (read_data)
   );
 
-  // Handshake outputs are held low from the first cycle of reset
-  assign in_credit = credit & rst_n;
-  assign out_valid = out_valid_q & rst_n;
-  assign out_last  = out_last_q & rst_n;
-  assign out_data  = out_data_q & {WORD_BITS{rst_n}};
-  assign out_avail = out_avail_q & rst_n;
+  // The top's units enter reset a cycle ahead of the slices and ignore these
+  // ports in reset, so they come straight from reset registers, not through a
+  // gate on rst_n that would put the reset net on every output path.
+  assign in_credit = credit;
+  assign out_valid = out_valid_q;
+  assign out_last  = out_last_q;
+  assign out_data  = out_data_q;
+  assign out_avail = out_avail_q;
   assign stat_idle = idle;
 
   // ==========================================================================

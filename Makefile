@@ -1,0 +1,50 @@
+# ============================================================================
+# Makefile  Manacor-RFC build, test and sign-off targets
+# ============================================================================
+
+SHELL    := /bin/bash
+PYTHON   ?= python3
+SIGNOFF  ?= signoff
+LEVELS   := rfc_slice manacor_rfc
+
+.PHONY: all test ci model-test vectors check-vectors bench mutants early signoff clean
+
+all: test
+
+# ----------------------------------------------------------------------------
+# Reference model and test content
+# ----------------------------------------------------------------------------
+
+model-test:
+	$(PYTHON) -m pytest -q model/test_model.py
+
+vectors:
+	$(PYTHON) model/gen_cases.py
+
+check-vectors:
+	$(PYTHON) model/gen_cases.py --check
+
+# ----------------------------------------------------------------------------
+# Function checks of the sign-off command
+# ----------------------------------------------------------------------------
+
+bench:
+	for level in $(LEVELS); do \
+	  $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench --out build/signoff/$$level.bench || exit 1; \
+	done
+
+mutants:
+	$(SIGNOFF) run signoff/rfc_slice.toml --only mutants --out build/signoff/rfc_slice.mutants
+	$(SIGNOFF) run signoff/manacor_rfc.toml --only mutants --out build/signoff/manacor_rfc.mutants
+
+-include Makefile.flow
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+test ci:
+	scripts/ci_test.sh
+
+clean:
+	rm -rf build/*

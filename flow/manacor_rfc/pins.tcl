@@ -1,0 +1,71 @@
+# ============================================================================
+# pins.tcl  Top pins: pixels west, compressed data east, control north
+# ============================================================================
+
+proc ports_of {patterns} {
+  set names {}
+  foreach pattern $patterns {
+    set bits {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+      set name [$bterm getName]
+      if {[string match $pattern $name] && [[$bterm getNet] getSigType] ni {POWER GROUND}} {
+        regexp {\[(\d+)\]$} $name -> bit
+        lappend bits [list [expr {[info exists bit] ? $bit : 0}] $name]
+        unset -nocomplain bit
+      }
+    }
+    if {![llength $bits]} {
+      error "pins.tcl: no port matches $pattern"
+    }
+    foreach entry [lsort -integer -index 0 $bits] {
+      lappend names [lindex $entry 1]
+    }
+  }
+  return $names
+}
+
+# Spread pins evenly on the tracks of one edge, between 5 um corner margins
+proc spread {names side layer offset pitch} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  set vertical [expr {$side in {north south}}]
+  set length [expr {($vertical ? [$die xMax] : [$die yMax]) / double($dbu)}]
+  set first [expr {int(ceil((5.0 - $offset) / $pitch))}]
+  set last [expr {int(floor(($length - 5.0 - $offset) / $pitch))}]
+  set step [expr {double($last - $first) / max(1, [llength $names] - 1)}]
+  set index 0
+  foreach name $names {
+    set along [expr {$offset + ($first + int(round($index * $step))) * $pitch}]
+    switch $side {
+      north { set location [list $along [expr {[$die yMax] / double($dbu)}]] }
+      west  { set location [list 0 $along] }
+      east  { set location [list [expr {[$die xMax] / double($dbu)}] $along] }
+    }
+    set size [expr {$vertical ? {0.024 0.192} : {0.192 0.024}}]
+    place_pin -pin_name $name -layer $layer -location $location -pin_size $size -force_to_die_boundary
+    incr index
+  }
+}
+
+# Pixels enter west, beside the distributor
+spread [ports_of {pix_data* pix_valid pix_last pix_ready}] west M4 0.012 0.048
+
+# Compressed data leaves east, beside the merger
+spread [ports_of {cmp_data* cmp_valid cmp_last cmp_ready}] east M4 0.012 0.048
+
+# Registers, TAP, clocks, resets and test along the north strip
+set north [ports_of {axi_aw* axi_w* axi_b* axi_ar* axi_r* aclk aresetn
+                     clk rst_n tck trst_n tap_* test_mode scan_en scan_in* scan_out*}]
+set block [ord::get_db_block]
+set placed_count [expr {[llength [ports_of {pix_* cmp_*}]] + [llength $north]}]
+set signal_count 0
+foreach bterm [$block getBTerms] {
+  if {[[$bterm getNet] getSigType] ni {POWER GROUND}} {
+    incr signal_count
+  }
+}
+if {$placed_count != $signal_count} {
+  error "pins.tcl: $placed_count pins placed, $signal_count signal ports"
+}
+spread $north north M5 0.012 0.048

@@ -1,0 +1,35 @@
+# ============================================================================
+# abstract.tcl  Slice LEF and timing view of one corner
+# ============================================================================
+
+# Run once a corner: with several corners loaded, every view would get the
+# slow corner's clock-to-output.
+set corner $::env(ABSTRACT_CORNER)
+foreach lib $::env(ABSTRACT_LIBS) {
+  read_liberty $lib
+}
+read_db $::env(ABSTRACT_ODB)
+read_sdc $::env(ABSTRACT_SDC)
+source $::env(ABSTRACT_RC)
+
+# A placed slice has no clock tree yet, and an unbuffered clock net gives the
+# view microseconds of insertion. A trial tree, built in this session and
+# never saved, gives it an estimate instead.
+clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+  -root_buf BUFx12_ASAP7_75t_L -sink_clustering_enable
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# The top's own cells drive the pins and the top applies its own derates, so
+# the view carries neither a driving cell nor the slice's derates.
+set_input_transition 0 [all_inputs]
+set_timing_derate -early -cell_delay 1.0
+set_timing_derate -late -cell_delay 1.0
+set_timing_derate -early -net_delay 1.0
+set_timing_derate -late -net_delay 1.0
+
+write_timing_model -library_name rfc_slice_$corner -cell_name rfc_slice \
+  $::env(ABSTRACT_VIEWS)/rfc_slice_$corner.lib
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $::env(ABSTRACT_VIEWS)/rfc_slice.lef
+}

@@ -1,0 +1,40 @@
+# ============================================================================
+# config.mk  ORFS configuration of rfc_slice
+# ============================================================================
+
+include $(dir $(lastword $(MAKEFILE_LIST)))../asap7.mk
+
+export DESIGN_NAME            = rfc_slice
+export DESIGN_NICKNAME        = rfc_slice
+export VERILOG_FILES         ?= $(RFC_ROOT)/rtl/rfc_pkg.sv \
+                                $(filter-out %/rfc_pkg.sv %/manacor_rfc.sv,$(wildcard $(RFC_ROOT)/rtl/*.sv))
+export SDC_FILE               = $(RFC_ROOT)/constraints/rfc_slice.sdc
+
+export ADDITIONAL_LEFS        = $(SRAM_LEFS)
+export ADDITIONAL_LIBS        = $(SRAM_LIBS)
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+
+# Synthesis with two candidates gave 3,800 um2 of cells besides 1,053 um2
+# of SRAM, and placement trims about 5%, so the core holds 54% at 8,740 um2.
+# The top's 2:1 outline asks for a width of the height plus 19.5 um. Width
+# and height are whole sites and rows.
+export DIE_AREA               = 0 0 105.894 86.4
+export CORE_AREA              = 1.08 1.08 104.814 85.32
+export FOOTPRINT_TCL          = $(RFC_ROOT)/flow/rfc_slice/pins.tcl
+export MACRO_PLACEMENT_TCL    = $(RFC_ROOT)/flow/rfc_slice/macros.tcl
+export MACRO_PLACE_HALO       = 2 2
+export MACRO_ROWS_HALO_X      = 2.16
+export MACRO_ROWS_HALO_Y      = 1.08
+export PDN_TCL                = $(RFC_ROOT)/flow/rfc_slice/pdn.tcl
+export MIN_ROUTING_LAYER      = M2
+export MAX_ROUTING_LAYER      = M6
+
+# ============================================================================
+# Placement
+# ============================================================================
+
+export PLACE_DENSITY          = 0.62
+export POST_DETAIL_PLACE_TCL  = $(RFC_ROOT)/flow/place.tcl
