@@ -56,20 +56,27 @@ module rfc_packer import rfc_pkg::*; (
       logic [SAMPLE_BITS-1:0] rec;
       logic [3:0]             nibble;
       logic [6:0]             narrow;
+      logic [WORD_BITS-1:0]   field_mask;
+      logic [WORD_BITS-1:0]   field_value;
       level              = pack_level[lane % 2];
       rec                = pack_rec[lane % 2];
       nibble             = 4'(pack_index + 7'd2);
       narrow             = 7'(NARROW_BASE) + 7'(NARROW_BITS * (pack_index - 7'(WIDE_LAST_SAMPLE + 1)));
       lane_field[lane]   = pack_valid && pack_phase == lane / 2 && lane_mask[lane];
       lane_complete[lane] = lane_field[lane] && completes_word;
-      collect_next[lane] = collect[lane];
+      // Masked insert: Yosys's slang front end mis-reads a variable part-select
+      // write that follows a whole-word assignment in one always_comb
       if (pack_index == '0) begin
-        collect_next[lane][11:0] = {rec, lane_cand[lane]};
+        field_mask  = 64'hFFF;
+        field_value = 64'({rec, lane_cand[lane]});
       end else if (pack_index <= WIDE_LAST_SAMPLE) begin
-        collect_next[lane][nibble*4 +: 4] = level;
+        field_mask  = 64'hF << {nibble, 2'b00};
+        field_value = 64'(level) << {nibble, 2'b00};
       end else begin
-        collect_next[lane][narrow[5:0] +: NARROW_BITS] = level[NARROW_BITS-1:0];
+        field_mask  = 64'h7 << narrow[5:0];
+        field_value = 64'(level[NARROW_BITS-1:0]) << narrow[5:0];
       end
+      collect_next[lane] = (collect[lane] & ~field_mask) | field_value;
     end
   end
 

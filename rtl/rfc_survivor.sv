@@ -75,10 +75,14 @@ module rfc_survivor import rfc_pkg::*; (
     second_bits  <= first_bits;
   end
 
-  always_comb begin
-    merged = second_lane == '0 ? '0 : collected;
-    merged[second_lane*LANE_BITS +: LANE_BITS] = LANE_BITS'(second_bits);
-  end
+  // Masked insert: Yosys's slang front end mis-reads a variable part-select
+  // write that follows a whole-word assignment in one always_comb
+  logic [31:0] lane_mask;
+  logic [31:0] lane_value;
+
+  assign lane_mask  = 32'({LANE_BITS{1'b1}}) << {second_lane, 3'b000};
+  assign lane_value = 32'(second_bits) << {second_lane, 3'b000};
+  assign merged     = ((second_lane == '0 ? '0 : collected) & ~lane_mask) | lane_value;
 
   assign word_done = second_valid && !(first_valid && first_index == second_index && first_lane == second_lane + 2'd1);
 
