@@ -72,10 +72,12 @@ switch $mode {
 # paths, but it only changes between shift and capture, which the test
 # protocol separates by slow shift cycles. The flow gives it the shift period
 # of 11 clk cycles and keeps its hold check at the launch edge; sign-off
-# times it at 100 MHz in the shift mode.
+# times it at 100 MHz in the shift mode. Both counts are in clk cycles
+# (-start), since scan_en also reaches the aclk registers, where a setup
+# count in aclk cycles put the hold edge 8.9 ns late.
 if {$mode eq "flow"} {
-  set_multicycle_path -setup 11 -from [get_ports scan_en]
-  set_multicycle_path -hold 10 -from [get_ports scan_en]
+  set_multicycle_path -setup -start 11 -from [get_ports scan_en]
+  set_multicycle_path -hold -start 10 -from [get_ports scan_en]
 }
 
 # ============================================================================

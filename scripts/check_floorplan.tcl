@@ -62,6 +62,8 @@ switch $level {
     set pin_sides         {* north}
     set macro_places      {fakeram_256x64 {south west east} fakeram7_256x32 {south east west}}
     set pin_groups        {{in_*} {out_*} {cfg_* stat_* bist_* test_mode scan_*}}
+    set scan_excluded     {}
+    set scan_stitched     1
   }
   manacor_rfc {
     set utilization_range {}
@@ -70,6 +72,8 @@ switch $level {
     set pin_sides         {pix_* west cmp_* east * north}
     set macro_places      {}
     set pin_groups        {}
+    set scan_excluded     {u_tap.* *sync*}
+    set scan_stitched     0
     set keepout_size      {30.0 45.0}
     set channel_limit     12.0
     set aspect_range      {1.98 2.02}
@@ -114,10 +118,12 @@ check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -
 set setup_log [string trim [sta::redirect_string_end]]
 
 # An endpoint that only an asynchronous input reaches counts as constrained
-# when a set_max_delay bounds its path.
+# when a set_max_delay bounds its path. Until a level is stitched its scan
+# inputs are open, and those are counted apart.
 set findings {}
 set section other
 set bounded 0
+set open_scan_inputs 0
 foreach line [split $setup_log "\n"] {
   if {[regexp {^Warning: There are \d+ unconstrained endpoints} $line]} {
     set section endpoints
@@ -129,6 +135,13 @@ foreach line [split $setup_log "\n"] {
     continue
   }
   set pin [string trim $line]
+  if {$section eq "endpoints" && !$scan_stitched && [regexp {/SI$} $pin]} {
+    set net [[sta::sta_to_db_pin [get_pins [string map {[ \\[ ] \\]} $pin]]] getNet]
+    if {$net eq "NULL"} {
+      incr open_scan_inputs
+      continue
+    }
+  }
   if {$section eq "endpoints" && $pin ne ""} {
     sta::redirect_string_begin
     set path_error [catch {report_checks -to [get_pins [string map {[ \\[ ] \\]} $pin]] -path_delay max -format end}]
@@ -143,7 +156,7 @@ foreach line [split $setup_log "\n"] {
   }
 }
 report [expr {![llength $findings]}] constrained \
-  "[llength $findings] findings of check_setup, $bounded endpoints bounded by set_max_delay [lrange $findings 0 3]"
+  "[llength $findings] findings of check_setup, $bounded endpoints bounded by set_max_delay, $open_scan_inputs open scan inputs not judged [lrange $findings 0 3]"
 
 # ============================================================================
 # Utilization
@@ -370,11 +383,13 @@ report [expr {!$placement_error}] legal \
   [expr {$placement_error ? $placement_message : "check_placement passes"}]
 
 # ============================================================================
-# Scan chains, once stitched
+# Scan flops and chains
 # ============================================================================
 
-# Each chain is traced from its scan_in port through buffers, inverters and
-# lockup latches to its scan_out port, counting the scan flops on the way.
+# Every flop outside the level's exclusions is a scan flop with its enable
+# on scan_en. Where the level is stitched, each chain is traced from its
+# scan_in port through buffers, inverters and lockup latches to its
+# scan_out port, counting the scan flops on the way.
 proc signal_iterms {inst io_type} {
   set found {}
   foreach iterm [$inst getITerms] {
@@ -387,6 +402,39 @@ proc signal_iterms {inst io_type} {
   return $found
 }
 
+# Scan successors of a net: SI of a scan flop, D of a lockup latch or a
+# scan_out port, directly or through single-input cells
+proc successors {net depth} {
+  set found {}
+  foreach port [$net getBTerms] {
+    if {[$port getIoType] eq "OUTPUT" && [string match scan_out* [$port getName]]} {
+      lappend found [list port $port]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} continue
+    set pin [[$iterm getMTerm] getName]
+    set inst [$iterm getInst]
+    set master_name [[$inst getMaster] getName]
+    if {[string match SDF* $master_name]} {
+      if {$pin eq "SI"} {
+        lappend found [list flop $iterm]
+      }
+    } elseif {[string match DLL* $master_name]} {
+      if {$pin eq "D"} {
+        lappend found [list latch $iterm]
+      }
+    } elseif {$depth < 8 && [llength [signal_iterms $inst INPUT]] == 1 &&
+              [llength [signal_iterms $inst OUTPUT]] == 1} {
+      set next [[lindex [signal_iterms $inst OUTPUT] 0] getNet]
+      if {$next ne "NULL"} {
+        lappend found {*}[successors $next [expr {$depth + 1}]]
+      }
+    }
+  }
+  return $found
+}
+
 proc trace_chain {bterm} {
   set net [$bterm getNet]
   set flops 0
@@ -394,47 +442,63 @@ proc trace_chain {bterm} {
     if {$net eq "NULL"} {
       return [list $flops "ends on an unconnected net"]
     }
-    foreach port [$net getBTerms] {
-      if {[$port getIoType] eq "OUTPUT" && [string match scan_out* [$port getName]]} {
-        return [list $flops [$port getName]]
-      }
-    }
-    set next {}
-    foreach iterm [$net getITerms] {
-      set pin [[$iterm getMTerm] getName]
-      set master [[$iterm getInst] getMaster]
-      set master_name [$master getName]
-      if {[string match SDF* $master_name] && $pin eq "SI"} {
-        lappend next [list flop $iterm]
-      } elseif {[string match DLL* $master_name] && $pin eq "D"} {
-        lappend next [list latch $iterm]
-      } elseif {[llength [signal_iterms [$iterm getInst] INPUT]] == 1 &&
-                [llength [signal_iterms [$iterm getInst] OUTPUT]] == 1 &&
-                [$iterm getIoType] eq "INPUT"} {
-        lappend next [list buffer $iterm]
-      }
-    }
+    set next [successors $net 0]
     if {[llength $next] != 1} {
       return [list $flops "forks or stops after $flops flops ([llength $next] successors)"]
     }
-    lassign [lindex $next 0] kind iterm
+    lassign [lindex $next 0] kind object
+    if {$kind eq "port"} {
+      return [list $flops [$object getName]]
+    }
     if {$kind eq "flop"} {
       incr flops
     }
-    set output [lindex [signal_iterms [$iterm getInst] OUTPUT] 0]
-    set net [$output getNet]
+    set net [[lindex [signal_iterms [$object getInst] OUTPUT] 0] getNet]
   }
   return [list $flops "does not end"]
 }
 
-set scan_flops 0
-foreach inst [$block getInsts] {
-  if {[string match SDF* [[$inst getMaster] getName]]} {
-    incr scan_flops
+# Nets of scan_en and of the buffers that repeat it
+set enable_nets [list [[$block findBTerm scan_en] getNet]]
+for {set index 0} {$index < [llength $enable_nets]} {incr index} {
+  foreach iterm [[lindex $enable_nets $index] getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm getIoType] ne "INPUT" || ![string match BUF* [[$inst getMaster] getName]]} continue
+    set output [[lindex [signal_iterms $inst OUTPUT] 0] getNet]
+    if {$output ne "NULL" && $output ni $enable_nets} {
+      lappend enable_nets $output
+    }
   }
 }
-if {$scan_flops == 0} {
-  puts "NOTE scan: no scan flops yet, chains not judged at this stage"
+
+set scan_flops 0
+set plain_flops {}
+set loose_enables 0
+foreach inst [$block getInsts] {
+  set master_name [[$inst getMaster] getName]
+  if {[string match SDF* $master_name]} {
+    incr scan_flops
+    if {[[$inst findITerm SE] getNet] ni $enable_nets} {
+      incr loose_enables
+    }
+  } elseif {[regexp {^DFF} $master_name]} {
+    set excluded 0
+    foreach pattern $scan_excluded {
+      if {[string match $pattern [$inst getName]]} {
+        set excluded 1
+      }
+    }
+    if {!$excluded} {
+      lappend plain_flops [$inst getName]
+    }
+  }
+}
+report [expr {$scan_flops > 0 && ![llength $plain_flops]}] scan/flops \
+  "$scan_flops scan flops, [llength $plain_flops] plain flops outside {$scan_excluded} [lrange $plain_flops 0 2]"
+report [expr {$loose_enables == 0}] scan/enable "$loose_enables scan flops with SE off scan_en"
+
+if {!$scan_stitched} {
+  puts "NOTE scan/chains: $level is not stitched at this stage, chains not judged"
 } else {
   set lengths {}
   set broken {}

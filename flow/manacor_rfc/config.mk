@@ -24,12 +24,12 @@ export FAST_LIB_FILES         = $(BC_NLDM_LIB_FILES) $(SLICE_VIEWS)/rfc_slice_fa
 # ============================================================================
 
 # Outline from the slice: 4 slices and 3 channels of 11.988 um wide with
-# strips of 10 um, 2 slices, the 45.09 um south band, an 11.88 um channel
-# and a 10 um north strip high, in whole sites and rows (2:1 within 0.1%).
-export DIE_AREA               = 0 0 479.52 239.76
-export CORE_AREA              = 1.08 1.08 478.44 238.68
+# strips of 9.99 um, 2 slices, the 45.09 um south band, an 11.88 um channel
+# and a 9.99 um north strip high, in whole sites and rows (2:1 exactly).
+export DIE_AREA               = 0 0 495.72 247.86
+export CORE_AREA              = 1.08 1.08 494.64 246.78
 export FOOTPRINT_TCL          = $(RFC_ROOT)/flow/manacor_rfc/pins.tcl
-export POST_FLOORPLAN_TCL     = $(RFC_ROOT)/flow/manacor_rfc/keepout.tcl
+export POST_FLOORPLAN_TCL     = $(RFC_ROOT)/flow/manacor_rfc/floorplan.tcl
 export MACRO_PLACEMENT_TCL    = $(RFC_ROOT)/flow/manacor_rfc/macros.tcl
 export MACRO_PLACE_HALO       = 1 1
 export MACRO_ROWS_HALO_X      = 1.08
@@ -43,4 +43,25 @@ export MAX_ROUTING_LAYER      = M7
 # ============================================================================
 
 export PLACE_DENSITY          = 0.55
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(RFC_ROOT)/flow/manacor_rfc/fences.tcl
+export PRE_DETAIL_PLACE_TCL   = $(RFC_ROOT)/flow/manacor_rfc/fence_release.tcl
+
+# The global placer overfills the east end of the centre channel with the
+# merger's FIFO, so legalizing may move cells up to 100 um, into the south
+# band past the slices.
+export DETAIL_PLACEMENT_ARGS  = -max_displacement {120 100}
 export POST_DETAIL_PLACE_TCL  = $(RFC_ROOT)/flow/place.tcl
+
+# ============================================================================
+# Scan
+# ============================================================================
+
+# The TAP stays off the chains, and no chain may end on a synchronizer's
+# first stage, so synchronizers keep plain flops until the top is stitched.
+export SCAN_EXCLUDE           = u_tap.* *sync*
+
+# ============================================================================
+# Final report
+# ============================================================================
+
+export PRE_FINAL_REPORT_TCL   = $(RFC_ROOT)/flow/manacor_rfc/layer_rc.tcl

@@ -33,6 +33,12 @@ foreach row [$block getRows] {
 }
 
 odb::dbBlockage_create $block $x0 $y0 $x1 $y1
+
+# Routing obstructions at the keep-out's own size: on the widened edge they
+# would cut the supply rail of the row above, which then floats (PSM-0069).
+set wire_x0 [expr {$centre - $half_width}]
+set wire_x1 [expr {$centre + $half_width}]
+set wire_y1 [expr {[$die yMin] + int(45.0 * $dbu)}]
 foreach layer {M1 M2 M3 M4 M5 M6 M7} {
-  odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] $x0 $y0 $x1 $y1
+  odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] $wire_x0 $y0 $wire_x1 $wire_y1
 }

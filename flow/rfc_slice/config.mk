@@ -18,16 +18,18 @@ export ADDITIONAL_LIBS        = $(SRAM_LIBS)
 # ============================================================================
 
 # Synthesis with two candidates gave 3,800 um2 of cells besides 1,053 um2
-# of SRAM, and placement trims about 5%, so the core holds 54% at 8,740 um2.
-# The top's 2:1 outline asks for a width of the height plus 19.5 um. Width
-# and height are whole sites and rows.
-export DIE_AREA               = 0 0 105.894 86.4
-export CORE_AREA              = 1.08 1.08 104.814 85.32
+# of SRAM, and placement trims about 5%. Scan flops add 420 um2 (SDFHx1 is
+# 0.27 um wider than DFFHQNx1, 5,716 times), so the core holds 54% at
+# 9,516 um2. The top's 2:1 outline asks for a width of the height plus
+# 19.5 um. Width and height are whole sites and rows.
+export DIE_AREA               = 0 0 109.944 90.45
+export CORE_AREA              = 1.08 1.08 108.864 89.37
 export FOOTPRINT_TCL          = $(RFC_ROOT)/flow/rfc_slice/pins.tcl
 export MACRO_PLACEMENT_TCL    = $(RFC_ROOT)/flow/rfc_slice/macros.tcl
 export MACRO_PLACE_HALO       = 2 2
 export MACRO_ROWS_HALO_X      = 2.16
 export MACRO_ROWS_HALO_Y      = 1.08
+export POST_FLOORPLAN_TCL     = $(RFC_ROOT)/flow/scan_replace.tcl
 export PDN_TCL                = $(RFC_ROOT)/flow/rfc_slice/pdn.tcl
 export MIN_ROUTING_LAYER      = M2
 export MAX_ROUTING_LAYER      = M6
@@ -37,4 +39,5 @@ export MAX_ROUTING_LAYER      = M6
 # ============================================================================
 
 export PLACE_DENSITY          = 0.62
+export POST_GLOBAL_PLACE_TCL  = $(RFC_ROOT)/flow/rfc_slice/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL  = $(RFC_ROOT)/flow/place.tcl

@@ -1,0 +1,27 @@
+.. ============================================================================
+.. runs.rst  Table of implementation runs
+.. ============================================================================
+
+==========
+Runs table
+==========
+
+Every run that decided something is listed in the following table. Slack
+is in ps at the slow corner (setup) and the fast corner (hold), from
+placement parasitics with ideal clocks until the clock tree is built. Area
+is the standard cell area without taps, at the top without the slices. A
+dash marks a figure that the stage does not give, and the commit is that of
+the RTL (r03 ran before the packer and survivor edits of 72247ce), and
+the flow scripts of r02 to r06 were not yet committed. Runs r03 to r05 are recorded
+together in r03_top_fences, the others each under their own name.
+
+=====  ===========  ==========  ========  ========  ========  ========  =====  ==========  ========
+Run    Level        Stage       WNS       TNS       Hold      Overflow  DRC    Area (um2)  Commit
+=====  ===========  ==========  ========  ========  ========  ========  =====  ==========  ========
+r01    rfc_slice    synthesis   --        --        --        --        --     3,800       4492d14
+r02    rfc_slice    placement   +89.8     0         -8.3      --        --     4,044       72247ce
+r03    manacor_rfc  global pl.  failed    --        --        --        --     --          6bf76ee
+r04    manacor_rfc  legalize    failed    --        --        --        --     --          72247ce
+r05    manacor_rfc  legalize    failed    --        --        --        --     --          72247ce
+r06    manacor_rfc  placement   -2.7      -2.7      -6.9      --        --     1,845       72247ce
+=====  ===========  ==========  ========  ========  ========  ========  =====  ==========  ========
