@@ -24,4 +24,5 @@ r03    manacor_rfc  global pl.  failed    --        --        --        --     -
 r04    manacor_rfc  legalize    failed    --        --        --        --     --          72247ce
 r05    manacor_rfc  legalize    failed    --        --        --        --     --          72247ce
 r06    manacor_rfc  placement   -2.7      -2.7      -6.9      --        --     1,845       72247ce
+r07    both         RTL read    failed    --        --        --        --     --          62fea55
 =====  ===========  ==========  ========  ========  ========  ========  =====  ==========  ========

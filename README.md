@@ -13,11 +13,67 @@ quantizer steps. The top (`manacor_rfc`) holds the input distributor, the
 output merger, the AXI4-Lite registers, the IEEE 1149.1 TAP and the memory
 BIST sequencer.
 
-LAYOUT_PICTURE
+![Placed top level: eight slices in two rows, distributor west, merger east](runs/pictures/manacor_rfc_placed.png)
+
+The picture shows the placed top level of run r06: eight slices in two
+rows facing the centre channel, the distributor on the west edge, the
+merger on the east edge and the south band with the keep-out.
 
 ## Targets and results
 
-STATUS_TABLE
+The design is not signed off. Both levels are placed on their designed
+floorplans. The clock trees, routing, GDS and the whole sign-off run have
+not been done yet. The following table gives each target of the
+requirements against the latest measured figure, with the run or check
+that measured it. Figures from placement use placement parasitics and ideal
+clocks, and are estimates.
+
+| Target                         | Limit                    | Measured                                         | Source            |
+|--------------------------------|--------------------------|--------------------------------------------------|-------------------|
+| Core clock at SS               | 888.8 ps, WNS >= 0       | slice +89.8 ps, top -2.7 ps after placement      | r02, r06          |
+| Hold at FF                     | >= 0                     | slice -8.3 ps, top -6.9 ps before hold repair    | r02, r06          |
+| Throughput                     | <= 16 cycles a block     | 16.0 cycles a block (bench workload)             | bench, 72247ce    |
+| Cells, slice                   | about 25,000             | 27,975 at first synthesis, 25,981 placed         | r01, r02          |
+| Cells, top                     | about 12,000             | 13,105 placed                                    | r06               |
+| NUM_CANDIDATES                 | 2 to 4, nearest size     | 2                                                | r01               |
+| SLVT share                     | <= 25% of cells          | slice 23.9%, top 21.8%                           | r02, r06          |
+| Slice utilization              | 54%                      | 53.9%                                            | r02               |
+| Channels between slices        | <= 12 um                 | 11.99 um                                         | r06, floorplan check |
+| Outline                        | 2:1                      | 495.72 x 247.86 um                               | r06               |
+| Keep-out 30 x 45 um            | free of cells and wires  | free (placement)                                 | floorplan check   |
+| Scan chains                    | <= 400 flops, within 5%  | slice 16 chains stitched; top not stitched       | r02               |
+| Static IR drop                 | <= 3% at 1.25 x worst    | not run                                          | --                |
+| BIST, clean and stuck bit      | pass on final netlists   | pass on RTL; netlists not run                    | bench, 72247ce    |
+| Sign-off                       | SIGNOFF PASS both levels | not run; `--early` PARTIAL with no failure       | CI                |
+
+The figures come from commit dba300f unless a row names another.
+
+## Status
+
+Closed:
+
+- specification, interface specification, integration notes and the
+  review table, with the second-review cases S1 to S5
+- reference model, test content and the step table (0, 6 at two candidates)
+- full-size RTL of every unit of both levels
+- self-checking testbench with twelve runs, passing on the RTL and on the
+  RTL as Yosys reads it
+- constraints for the four modes at both levels, and both levels placed on
+  their floorplans with scan flip-flops, within 5% of the period at SS
+
+Open, and why:
+
+- top-level scan stitching and lockup latches, clock trees, routing, GDS,
+  abstracts from the routed slice, and the whole sign-off run at both
+  levels: not started
+- the top's one setup miss (-2.7 ps at cmp_valid): synthesis merges the four
+  unit reset registers into one in the centre channel (run r06)
+- hold before repair at both levels, and static IR drop: not run
+- the project's own scan shift simulation, four-state reset simulation,
+  flat timing and IR scripts: not written yet; Icarus cannot read the
+  RTL's concurrent assertions, so the four-state run needs them stripped
+- coverage is not yet in CI
+
 
 ## Use
 
