@@ -46,7 +46,8 @@ clocks, and are estimates.
 | BIST, clean and stuck bit      | pass on final netlists   | pass on RTL; netlists not run                    | bench, 72247ce    |
 | Sign-off                       | SIGNOFF PASS both levels | not run; `--early` PARTIAL with no failure       | CI                |
 
-The figures come from commit dba300f unless a row names another.
+The figures come from commit dba300f unless a row names another. The bench
+and mutant results come from CI on commit 0773070.
 
 ## Status
 
@@ -57,7 +58,7 @@ Closed:
 - reference model, test content and the step table (0, 6 at two candidates)
 - full-size RTL of every unit of both levels
 - self-checking testbench with twelve runs, passing on the RTL and on the
-  RTL as Yosys reads it
+  RTL as Yosys reads it, and catching enough mutants at the top level
 - constraints for the four modes at both levels, and both levels placed on
   their floorplans with scan flip-flops, within 5% of the period at SS
 
@@ -73,6 +74,8 @@ Open, and why:
   flat timing and IR scripts: not written yet; Icarus cannot read the
   RTL's concurrent assertions, so the four-state run needs them stripped
 - coverage is not yet in CI
+- the slice's general mutant draw catches 24 of 30 (80%, bar 85%); it stands
+  in signoff/pending until the bench checks the survivors' behaviour
 
 
 ## Use
