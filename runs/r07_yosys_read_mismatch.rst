@@ -17,8 +17,7 @@ because the bench failed with no mutant on the RTL as Yosys reads it
      not pass on the RTL as Yosys reads it: BENCH FAIL ... block 0
      (vector 89, codes_all): code differs from bit 23
 
-The same front end (read_slang) feeds the flow's synthesis, so the
-synthesized netlist carried the fault as well. Each module in turn was
+Each module in turn was
 replaced by its Yosys-read form (read_slang, proc, opt_clean,
 write_verilog) under the RTL bench. The packer and the survivor unit
 failed, and every other module passed. Both hold a variable part-select
@@ -33,3 +32,12 @@ Both now build the word with a mask and a shift (commit 72247ce).
 The workload run then passed on the Yosys-read slice and top, and all twelve
 RTL runs still pass. Variable part-select writes in always_ff blocks (the
 ingest staging buffer) read correctly and were left as they are.
+
+A later reduction of the failing construct points at the simulator rather
+than at Yosys. The Yosys output is correct by the language standard and
+Icarus Verilog simulates it correctly, while Verilator 5.046 drops a
+negative offset in a part-select wider than its vector (such as
+``a[$signed(-8) +: 64]`` on a 4-bit ``a``), which is the form the Yosys
+output takes. Whether the synthesized netlist is affected is therefore not
+settled; gate-level simulation of both netlists has not been run yet. The
+masked form avoids the construct in every tool.
