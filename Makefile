@@ -40,6 +40,26 @@ mutants:
 -include Makefile.flow
 
 # ----------------------------------------------------------------------------
+# Full sign-off from a clean checkout
+# ----------------------------------------------------------------------------
+
+# Both levels to GDS, the hand-off views, the sign-off command at each level
+# and the project's own checks. Every step runs; the target fails at the end
+# if any did.
+SIGNOFF_CORES ?= 8
+
+signoff:
+	$(MAKE) slice-abstract FLOW_CORES=$(SIGNOFF_CORES)
+	$(MAKE) top-final FLOW_CORES=$(SIGNOFF_CORES)
+	$(MAKE) handoff
+	status=0; \
+	for level in $(LEVELS); do \
+	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_CORES) --out build/signoff/$$level || status=1; \
+	done; \
+	$(MAKE) scan-sim reset-sim own-checks || status=1; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 

@@ -61,7 +61,11 @@ if {$mode eq "flow"} {
 # Port drivers and loads
 # ============================================================================
 
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# The slice's timing views are written without a driving cell, which
+# write_timing_model would count into every arc; the top's cells drive them.
+if {![info exists ::env(RFC_VIEW_SDC)]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 10 [all_outputs]
 
 # ============================================================================

@@ -150,12 +150,28 @@ module manacor_rfc
   );
 
   // Each unit has its own reset register to keep the fanout local. The
-  // channel adds the last stage towards the slices.
+  // channel adds the last stage towards the slices. The four registers hold
+  // the same value, so synthesis would merge them into one and place it far
+  // from three of its units (the cmp_valid setup miss of the placed top);
+  // the keep attribute holds them apart.
+  (* keep *)
   always_ff @(posedge clk) begin
     distributor_rst_n_q <= core_rst_n;
-    merger_rst_n_q      <= core_rst_n;
-    control_rst_n_q     <= core_rst_n;
-    channel_rst_n_q     <= core_rst_n;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    merger_rst_n_q <= core_rst_n;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    control_rst_n_q <= core_rst_n;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    channel_rst_n_q <= core_rst_n;
   end
 
   // ==========================================================================

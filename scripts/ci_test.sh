@@ -50,7 +50,8 @@ step slice-place      make slice-place FLOW_CORES="$threads"
 step slice-early      signoff_step build/ci/rfc_slice.early signoff/rfc_slice.toml --early build/flow/results/asap7/rfc_slice/base/3_place.odb
 step slice-floorplan  make slice-check FLOW_CORES="$threads"
 
-# Top on its synthesized netlist
+# Top on its synthesized netlist, with views of the placed slice
+step slice-views      make slice-abstract ABSTRACT_STAGE=place FLOW_CORES="$threads"
 step top-synth        make top-synth FLOW_CORES="$threads"
 step top-early        signoff_step build/ci/manacor_rfc.early signoff/manacor_rfc.toml --early build/flow/results/asap7/manacor_rfc/base/1_2_yosys.v
 

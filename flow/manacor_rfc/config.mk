@@ -65,3 +65,5 @@ export SCAN_EXCLUDE           = u_tap.* *sync*
 # ============================================================================
 
 export PRE_FINAL_REPORT_TCL   = $(RFC_ROOT)/flow/manacor_rfc/layer_rc.tcl
+
+include $(RFC_ROOT)/flow/backend.mk

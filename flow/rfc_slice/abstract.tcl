@@ -9,16 +9,41 @@ foreach lib $::env(ABSTRACT_LIBS) {
   read_liberty $lib
 }
 read_db $::env(ABSTRACT_ODB)
-read_sdc $::env(ABSTRACT_SDC)
 source $::env(ABSTRACT_RC)
 
-# A placed slice has no clock tree yet, and an unbuffered clock net gives the
-# view microseconds of insertion. A trial tree, built in this session and
-# never saved, gives it an estimate instead.
-clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-  -root_buf BUFx12_ASAP7_75t_L -sink_clustering_enable
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+# A routed slice is timed on its own tree and extracted parasitics. A placed
+# slice has no tree yet, and an unbuffered clock net gives the view
+# microseconds of insertion: a trial tree, built in this session and never
+# saved, gives it an estimate instead.
+if {[info exists ::env(ABSTRACT_SPEF)] && $::env(ABSTRACT_SPEF) ne ""} {
+  set ::clock_tree_built 1
+  read_sdc $::env(ABSTRACT_SDC)
+  set_propagated_clock [all_clocks]
+  read_spef $::env(ABSTRACT_SPEF)
+} else {
+  read_sdc $::env(ABSTRACT_SDC)
+  clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+    -root_buf BUFx12_ASAP7_75t_L -sink_clustering_enable
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+}
+
+# Mean insertion delay of the slice's registers, for the top's clock tree
+set sum 0.0
+set count 0
+dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+  dict for {pin corners} $pins {
+    set sum [expr {$sum + [tcl::mathfunc::max {*}[dict values $corners]]}]
+    incr count
+  }
+}
+if {$count == 0} {
+  error "abstract.tcl: no register clock latency"
+}
+set channel [open $::env(ABSTRACT_VIEWS)/rfc_slice_$corner.latency w]
+puts $channel [expr {$sum / $count}]
+close $channel
+puts [format "abstract: mean register latency %.1f ps over %d registers" [expr {$sum / $count * 1e12}] $count]
 
 # The top's own cells drive the pins and the top applies its own derates, so
 # the view carries neither a driving cell nor the slice's derates.

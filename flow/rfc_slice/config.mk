@@ -41,3 +41,5 @@ export MAX_ROUTING_LAYER      = M6
 export PLACE_DENSITY          = 0.62
 export POST_GLOBAL_PLACE_TCL  = $(RFC_ROOT)/flow/rfc_slice/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL  = $(RFC_ROOT)/flow/place.tcl
+
+include $(RFC_ROOT)/flow/backend.mk

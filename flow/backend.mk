@@ -1,0 +1,37 @@
+# ============================================================================
+# backend.mk  ORFS settings from the clock tree on, shared by slice and top
+# ============================================================================
+
+# Kept apart from config.mk, whose changes restart a level from synthesis:
+# a change here restarts from the stage that reads it.
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+
+# The SRAMs' (and at the top the slices') clock pins leave the tree builder's
+# macro tree: cts_pre.tcl takes them off, cts_post.tcl hangs each on the
+# nearest leaf of the register tree. Clock buffers in LVT, wire estimate on M5.
+export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export PRE_CTS_TCL            = $(RFC_ROOT)/flow/cts_pre.tcl
+
+# Port budgets count from the mean clock arrival, which exists only once the
+# tree is built: the SDC is read again after the tree, then timing repaired.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(RFC_ROOT)/flow/cts_post.tcl
+export RFC_SDC_FILE           = $(SDC_FILE)
+
+# ============================================================================
+# Repair margins and routing
+# ============================================================================
+
+export SETUP_SLACK_MARGIN     = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# ============================================================================
+# GDS
+# ============================================================================
+
+# The kit's fakeram macros have a LEF and Liberty but no layout, so their
+# cells stay empty in the merged GDS.
+export GDS_ALLOW_EMPTY        = fakeram.*
