@@ -89,11 +89,11 @@
       "+test=frames",
       "+test=reset_core",
       "+test=reset_axi",
-      "+test=reset_tap",
+      "+test=reset_tap +stuck_ram=u_sram +stuck_bit=5 +stuck_value=0 +expect_fail=ffff",
       "+test=reset_all",
       "+test=axi",
       "+test=bist",
-      "+test=bist_stuck +stuck_ram=u_slice_5.u_row_buffer +stuck_bit=17 +stuck_value=1",
+      "+test=bist_stuck +stuck_ram=u_slice_5*u_row_buffer* +stuck_bit=17 +stuck_value=1",
       "+test=random +seed=2"
     ]
   },

@@ -227,7 +227,17 @@ module rfc_axi_regs
   // Assertions
   // ==========================================================================
 
-  one_write : assert property (@(posedge aclk) disable iff (!rst_n) !(aw_accept && aw_full_q));
-  one_read  : assert property (@(posedge aclk) disable iff (!rst_n) !(ar_accept && rvalid_q));
+  // Registers start unknown at power-up, and the reset is synchronized,
+  // so the checks hold from the first reset on.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge aclk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  one_write : assert property (@(posedge aclk) disable iff (!rst_n || !reset_seen) !(aw_accept && aw_full_q));
+  one_read  : assert property (@(posedge aclk) disable iff (!rst_n || !reset_seen) !(ar_accept && rvalid_q));
 
 endmodule

@@ -165,6 +165,16 @@ module rfc_channel
   // Assertions
   // ==========================================================================
 
-  one_word_source : assert property (@(posedge clk) disable iff (!rst_n) (slice_out_valid & (slice_out_valid - 1'b1)) == '0);
+  // Registers start unknown at power-up, and the reset is synchronized,
+  // so the checks hold from the first reset on.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  one_word_source : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) (slice_out_valid & (slice_out_valid - 1'b1)) == '0);
 
 endmodule

@@ -199,8 +199,18 @@ module rfc_distributor
   // Assertions
   // ==========================================================================
 
-  credit_single : assert property (@(posedge clk) disable iff (!rst_n) (credit & credit_q) == '0);
-  skid_free     : assert property (@(posedge clk) disable iff (!rst_n) !(skid_load && skid_valid_q));
-  beats_aligned : assert property (@(posedge clk) disable iff (!rst_n) head_valid || (port_beat_q == send_beat_q));
+  // Registers start unknown at power-up, and the reset is synchronized,
+  // so the checks hold from the first reset on.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  credit_single : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) (credit & credit_q) == '0);
+  skid_free     : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(skid_load && skid_valid_q));
+  beats_aligned : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) head_valid || (port_beat_q == send_beat_q));
 
 endmodule

@@ -235,12 +235,22 @@ module rfc_fetch import rfc_pkg::*; (
   // Assertions
   // ==========================================================================
 
+  // Registers start unknown at power-up, and the reset is synchronized,
+  // so the checks hold from the first reset on.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // No stall inside a pass: the words of every sample are in time
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     current_valid && current_mask[lane] |-> entry_loaded[lane][sample_position[6]]
       && (sample_position[5:0] <= WORD_BITS - SAMPLE_BITS || entry_loaded[lane][!sample_position[6]]));
-  assert property (@(posedge clk) disable iff (!rst_n) issue && word_pointer == WORDS_PER_SLOT - 1 |-> !pass_start);
-  assert property (@(posedge clk) disable iff (!rst_n) read_data_valid == tag_valid_q2);
-  assert property (@(posedge clk) disable iff (!rst_n) current_valid |-> pass_cycle[8:2] == sample_position / SAMPLE_BITS);
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) issue && word_pointer == WORDS_PER_SLOT - 1 |-> !pass_start);
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) read_data_valid == tag_valid_q2);
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) current_valid |-> pass_cycle[8:2] == sample_position / SAMPLE_BITS);
 
 endmodule

@@ -146,9 +146,19 @@ module rfc_ingest import rfc_pkg::*; (
   // Assertions
   // ==========================================================================
 
+  // Registers start unknown at power-up, and the reset is synchronized,
+  // so the checks hold from the first reset on.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Staging never overflows
-  assert property (@(posedge clk) disable iff (!rst_n) in_valid |-> credit_outstanding);
-  assert property (@(posedge clk) disable iff (!rst_n) beat_count <= BEATS_PER_BLOCK);
-  assert property (@(posedge clk) disable iff (!rst_n) allocate |=> !allocate);
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) in_valid |-> credit_outstanding);
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) beat_count <= BEATS_PER_BLOCK);
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) allocate |=> !allocate);
 
 endmodule

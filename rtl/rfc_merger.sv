@@ -206,8 +206,18 @@ module rfc_merger
   // Assertions
   // ==========================================================================
 
-  fifo_no_overflow : assert property (@(posedge clk) disable iff (!rst_n) !(fifo_write && (fifo_count_q == 4'(FIFO_DEPTH)) && !out_load));
-  words_expected   : assert property (@(posedge clk) disable iff (!rst_n) !(word_valid_q && (inflight_q == 4'd0)));
-  words_on_time    : assert property (@(posedge clk) disable iff (!rst_n) !(word_valid_q && (word_index_q == 3'd0) && ($past(request_q, WORD_LATENCY) == '0)));
+  // Registers start unknown at power-up, and the reset is synchronized,
+  // so the checks hold from the first reset on.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  fifo_no_overflow : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(fifo_write && (fifo_count_q == 4'(FIFO_DEPTH)) && !out_load));
+  words_expected   : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(word_valid_q && (inflight_q == 4'd0)));
+  words_on_time    : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(word_valid_q && (word_index_q == 3'd0) && ($past(request_q, WORD_LATENCY) == '0)));
 
 endmodule

@@ -120,9 +120,19 @@ module rfc_output import rfc_pkg::*; (
   // Assertions
   // ==========================================================================
 
-  assert property (@(posedge clk) disable iff (!rst_n) out_req |-> block_available && pace_count == '0);
-  assert property (@(posedge clk) disable iff (!rst_n) out_req |-> !read_request || final_read);
-  assert property (@(posedge clk) disable iff (!rst_n) $past(out_req, READ_STAGES) |-> read_data_valid);
-  assert property (@(posedge clk) disable iff (!rst_n) last_q2 |-> read_data_valid);
+  // Registers start unknown at power-up, and the reset is synchronized,
+  // so the checks hold from the first reset on.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) out_req |-> block_available && pace_count == '0);
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) out_req |-> !read_request || final_read);
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) $past(out_req, READ_STAGES) |-> read_data_valid);
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) last_q2 |-> read_data_valid);
 
 endmodule

@@ -174,7 +174,17 @@ module rfc_packer import rfc_pkg::*; (
   // Assertions
   // ==========================================================================
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  // Registers start unknown at power-up, and the reset is synchronized,
+  // so the checks hold from the first reset on.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     lane_complete != '0 |-> (lane_complete & pack_busy) == '0);
 
 endmodule

@@ -252,11 +252,21 @@ module rfc_pass_control import rfc_pkg::*; (
   // Assertions
   // ==========================================================================
 
-  assert property (@(posedge clk) disable iff (!rst_n) pass_end && current_valid |-> !tail_valid);
-  assert property (@(posedge clk) disable iff (!rst_n) dec_valid |-> tail_valid && !tail_to_back);
-  assert property (@(posedge clk) disable iff (!rst_n) dec_valid |-> tail_mask[dec_lane]);
-  assert property (@(posedge clk) disable iff (!rst_n) back_done |-> back_valid && back_traced);
-  assert property (@(posedge clk) disable iff (!rst_n) traceback_done |-> back_valid && back_started);
-  assert property (@(posedge clk) disable iff (!rst_n) passes_written - passes_traced <= 2'd2);
+  // Registers start unknown at power-up, and the reset is synchronized,
+  // so the checks hold from the first reset on.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) pass_end && current_valid |-> !tail_valid);
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) dec_valid |-> tail_valid && !tail_to_back);
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) dec_valid |-> tail_mask[dec_lane]);
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) back_done |-> back_valid && back_traced);
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) traceback_done |-> back_valid && back_started);
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) passes_written - passes_traced <= 2'd2);
 
 endmodule

@@ -484,9 +484,19 @@ module rfc_reencode import rfc_pkg::*; (
   // Assertions
   // ==========================================================================
 
-  assert property (@(posedge clk) disable iff (!rst_n) extract |-> extract_ready);
-  assert property (@(posedge clk) disable iff (!rst_n) read_data_valid == tag_valid_q2);
-  assert property (@(posedge clk) disable iff (!rst_n) load |-> step_state == STEP_IDLE);
-  assert property (@(posedge clk) disable iff (!rst_n) extract && step_state == STEP_RUN |-> extract_index == step_index + 7'd1);
+  // Registers start unknown at power-up, and the reset is synchronized,
+  // so the checks hold from the first reset on.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) extract |-> extract_ready);
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) read_data_valid == tag_valid_q2);
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) load |-> step_state == STEP_IDLE);
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) extract && step_state == STEP_RUN |-> extract_index == step_index + 7'd1);
 
 endmodule

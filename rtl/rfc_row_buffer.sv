@@ -159,20 +159,30 @@ module rfc_row_buffer import rfc_pkg::*; (
   // Assertions
   // ==========================================================================
 
+  // Registers start unknown at power-up, and the reset is synchronized,
+  // so the checks hold from the first reset on.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // A refused request stays up with its address until it is served
-  assert property (@(posedge clk) disable iff (!rst_n || bist_mode)
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen || bist_mode)
     fetch_read && !fetch_grant |=> fetch_read && $stable(fetch_address));
-  assert property (@(posedge clk) disable iff (!rst_n || bist_mode)
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen || bist_mode)
     reencode_read && !reencode_grant |=> reencode_read && $stable(reencode_address));
-  assert property (@(posedge clk) disable iff (!rst_n || bist_mode)
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen || bist_mode)
     code_write && !code_grant |=> code_write && $stable(code_address) && $stable(code_data));
-  assert property (@(posedge clk) disable iff (!rst_n || bist_mode)
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen || bist_mode)
     ingest_write && !ingest_grant |=> ingest_write && $stable(ingest_address) && $stable(ingest_data));
 
   // One access per cycle, inside the row buffer
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     $onehot0({output_grant, fetch_grant, reencode_grant, code_grant, ingest_grant}));
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     func_enable |-> func_address < NUM_SLOTS * WORDS_PER_SLOT);
 
 endmodule

@@ -479,7 +479,17 @@ module rfc_slice import rfc_pkg::*; (
   // Assertions
   // ==========================================================================
 
+  // Registers start unknown at power-up, and the reset is synchronized,
+  // so the checks hold from the first reset on.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // A code word never lands on a sample word that re-encode has still to read
-  assert property (@(posedge clk) disable iff (!rst_n) code_grant |-> {2'b00, code_word} < sample_word);
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) code_grant |-> {2'b00, code_word} < sample_word);
 
 endmodule

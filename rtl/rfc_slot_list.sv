@@ -134,11 +134,21 @@ module rfc_slot_list import rfc_pkg::*; (
   // Assertions
   // ==========================================================================
 
-  assert property (@(posedge clk) disable iff (!rst_n) allocate |-> slot_available);
-  assert property (@(posedge clk) disable iff (!rst_n) release_slot |-> in_use_count != '0);
-  assert property (@(posedge clk) disable iff (!rst_n) commit |-> commit_count != '0 && {1'b0, commit_count} <= ready_count);
-  assert property (@(posedge clk) disable iff (!rst_n) output_request |-> output_available);
-  assert property (@(posedge clk) disable iff (!rst_n) {1'b0, ready_count} + {1'b0, available_count} <= {1'b0, in_use_count});
-  assert property (@(posedge clk) disable iff (!rst_n) last_valid |-> in_use_count != '0);
+  // Registers start unknown at power-up, and the reset is synchronized,
+  // so the checks hold from the first reset on.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) allocate |-> slot_available);
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) release_slot |-> in_use_count != '0);
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) commit |-> commit_count != '0 && {1'b0, commit_count} <= ready_count);
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) output_request |-> output_available);
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) {1'b0, ready_count} + {1'b0, available_count} <= {1'b0, in_use_count});
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) last_valid |-> in_use_count != '0);
 
 endmodule

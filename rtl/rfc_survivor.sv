@@ -189,10 +189,20 @@ module rfc_survivor import rfc_pkg::*; (
   // Assertions
   // ==========================================================================
 
+  // Registers start unknown at power-up, and the reset is synchronized,
+  // so the checks hold from the first reset on.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Survivor words leave at most once every four cycles, so a refused read
   // always gets the port in the next cycle
-  assert property (@(posedge clk) disable iff (!rst_n) write_request |=> !write_request);
-  assert property (@(posedge clk) disable iff (!rst_n) read_request && !read_grant && !bist_mode |=> read_request && $stable(read_address));
-  assert property (@(posedge clk) disable iff (!rst_n) second_valid && second_lane != '0 |-> $past(second_valid) && $past(second_lane) == second_lane - 2'd1);
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) write_request |=> !write_request);
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) read_request && !read_grant && !bist_mode |=> read_request && $stable(read_address));
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) second_valid && second_lane != '0 |-> $past(second_valid) && $past(second_lane) == second_lane - 2'd1);
 
 endmodule

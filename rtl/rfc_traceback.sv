@@ -135,8 +135,18 @@ module rfc_traceback import rfc_pkg::*; (
   // Assertions
   // ==========================================================================
 
-  assert property (@(posedge clk) disable iff (!rst_n) start |-> !read_request && words_left == '0);
-  assert property (@(posedge clk) disable iff (!rst_n) read_data_valid |-> words_left != '0);
-  assert property (@(posedge clk) disable iff (!rst_n) choice_pop |-> !push && words_left == '0);
+  // Registers start unknown at power-up, and the reset is synchronized,
+  // so the checks hold from the first reset on.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) start |-> !read_request && words_left == '0);
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) read_data_valid |-> words_left != '0);
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) choice_pop |-> !push && words_left == '0);
 
 endmodule

@@ -44,6 +44,12 @@ export MAX_ROUTING_LAYER      = M7
 
 export PLACE_DENSITY          = 0.55
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(RFC_ROOT)/flow/manacor_rfc/fences.tcl
+
+# Scan chains are stitched by location once the cells have places. The
+# slice's own chains are counted in its placed database, beside its views.
+export POST_GLOBAL_PLACE_TCL  = $(RFC_ROOT)/flow/manacor_rfc/scan_stitch.tcl
+export SLICE_DATABASE        ?= $(abspath $(SLICE_VIEWS)/../results/asap7/rfc_slice/base/3_place.odb)
+
 export PRE_DETAIL_PLACE_TCL   = $(RFC_ROOT)/flow/manacor_rfc/fence_release.tcl
 
 # The global placer overfills the east end of the centre channel with the

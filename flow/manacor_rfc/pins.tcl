@@ -54,9 +54,24 @@ spread [ports_of {pix_data* pix_valid pix_last pix_ready}] west M4 0.012 0.048
 # Compressed data leaves east, beside the merger
 spread [ports_of {cmp_data* cmp_valid cmp_last cmp_ready}] east M4 0.012 0.048
 
-# Registers, TAP, clocks, resets and test along the north strip
-set north [ports_of {axi_aw* axi_w* axi_b* axi_ar* axi_r* aclk aresetn
-                     clk rst_n tck trst_n tap_* test_mode scan_en scan_in* scan_out*}]
+# Scan ports of the chains through one column of slices (chains 32c to
+# 32c + 31 run through slices 2c and 2c + 1)
+proc column_scan_ports {column} {
+  set names {}
+  foreach direction {scan_in scan_out} {
+    for {set chain [expr {32 * $column}]} {$chain < 32 * $column + 32} {incr chain} {
+      lappend names "$direction\[$chain\]"
+    }
+  }
+  return $names
+}
+
+# Registers, TAP, clocks, resets and test along the north strip, the scan
+# ports of each column of slices above that column and the rest between
+set north [concat [column_scan_ports 0] [column_scan_ports 1] \
+                  [ports_of {axi_aw* axi_w* axi_b* axi_ar* axi_r* aclk aresetn
+                             clk rst_n tck trst_n tap_* test_mode scan_en}] \
+                  [column_scan_ports 2] [column_scan_ports 3]]
 set block [ord::get_db_block]
 set placed_count [expr {[llength [ports_of {pix_* cmp_*}]] + [llength $north]}]
 set signal_count 0

@@ -61,6 +61,24 @@ proc drive_port {port net} {
   $port connect $net
 }
 
+# A scan output leaves through a buffer of its own, placed at its pin, as
+# every other port does
+proc port_buffer {chain net} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+  set buffer [odb::dbInst_create $block $master "scan_out_buffer_$chain"]
+  [$buffer findITerm A] connect $net
+  set out [odb::dbNet_create $block "scan_out_buffered_$chain"]
+  [$buffer findITerm Y] connect $out
+  set pin [[$block findBTerm "scan_out\[$chain\]"] getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max([$pin xMin], [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max([$pin yMin], [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $out
+}
+
 # Chains of equal length, the first ones one flop longer if needed
 set lengths {}
 set start 0
@@ -79,7 +97,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     [$flop findITerm SI] connect $net
     set net [output_net $flop]
   }
-  drive_port [$block findBTerm "scan_out\[$chain\]"] $net
+  drive_port [$block findBTerm "scan_out\[$chain\]"] [port_buffer $chain $net]
   lappend lengths $length
 }
 
