@@ -38,6 +38,8 @@ mutants:
 	$(SIGNOFF) run signoff/manacor_rfc.toml --only mutants --out build/signoff/manacor_rfc.mutants
 
 -include Makefile.flow
+-include Makefile.checks
+-include Makefile.signoff-checks
 
 # ----------------------------------------------------------------------------
 # Full sign-off from a clean checkout
@@ -54,9 +56,9 @@ signoff:
 	$(MAKE) handoff
 	status=0; \
 	for level in $(LEVELS); do \
-	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_CORES) --out build/signoff/$$level || status=1; \
+	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/$$level || status=1; \
 	done; \
-	$(MAKE) scan-sim reset-sim own-checks || status=1; \
+	$(MAKE) -k scan-sim reset-sim own-checks || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------

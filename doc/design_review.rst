@@ -26,8 +26,9 @@ R2     Partial groups at frame ends each take a     medium    one round robin ac
 R3     rst_n just before the status capture         high      request held until the result is loaded,  bench test=bist_stuck (rst_n around the
        turns a fail into a pass, a start during                result captured into tck registers        capture, start during rst_n)
        rst_n is lost
-R4     A TRST pulse with TCK stopped leaves the     high      TAP controller and IR cleared             bench test=reset_tap
-       BIST instruction active                                 asynchronously by trst_n
+R4     A TRST pulse with TCK stopped leaves the     high      TAP controller and IR cleared             bench test=reset_tap, with a stuck bit in
+       BIST instruction active                                 asynchronously by trst_n                 every SRAM, so that the status that
+                                                                                                        trst_n clears is not zero
 R5     A registered ready accepts a beat in         high      synchronized reset gates every ready and  bench test=reset_core, test=reset_axi,
        reset, gated registers miss a sync reset                valid, forces clock gates open            test=reset_all, four-state reset run
 R6     A 36 um centre spine is a channel three      high      slice array on a 45 um south band that    own floorplan check in CI

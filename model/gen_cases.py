@@ -163,17 +163,37 @@ def natural(random, index):
     return limit(values)
 
 
+def rail_landings(random, index):
+    # Full-scale steps from a rail, so that large squared errors decide near
+    # ties. After the first drop the step-64 candidate's floor clamps at the rail
+    # and its ceiling stops 1 to 4 codes above it, and each landing then meets the
+    # two states that far apart. Block n lands on 1023 - n - 8j (j = 0 to 62).
+    # Blocks 8 to 15 mirror blocks 0 to 7, and their ties go the other way.
+    block = index % 8
+    values = [385 + block % 4]
+    for landing in range(63):
+        values += [0, TOP - block - 8 * landing]
+    values.append(0)
+    if index >= 8:
+        values = [TOP - value for value in values]
+    return values
+
+
 CLASSES = [
-    ("flat",        flat,        16),
-    ("ramp_slow",   ramp_slow,   16),
-    ("ramp_steep",  ramp_steep,  16),
-    ("noise_small", noise_small, 16),
-    ("noise_large", noise_large, 16),
-    ("edges",       edges,       24),
-    ("steps_full",  steps_full,  16),
-    ("saturation",  saturation,  16),
-    ("natural",     natural,     120),
+    ("flat",          flat,          16),
+    ("ramp_slow",     ramp_slow,     16),
+    ("ramp_steep",    ramp_steep,    16),
+    ("noise_small",   noise_small,   16),
+    ("noise_large",   noise_large,   16),
+    ("edges",         edges,         24),
+    ("steps_full",    steps_full,    16),
+    ("saturation",    saturation,    16),
+    ("natural",       natural,       120),
+    ("rail_landings", rail_landings, 16),
 ]
+
+# Directed classes test the RTL and stay out of the step table sweep.
+DIRECTED = {"rail_landings"}
 
 SEED_BASE = 0x52464300
 
@@ -183,10 +203,12 @@ def class_blocks(number, generator, count):
     return [generator(random, index) for index in range(count)]
 
 
-def test_content():
+def test_content(directed=True):
     blocks = []
     classes = []
     for number, (name, generator, count) in enumerate(CLASSES):
+        if name in DIRECTED and not directed:
+            continue
         classes.append((len(blocks), count, name))
         blocks.extend(class_blocks(number, generator, count))
     return blocks, classes
@@ -292,7 +314,7 @@ def table_text(table):
 
 
 def sweep(selected_counts):
-    blocks, classes = test_content()
+    blocks, classes = test_content(directed=False)
     natural_class = [index for index, (_, _, name) in enumerate(classes) if name == "natural"][0]
 
     # Candidate cost of every shift on every block

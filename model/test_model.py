@@ -437,8 +437,8 @@ def test_generator_reference_values():
 
 def test_content_classes(content):
     blocks, classes = content
-    assert len(blocks) == 256
-    assert len({tuple(samples) for samples in blocks}) == 256
+    assert len(blocks) == 272
+    assert len({tuple(samples) for samples in blocks}) == 272
     assert [name for _, _, name in classes] == [name for name, _, _ in gen_cases.CLASSES]
     assert classes[0][0] == 0
     for (first, count, _), (following, _, _) in zip(classes, classes[1:]):
@@ -448,6 +448,41 @@ def test_content_classes(content):
     assert all(set(samples) == {0, 1023} for samples in named["steps_full"])
     assert any(0 in samples for samples in named["saturation"])
     assert any(1023 in samples for samples in named["saturation"])
+
+
+def landing_margins(samples, shift):
+    # Path sums of both states into each landing of the wide field, state 0 less state 1
+    trellis = rfc_model.run_trellis(samples, shift)
+    margins = []
+    errors = set()
+    for index in range(2, rfc_model.WIDE_LAST_SAMPLE + 1, 2):
+        for choice in (0, 1):
+            sums = []
+            for state in (0, 1):
+                prediction = trellis.state_reconstruction[index - 1][state]
+                _, value, metric = rfc_model.branch(samples[index], prediction, shift, choice, rfc_model.level_bounds(index))
+                sums.append(trellis.state_cost[index - 1][state] + metric)
+                errors.add(abs(samples[index] - value))
+            margins.append(sums[0] - sums[1])
+    return margins, errors
+
+
+def test_rail_landings_decide_near_ties(content):
+    blocks, classes = content
+    first, count, _ = [entry for entry in classes if entry[2] == "rail_landings"][0]
+    assert count == 16
+
+    # Offsets of 1 to 4 codes and errors up to 575 bound every margin by 2 x 4 x 575
+    rising = [landing_margins(samples, 6) for samples in blocks[first:first + 8]]
+    margins = [margin for block_margins, _ in rising for margin in block_margins]
+    errors = set().union(*(block_errors for _, block_errors in rising))
+    assert all(0 < margin < 2 * 4 * 575 for margin in margins)
+    assert set(range(104, 576)) <= errors
+
+    falling = [landing_margins(samples, 6)[0] for samples in blocks[first + 8:first + 16]]
+    margins = [margin for block_margins in falling for margin in block_margins]
+    assert all(-2 * 4 * 575 < margin <= 0 for margin in margins)
+    assert margins.count(0) > 0
 
 
 def test_committed_vectors_match_fresh_generation():

@@ -3,7 +3,8 @@
 # ============================================================================
 
 # The CHECK_ variables come from Makefile.flow, which reads the flow's own
-# settings back from ORFS. A failed or unrunnable item ends with status 1.
+# settings back from ORFS. The database is a placed or a final one, whose
+# wires are then judged too. A failed or unrunnable item ends with status 1.
 
 set failures 0
 set checks 0
@@ -34,6 +35,42 @@ proc layer_number {name} {
     error "check_floorplan: layer $name is not a metal layer"
   }
   return $number
+}
+
+# Segments of a routed net as {layer x0 y0 x1 y1}, a via or patch as a
+# point on its layer. Tcl has no shape iterator over a wire, so the wire's
+# encoding is walked. Decoder opcodes: 0 to 3 start a path, 4 and 5 are
+# points, 6 and 7 vias, 8 a patch and 12 the end.
+proc wire_segments {wire} {
+  set decoder [odb::new_dbWireDecoder]
+  $decoder begin $wire
+  set segments {}
+  set previous {}
+  while {[set opcode [$decoder next]] != 12} {
+    set layer [$decoder getLayer]
+    if {$opcode in {0 1 2 3}} {
+      set previous {}
+      continue
+    }
+    if {$layer eq "NULL"} {
+      odb::delete_dbWireDecoder $decoder
+      error "check_floorplan: wire of [[$wire getNet] getName] has a shape on no layer"
+    }
+    set name [$layer getName]
+    if {$opcode in {4 5}} {
+      lassign [$decoder getPoint] x y
+      if {[llength $previous]} {
+        lappend segments [list $name {*}$previous $x $y]
+      } else {
+        lappend segments [list $name $x $y $x $y]
+      }
+      set previous [list $x $y]
+    } elseif {$opcode in {6 7 8} && [llength $previous]} {
+      lappend segments [list $name {*}$previous {*}$previous]
+    }
+  }
+  odb::delete_dbWireDecoder $decoder
+  return $segments
 }
 
 foreach name {CHECK_LEVEL CHECK_ODB CHECK_SDC CHECK_LIBS CHECK_MAX_LAYER} {
@@ -73,7 +110,7 @@ switch $level {
     set macro_places      {}
     set pin_groups        {}
     set scan_excluded     {u_tap.* *sync*}
-    set scan_stitched     0
+    set scan_stitched     1
     set keepout_size      {30.0 45.0}
     set channel_limit     12.0
     set aspect_range      {1.98 2.02}
@@ -343,14 +380,13 @@ foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
   set wire [$net getWire]
   if {$wire eq "NULL"} continue
-  foreach shape [$wire getShapes] {
-    if {[$shape isVia]} continue
-    if {[layer_number [[$shape getTechLayer] getName]] > $max_number} {
+  foreach segment [wire_segments $wire] {
+    if {[layer_number [lindex $segment 0]] > $max_number} {
       incr high_wires
     }
   }
 }
-report [expr {$high_wires == 0}] layers/wires "$high_wires signal wire shapes above $top_layer"
+report [expr {$high_wires == 0}] layers/wires "$high_wires signal wire segments above $top_layer"
 
 # ============================================================================
 # Supplies and legality
@@ -387,9 +423,11 @@ report [expr {!$placement_error}] legal \
 # ============================================================================
 
 # Every flop outside the level's exclusions is a scan flop with its enable
-# on scan_en. Where the level is stitched, each chain is traced from its
-# scan_in port through buffers, inverters and lockup latches to its
-# scan_out port, counting the scan flops on the way.
+# on scan_en, and none inside them is. Where the level is stitched, each
+# chain is traced from its scan_in port through buffers, inverters, lockup
+# latches and the slices' chains to its scan_out port, counting the scan
+# flops on the way. A slice's chains count as the lengths that the top's
+# stitching read from the slice's database and left on the instance.
 proc signal_iterms {inst io_type} {
   set found {}
   foreach iterm [$inst getITerms] {
@@ -402,8 +440,9 @@ proc signal_iterms {inst io_type} {
   return $found
 }
 
-# Scan successors of a net: SI of a scan flop, D of a lockup latch or a
-# scan_out port, directly or through single-input cells
+# Scan successors of a net: SI of a scan flop, D of a lockup latch, scan_in
+# of a hardened block or a scan_out port, directly or through single-input
+# cells
 proc successors {net depth} {
   set found {}
   foreach port [$net getBTerms] {
@@ -424,7 +463,11 @@ proc successors {net depth} {
       if {$pin eq "D"} {
         lappend found [list latch $iterm]
       }
-    } elseif {$depth < 8 && [llength [signal_iterms $inst INPUT]] == 1 &&
+    } elseif {[[$inst getMaster] isBlock]} {
+      if {[string match scan_in* $pin]} {
+        lappend found [list block $iterm]
+      }
+    } elseif {$depth < 32 && [llength [signal_iterms $inst INPUT]] == 1 &&
               [llength [signal_iterms $inst OUTPUT]] == 1} {
       set next [[lindex [signal_iterms $inst OUTPUT] 0] getNet]
       if {$next ne "NULL"} {
@@ -435,27 +478,85 @@ proc successors {net depth} {
   return $found
 }
 
+# Clock port behind a clock pin, through clock gates and buffers
+proc clock_port {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    foreach port [$net getBTerms] {
+      return [$port getName]
+    }
+    set driver "NULL"
+    foreach other [$net getITerms] {
+      if {[$other getIoType] eq "OUTPUT"} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq "NULL"} break
+    set input [$driver findITerm CLK]
+    if {$input eq "NULL"} {
+      set input [$driver findITerm A]
+    }
+    if {$input eq "NULL"} break
+    set net [$input getNet]
+  }
+  return "none"
+}
+
+# Returns the level's own flops, the flops inside blocks, the lockups, the
+# boundaries and clock changes without a lockup, and the end of the chain.
+# A latch or the port itself may precede a block; a latch must follow one
+# and stand between flops of different clocks.
 proc trace_chain {bterm} {
   set net [$bterm getNet]
   set flops 0
+  set block_flops 0
+  set lockups 0
+  set missing 0
+  set previous port
   for {set step 0} {$step < 100000} {incr step} {
     if {$net eq "NULL"} {
-      return [list $flops "ends on an unconnected net"]
+      return [list $flops $block_flops $lockups $missing "ends on an unconnected net"]
     }
     set next [successors $net 0]
     if {[llength $next] != 1} {
-      return [list $flops "forks or stops after $flops flops ([llength $next] successors)"]
+      set end "forks or stops after $flops flops ([llength $next] successors)"
+      return [list $flops $block_flops $lockups $missing $end]
     }
     lassign [lindex $next 0] kind object
     if {$kind eq "port"} {
-      return [list $flops [$object getName]]
+      return [list $flops $block_flops $lockups $missing [$object getName]]
     }
-    if {$kind eq "flop"} {
+    set inst [$object getInst]
+    if {$kind eq "block"} {
+      if {$previous ni {port latch}} {
+        incr missing
+      }
+      set pin [[$object getMTerm] getName]
+      set lengths [odb::dbStringProperty_find $inst scan_chain_flops]
+      if {![regexp {^scan_in\[(\d+)\]$} $pin -> index] || $lengths eq "NULL" ||
+          [llength [$lengths getValue]] <= $index} {
+        set end "enters [$inst getName]/$pin, whose chain length is not recorded"
+        return [list $flops $block_flops $lockups $missing $end]
+      }
+      incr block_flops [lindex [$lengths getValue] $index]
+      set net [[$inst findITerm "scan_out\[$index\]"] getNet]
+      set previous block
+      continue
+    }
+    set clock [clock_port [$inst findITerm CLK]]
+    if {$kind eq "latch"} {
+      incr lockups
+      set previous latch
+    } else {
+      if {$previous eq "block" || ([string match flop:* $previous] && $previous ne "flop:$clock")} {
+        incr missing
+      }
       incr flops
+      set previous flop:$clock
     }
-    set net [[lindex [signal_iterms [$object getInst] OUTPUT] 0] getNet]
+    set net [[lindex [signal_iterms $inst OUTPUT] 0] getNet]
   }
-  return [list $flops "does not end"]
+  return [list $flops $block_flops $lockups $missing "does not end"]
 }
 
 # Nets of scan_en and of the buffers that repeat it
@@ -473,28 +574,32 @@ for {set index 0} {$index < [llength $enable_nets]} {incr index} {
 
 set scan_flops 0
 set plain_flops {}
+set excluded_scan {}
 set loose_enables 0
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
+  set excluded 0
+  foreach pattern $scan_excluded {
+    if {[string match $pattern [$inst getName]]} {
+      set excluded 1
+    }
+  }
   if {[string match SDF* $master_name]} {
     incr scan_flops
     if {[[$inst findITerm SE] getNet] ni $enable_nets} {
       incr loose_enables
     }
-  } elseif {[regexp {^DFF} $master_name]} {
-    set excluded 0
-    foreach pattern $scan_excluded {
-      if {[string match $pattern [$inst getName]]} {
-        set excluded 1
-      }
+    if {$excluded} {
+      lappend excluded_scan [$inst getName]
     }
-    if {!$excluded} {
-      lappend plain_flops [$inst getName]
-    }
+  } elseif {[regexp {^DFF} $master_name] && !$excluded} {
+    lappend plain_flops [$inst getName]
   }
 }
 report [expr {$scan_flops > 0 && ![llength $plain_flops]}] scan/flops \
   "$scan_flops scan flops, [llength $plain_flops] plain flops outside {$scan_excluded} [lrange $plain_flops 0 2]"
+report [expr {![llength $excluded_scan]}] scan/excluded \
+  "[llength $excluded_scan] scan flops inside {$scan_excluded} [lrange $excluded_scan 0 2]"
 report [expr {$loose_enables == 0}] scan/enable "$loose_enables scan flops with SE off scan_en"
 
 if {!$scan_stitched} {
@@ -502,18 +607,25 @@ if {!$scan_stitched} {
 } else {
   set lengths {}
   set broken {}
+  set total 0
+  set lockups 0
+  set missing 0
   foreach bterm [$block getBTerms] {
     if {![string match scan_in* [$bterm getName]]} continue
-    lassign [trace_chain $bterm] flops end
+    lassign [trace_chain $bterm] flops block_flops chain_lockups chain_missing end
     if {![string match scan_out* $end]} {
       lappend broken "[$bterm getName] $end"
     }
-    lappend lengths $flops
+    lappend lengths [expr {$flops + $block_flops}]
+    incr total $flops
+    incr lockups $chain_lockups
+    incr missing $chain_missing
   }
-  set total [tcl::mathop::+ 0 {*}$lengths]
   report [expr {![llength $broken] && [llength $lengths]}] scan/chains \
     "[llength $lengths] chains, [llength $broken] broken [lrange $broken 0 2]"
   report [expr {$total == $scan_flops}] scan/coverage "$total of $scan_flops scan flops on chains"
+  report [expr {$missing == 0}] scan/lockups \
+    "$lockups lockup latches, $missing slice boundaries or clock changes without one"
   if {[llength $lengths]} {
     set longest [tcl::mathfunc::max {*}$lengths]
     set shortest [tcl::mathfunc::min {*}$lengths]
@@ -553,13 +665,14 @@ if {$level eq "manacor_rfc"} {
     if {[$net getSigType] in {POWER GROUND}} continue
     set wire [$net getWire]
     if {$wire eq "NULL"} continue
-    foreach shape [$wire getShapes] {
-      if {[$shape xMax] > $keepout_x0 && [$shape xMin] < $keepout_x1 && [$shape yMin] < $keepout_y1} {
+    foreach segment [wire_segments $wire] {
+      lassign $segment layer x0 y0 x1 y1
+      if {max($x0, $x1) > $keepout_x0 && min($x0, $x1) < $keepout_x1 && min($y0, $y1) < $keepout_y1} {
         incr wires_inside
       }
     }
   }
-  report [expr {$wires_inside == 0}] keepout/wires "$wires_inside signal wire shapes in the south keep-out"
+  report [expr {$wires_inside == 0}] keepout/wires "$wires_inside signal wire segments in the south keep-out"
 
   set slices {}
   foreach inst [$block getInsts] {

@@ -42,8 +42,8 @@ step model-test       make model-test
 step check-vectors    make check-vectors
 
 # Function checks at both levels
-step slice-function   signoff_step build/ci/rfc_slice.function   signoff/rfc_slice.toml   --only lock,design,bench,mutants
-step top-function     signoff_step build/ci/manacor_rfc.function signoff/manacor_rfc.toml --only lock,design,bench,mutants
+step slice-function   signoff_step build/ci/rfc_slice.function   signoff/rfc_slice.toml   --only lock,design,bench,mutants,coverage
+step top-function     signoff_step build/ci/manacor_rfc.function signoff/manacor_rfc.toml --only lock,design,bench,mutants,coverage
 
 # Slice through global placement
 step slice-place      make slice-place FLOW_CORES="$threads"

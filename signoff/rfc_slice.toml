@@ -56,6 +56,35 @@ name  = "fakeram7_256x32"
 model = ["tb/models/fakeram7_256x32.sv"]
 
 # ============================================================================
+# Scan
+# ============================================================================
+
+# Scan flops replace the flip-flops after the floorplan, and the chains are
+# stitched by location after global placement.
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops and chains are added in the layout; the RTL leaves scan_in unread and ties scan_out low"
+
+# ============================================================================
+# Unread inputs
+# ============================================================================
+
+# Candidate 0 is always enabled, so its enable bit is read by nobody.
+[[allow]]
+what   = "unread_input"
+names  = ["cfg_cand_enable[0]"]
+reason = "candidate 0 is always enabled; the bit is kept so that the enable field matches the candidate count"
+
+# test_mode only matters at the top, where it bypasses the reset synchronizers
+# and holds the clock gates' test enable; the slice has no synchronizer.
+[[allow]]
+what   = "unread_input"
+names  = ["test_mode"]
+reason = "the slice has no synchronizer or test-only logic; the port keeps the slice's interface equal to the top's test signals"
+
+# ============================================================================
 # Faults of the project's own checks
 # ============================================================================
 
@@ -64,3 +93,41 @@ patch   = "tests/faults/row_buffer_unmirrored.patch"
 build   = "make slice-place"
 command = "make slice-check"
 says    = "FAIL macro/fakeram_256x64/pins"
+
+# A stitch that steps over one flop leaves it off every chain. ORFS does not
+# track its hook scripts, so the placement results are removed to run the
+# placement again with the patched stitch.
+[[fault]]
+patch   = "tests/faults/scan_flop_skipped.patch"
+build   = "sh -c 'rm -f build/flow/results/asap7/rfc_slice/base/3_* && make slice-place'"
+command = "make scan-sim-slice SCAN_STAGE=place"
+says    = "scan: FAIL scan flops off the chains"
+
+[[fault]]
+patch   = "tests/faults/slice_valid_unreset.patch"
+command = "make reset-sim-slice"
+says    = "reset: FAIL out_valid"
+
+# Own physical checks. Each build overwrites a built file of the copy with
+# a bad input, and the check on it must fail.
+[[fault]]
+name    = "slvt_everywhere"
+build   = "openroad -no_splash -exit tests/faults/slvt_everywhere.tcl"
+command = "make slvt-share-slice"
+says    = "slvt_share: FAIL rfc_slice"
+needs   = ["build/signoff/rfc_slice/layout/final.odb"]
+
+[[fault]]
+name    = "hot_workload"
+build   = "tclsh tests/faults/hot_workload.tcl"
+command = "make ir-drop-slice"
+says    = "ir_drop: FAIL rfc_slice func"
+needs   = ["build/signoff/rfc_slice/layout/final.odb", "build/signoff/rfc_slice/parasitics/TT.spef",
+           "build/signoff/rfc_slice/power/instances.tsv"]
+
+[[fault]]
+name    = "wire_above_top"
+build   = "openroad -no_splash -exit tests/faults/wire_above_top.tcl"
+command = "make floorplan-final-slice"
+says    = "FAIL layers/wires"
+needs   = ["build/flow/results/asap7/rfc_slice/base/6_final.odb"]
