@@ -35,3 +35,15 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 # The kit's fakeram macros have a LEF and Liberty but no layout, so their
 # cells stay empty in the merged GDS.
 export GDS_ALLOW_EMPTY        = fakeram.*
+
+# ============================================================================
+# Global routing
+# ============================================================================
+
+# The top's centre channel runs at the limit of its tracks. Overflow that
+# global routing leaves is passed to the detailed router, and what remains
+# after it shows in the DRC count instead of stopping the flow.
+ifeq ($(DESIGN_NAME),manacor_rfc)
+export GLOBAL_ROUTE_ARGS      = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+export DETAILED_ROUTE_END_ITERATION = 20
+endif

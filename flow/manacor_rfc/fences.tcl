@@ -36,8 +36,6 @@ if {[llength $slices] != 8} {
 set array_west [tcl::mathfunc::min {*}[lmap box $slices {$box xMin}]]
 set array_east [tcl::mathfunc::max {*}[lmap box $slices {$box xMax}]]
 set array_north [tcl::mathfunc::max {*}[lmap box $slices {$box yMax}]]
-set array_south [tcl::mathfunc::min {*}[lmap box $slices {$box yMin}]]
-set last_column [tcl::mathfunc::max {*}[lmap box $slices {$box xMin}]]
 set halo [expr {int(1.08 * $dbu)}]
 
 # Strips: west and east beside the array down to the south edge, north
@@ -46,19 +44,14 @@ set halo [expr {int(1.08 * $dbu)}]
 set strips [dict create \
   west  [list [list [$core xMin] [$core yMin] [expr {$array_west - $halo}] [expr {$array_north + $halo}]]] \
   east  [list [list [expr {$array_east + $halo}] [$core yMin] [$core xMax] [expr {$array_north + $halo}]]] \
-  north [list [list [$core xMin] [expr {$array_north + $halo}] [$core xMax] [$core yMax]]] \
-  south [list [list $last_column [$core yMin] [$core xMax] [expr {$array_south - $halo}]]]]
+  north [list [list [$core xMin] [expr {$array_north + $halo}] [$core xMax] [$core yMax]]]]
 
 # Members by name. The east strip holds the merger's output stage, whose
-# enables follow cmp_ready. Left free, the merger's FIFO (1,032 flops and
-# their write enables) filled the east end of the centre channel, which
-# then overflowed in global routing; it goes into the south band beneath
-# the last column of slices, beside the east strip.
+# enables follow cmp_ready; its FIFO is left free to sit beside it.
 set units [dict create \
   west  {u_distributor.*} \
   east  {u_merger/cmp_* u_merger/out_* u_merger/fifo_count_q* u_merger/read_pointer_q*} \
-  north {u_axi_regs.* u_axi_reset_sync.* u_tap.* u_bist_sequencer.*} \
-  south {u_merger/fifo_q*}]
+  north {u_axi_regs.* u_axi_reset_sync.* u_tap.* u_bist_sequencer.*}]
 
 # The core reset register gates pix_ready in the west and cmp_valid in the
 # east, and the status unit gathers the idle flags of the slices, the
