@@ -15,46 +15,46 @@ the cases S1 to S5. The findings, their fixes and the test or run that covers
 each are given in the following table. Bench runs are named by their
 plusargs.
 
-=====  ==========================================  ========  ========================================  ==========================================
-ID     Failing case                                Severity  Fix                                       Covered by
-=====  ==========================================  ========  ========================================  ==========================================
+=====  ===========================================  ========  ========================================  ==========================================
+ID     Failing case                                 Severity  Fix                                       Covered by
+=====  ===========================================  ========  ========================================  ==========================================
 R1     Eight back-to-back beats put 1,280 bits      high      one-block staging buffer per slice, one   bench test=hold and test=workload,
-       into a slice that writes 64 bits a cycle                credit per block and slot, ingest at the  staging overflow assertion in ingest
-                                                               lowest port priority
+       into a slice that writes 64 bits a cycle               credit per block and slot, ingest at the  staging overflow assertion in ingest
+                                                              lowest port priority
 R2     Partial groups at frame ends each take a     medium    one round robin across frames, pass       bench test=frames (1, 5, 33, 100 blocks)
-       full 512-cycle pass                                     starts with the blocks that are in
+       full 512-cycle pass                                    starts with the blocks that are in
 R3     rst_n just before the status capture         high      request held until the result is loaded,  bench test=bist_stuck (rst_n around the
-       turns a fail into a pass, a start during                result captured into tck registers        capture, start during rst_n)
+       turns a fail into a pass, a start during               result captured into tck registers        capture, start during rst_n)
        rst_n is lost
 R4     A TRST pulse with TCK stopped leaves the     high      TAP controller and IR cleared             bench test=reset_tap, with a stuck bit in
-       BIST instruction active                                 asynchronously by trst_n                 every SRAM, so that the status that
+       BIST instruction active                                asynchronously by trst_n                  every SRAM, so that the status that
                                                                                                         trst_n clears is not zero
 R5     A registered ready accepts a beat in         high      synchronized reset gates every ready and  bench test=reset_core, test=reset_axi,
-       reset, gated registers miss a sync reset                valid, forces clock gates open            test=reset_all, four-state reset run
+       reset, gated registers miss a sync reset               valid, forces clock gates open            test=reset_all, four-state reset run
 R6     A 36 um centre spine is a channel three      high      slice array on a 45 um south band that    own floorplan check in CI
-       times the 12 um limit                                   holds the keep-out
+       times the 12 um limit                                  holds the keep-out
 R7     A divided aclk in shift mode loses every     high      aclk delivered undivided in shift,        scan shift simulation with aclk = clk
-       second bit of chains into the aclk domain               stated in the integration notes
+       second bit of chains into the aclk domain              stated in the integration notes
 R8     The centre channel needs 113% of its M4      medium    output bus cut to 64 bits, scan and       top global route congestion map
-       and M6 tracks                                           north-bound nets on M7
+       and M6 tracks                                          north-bound nets on M7
 R9     Trellis stage 3 holds a subtraction and a    medium    error formed from the residual in stage   placed timing of the slice at SS
-       square (about 950 ps at SS)                             2, stage 3 holds only the square
+       square (about 950 ps at SS)                            2, stage 3 holds only the square
 R10    A 1.8% top IR share holds only at low        medium    0.3% slice and 2.1% top, bumps modelled   signoff ir at both levels, own IR run at
-       power density                                           as pad-sized sources on M8 and M9         1.25 x the worse workload
+       power density                                          as pad-sized sources on M8 and M9         1.25 x the worse workload
 S1     An asynchronous reset assertion changes      high      resets synchronized in assertion and      bench test=reset_core and test=reset_axi,
-       pix_ready inside the encoder's setup                    release, ports gated by register outputs  crossings check
+       pix_ready inside the encoder's setup                   release, ports gated by register outputs  crossings check
        window
 S2     A core reset in mid-block leaves both        high      both neighbours abandon a partial block   bench test=reset_core at every beat
-       streams misaligned                                      and restart at beat 0, stated in the      position of both streams
-                                                               interface specification
+       streams misaligned                                     and restart at beat 0, stated in the      position of both streams
+                                                              interface specification
 S3     clk to aclk pin skew breaks hold on          medium    20 ps maximum skew in the integration     SDC inter-clock uncertainty in every mode
-       crossings between the related clocks                    notes, added to the inter-clock
-                                                               uncertainty both ways
+       crossings between the related clocks                   notes, added to the inter-clock
+                                                              uncertainty both ways
 S4     test_mode on the ICG test enable hides       medium    ICG test enable driven by scan_en         clock gate wrapper, capture-mode timing
        stuck clock-gate enables from scan
 S5     A core reset just after BIST ends clears     high      done and fail bits kept out of rst_n      bench test=bist_stuck (rst_n in each cycle
-       the fail bits before the TAP loads them                 until the TAP has loaded them             around the capture)
-=====  ==========================================  ========  ========================================  ==========================================
+       the fail bits before the TAP loads them                until the TAP has loaded them             around the capture)
+=====  ===========================================  ========  ========================================  ==========================================
 
 2. Checked and found to hold
 ============================

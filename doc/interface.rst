@@ -16,10 +16,10 @@ named in its row.
 ==================  ====  =====  =======  ====================================
 Port                Dir   Width  Clock    Function
 ==================  ====  =====  =======  ====================================
-clk                 in    1              core clock, 888.8 ps
-aclk                in    1              register clock, clk divided by 2,
+clk                 in    1               core clock, 888.8 ps
+aclk                in    1               register clock, clk divided by 2,
                                           edge-aligned
-tck                 in    1              TAP clock, 10 ns, asynchronous
+tck                 in    1               TAP clock, 10 ns, asynchronous
 rst_n               in    1      async    core reset, active low
 aresetn             in    1      async    register reset, active low
 trst_n              in    1      async    TAP reset, active low

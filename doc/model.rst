@@ -67,29 +67,35 @@ the algorithm as specified, and the model keeps it.
 2. Test content
 ===============
 
-The project's own test content holds 256 blocks in nine classes, made by
+The project's own test content holds 272 blocks in ten classes, made by
 ``model/gen_cases.py`` from a SplitMix64 generator with a fixed seed for each
 class. The generator is part of the script, so the content does not depend on
 the Python or NumPy version. The classes stand in the order of the following
 table.
 
-=====  =====  ============  ========================================================
-First  Count  Class         Content
-=====  =====  ============  ========================================================
-0      16     flat          constant blocks, including 0, 1023, 511 and 512
-16     16     ramp_slow     ramps of 0.05 to 2 per sample, rising and falling
-32     16     ramp_steep    ramps of 6 to 72 per sample that run into the rails
-48     16     noise_small   a constant with noise of 1 to 6 codes
-64     16     noise_large   uniform noise over the whole range, or 48 to 400 codes
-80     24     edges         one to six steps between random levels, half with
-                            noise of one code
-104    16     steps_full    square waves between 0 and 1023 with periods of 2 to
-                            128 samples, then single steps at samples 1, 2, 37,
-                            118, 119, 120, 121 and 127, both polarities
-120    16     saturation    content held at or driven into 0 and 1023
-136    120    natural       two to four low-frequency cosines with noise of one
-                            to three codes, from smooth to textured
-=====  =====  ============  ========================================================
+=====  =====  =============  ========================================================
+First  Count  Class          Content
+=====  =====  =============  ========================================================
+0      16     flat           constant blocks, including 0, 1023, 511 and 512
+16     16     ramp_slow      ramps of 0.05 to 2 per sample, rising and falling
+32     16     ramp_steep     ramps of 6 to 72 per sample that run into the rails
+48     16     noise_small    a constant with noise of 1 to 6 codes
+64     16     noise_large    uniform noise over the whole range, or 48 to 400 codes
+80     24     edges          one to six steps between random levels, half with
+                             noise of one code
+104    16     steps_full     square waves between 0 and 1023 with periods of 2 to
+                             128 samples, then single steps at samples 1, 2, 37,
+                             118, 119, 120, 121 and 127, both polarities
+120    16     saturation     content held at or driven into 0 and 1023
+136    120    natural        two to four low-frequency cosines with noise of one
+                             to three codes, from smooth to textured
+256    16     rail_landings  full-scale steps from a rail that make large squared
+                             errors decide near ties in the survivor compare, both
+                             polarities
+=====  =====  =============  ========================================================
+
+The class rail_landings is directed at the RTL and is left out of the step
+table sweep of section 4, which uses the first 256 blocks.
 
 3. Vector files
 ===============

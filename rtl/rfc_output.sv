@@ -121,11 +121,21 @@ module rfc_output import rfc_pkg::*; (
   // ==========================================================================
 
   // Registers start unknown at power-up, and the reset is synchronized,
-  // so the checks hold from the first reset on.
-  logic reset_seen = 1'b0;
+  // so a random start can pull rst_n low for a cycle or two. The checks
+  // hold once rst_n has been low for four cycles in a row.
+  logic [2:0] reset_cycles = '0;
+  logic       reset_seen   = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (rst_n) begin
+      reset_cycles <= '0;
+    end else if (reset_cycles != 3'd4) begin
+      reset_cycles <= reset_cycles + 3'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_cycles == 3'd4) begin
       reset_seen <= 1'b1;
     end
   end

@@ -2,9 +2,9 @@
 .. r01_first_synthesis.rst  Cell count at the first synthesis
 .. ============================================================================
 
-=====================================
+======================================
 Run r01: cell count at first synthesis
-=====================================
+======================================
 
 The slice was synthesized by the project's flow (ORFS, hierarchical, no ABC
 mapping of adders, LVT, RVT and SLVT allowed, WC Liberty) at each value of

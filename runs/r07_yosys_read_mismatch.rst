@@ -2,9 +2,9 @@
 .. r07_yosys_read_mismatch.rst  RTL as Yosys reads it failed the bench
 .. ============================================================================
 
-=============================================
+===============================================
 Run r07: RTL as Yosys reads it failed the bench
-=============================================
+===============================================
 
 The first mutant run at both levels stopped before drawing a mutant,
 because the bench failed with no mutant on the RTL as Yosys reads it
