@@ -7,7 +7,7 @@ PYTHON   ?= python3
 SIGNOFF  ?= signoff
 LEVELS   := rfc_slice manacor_rfc
 
-.PHONY: all test ci model-test vectors check-vectors bench mutants early signoff clean
+.PHONY: all test ci model-test vectors check-vectors bench mutants early signoff signoff-views clean
 
 all: test
 
@@ -57,9 +57,18 @@ signoff:
 	status=0; \
 	for level in $(LEVELS); do \
 	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/$$level || status=1; \
+	  $(MAKE) signoff-views LEVEL=$$level; \
 	done; \
 	$(MAKE) -k scan-sim reset-sim own-checks || status=1; \
 	exit $$status
+
+# The own checks and their faults read a level's final layout, netlist,
+# parasitics and power from a copy of its last sign-off run, since every run
+# empties its own folder first.
+signoff-views:
+	rm -rf build/signoff-views/$(LEVEL)
+	mkdir -p build/signoff-views/$(LEVEL)
+	cp -r build/signoff/$(LEVEL)/layout build/signoff/$(LEVEL)/parasitics build/signoff/$(LEVEL)/power build/signoff-views/$(LEVEL)/
 
 # ----------------------------------------------------------------------------
 # Continuous integration

@@ -102,6 +102,7 @@ patch   = "tests/faults/scan_flop_skipped.patch"
 build   = "sh -c 'rm -f build/flow/results/asap7/rfc_slice/base/3_* && make slice-place'"
 command = "make scan-sim-slice SCAN_STAGE=place"
 says    = "scan: FAIL scan flops off the chains"
+needs   = ["build/flow/results/asap7/rfc_slice/base/3_place.odb"]
 
 [[fault]]
 patch   = "tests/faults/slice_valid_unreset.patch"
@@ -115,15 +116,15 @@ name    = "slvt_everywhere"
 build   = "openroad -no_splash -exit tests/faults/slvt_everywhere.tcl"
 command = "make slvt-share-slice"
 says    = "slvt_share: FAIL rfc_slice"
-needs   = ["build/signoff/rfc_slice/layout/final.odb"]
+needs   = ["build/signoff-views/rfc_slice/layout/final.odb"]
 
 [[fault]]
 name    = "hot_workload"
 build   = "tclsh tests/faults/hot_workload.tcl"
 command = "make ir-drop-slice"
 says    = "ir_drop: FAIL rfc_slice func"
-needs   = ["build/signoff/rfc_slice/layout/final.odb", "build/signoff/rfc_slice/parasitics/TT.spef",
-           "build/signoff/rfc_slice/power/instances.tsv"]
+needs   = ["build/signoff-views/rfc_slice/layout/final.odb", "build/signoff-views/rfc_slice/parasitics/TT.spef",
+           "build/signoff-views/rfc_slice/power/instances.tsv"]
 
 [[fault]]
 name    = "wire_above_top"

@@ -6,7 +6,7 @@
 # slice's slow-corner SPEF is multiplied by ten, which slows the slices'
 # own clock trees against the top's registers. It overwrites the SPEF, so
 # it is run only in signoff's copy.
-set spef build/signoff/rfc_slice/parasitics/SS.spef
+set spef build/signoff-views/rfc_slice/parasitics/SS.spef
 set source [open $spef]
 set target [open $spef.heavy w]
 while {[gets $source line] >= 0} {

@@ -5,7 +5,7 @@
 # Deliberate test bug for ir_drop.tcl: each instance's power in sign-off's
 # table of the slice's workload is multiplied by 30. It overwrites the
 # table, so it is run only in signoff's copy.
-set table build/signoff/rfc_slice/power/instances.tsv
+set table build/signoff-views/rfc_slice/power/instances.tsv
 set stream [open $table]
 set lines [split [string trimright [read $stream] \n] \n]
 close $stream

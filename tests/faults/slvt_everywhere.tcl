@@ -5,7 +5,7 @@
 # Deliberate test bug for slvt_share.tcl: every cell of the final slice
 # that has an SLVT twin in the database's libraries becomes that twin. It
 # overwrites the database, so it is run only in signoff's copy.
-read_db build/signoff/rfc_slice/layout/final.odb
+read_db build/signoff-views/rfc_slice/layout/final.odb
 set swapped 0
 foreach inst [[ord::get_db_block] getInsts] {
   set name [[$inst getMaster] getName]
@@ -16,4 +16,4 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 puts "slvt_everywhere: $swapped cells swapped"
-write_db build/signoff/rfc_slice/layout/final.odb
+write_db build/signoff-views/rfc_slice/layout/final.odb

@@ -5,7 +5,7 @@
 # Deliberate test bug for flat_timing.tcl: the first forty nets of the
 # slice's slow-corner SPEF lose their parasitics. It overwrites the SPEF,
 # so it is run only in signoff's copy.
-set spef build/signoff/rfc_slice/parasitics/SS.spef
+set spef build/signoff-views/rfc_slice/parasitics/SS.spef
 set source [open $spef]
 set target [open $spef.gap w]
 set dropped 0
