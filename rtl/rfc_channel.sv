@@ -85,13 +85,20 @@ module rfc_channel
 
   // Word return
   // Only one slice drives its words at a time and idle slices drive zeros,
-  // so the returned words are merged by OR.
+  // so the returned words are merged by OR. The merge runs along the channel
+  // one column of slices (2c and 2c + 1) at a time, so that 64 bits pass any
+  // point of it. Synthesis folded a single OR into wide gates that drew the
+  // words of four slices side by side (r09); keep holds each column's result.
+  (* keep *) logic [NUM_SLICES/2-1:0][WORD_BITS-1:0] column_data;
+
   always_comb begin
-    merged_data = '0;
-    for (int s = 0; s < NUM_SLICES; s++) begin
-      merged_data = merged_data | slice_out_data[s];
+    column_data[0] = slice_out_data[0] | slice_out_data[1];
+    for (int c = 1; c < NUM_SLICES / 2; c++) begin
+      column_data[c] = column_data[c - 1] | slice_out_data[2 * c] | slice_out_data[2 * c + 1];
     end
   end
+
+  assign merged_data = column_data[NUM_SLICES/2-1];
 
   // Slice reset stage
   always_ff @(posedge clk) begin
