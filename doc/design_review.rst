@@ -11,9 +11,9 @@ Manacor-RFC design review
 
 The plan was reviewed before design work against the requirements alone,
 with each fault shown by a concrete case. A second reading of the plan added
-the cases S1 to S5. The findings, their fixes and the test or run that covers
-each are given in the following table. Bench runs are named by their
-plusargs.
+the cases S1 to S5, and the design work found the cases D1 to D3. The
+findings, their fixes and the test or run that covers each are given in the
+following table. Bench runs are named by their plusargs.
 
 =====  ===========================================  ========  ========================================  ==========================================
 ID     Failing case                                 Severity  Fix                                       Covered by
@@ -54,6 +54,18 @@ S4     test_mode on the ICG test enable hides       medium    ICG test enable dr
        stuck clock-gate enables from scan
 S5     A core reset just after BIST ends clears     high      done and fail bits kept out of rst_n      bench test=bist_stuck (rst_n in each cycle
        the fail bits before the TAP loads them                until the TAP has loaded them             around the capture)
+D1     Registers start at random in gate            medium    assertions hold once rst_n has been low   signoff gatesim at the slice (three random
+       simulation, and the synchronized reset arms            for four cycles in a row                  starts and all ones)
+       the assertions before it has reached the
+       slices
+D2     The OR of the returned words folds into      high      words merged one column at a time; the    run r09, overflow map of the top
+       wide gates and the merger FIFO fills the               FIFO's place is still open
+       channel's east end, so top global routing
+       overflows
+D3     A serpentine scan order links flops on       medium    chains grouped by clock gate halve the    run r10, floorplan check on the final
+       different clock branches, which takes 4,000            buffers, not yet adopted                  slice
+       hold buffers and lifts slice utilization to
+       59.9%
 =====  ===========================================  ========  ========================================  ==========================================
 
 2. Checked and found to hold

@@ -68,3 +68,35 @@ failed on the following, each with its cause and fix:
 * record: no runs/signoff.csv existed yet.
 
 The mutant bar stayed open at 24 of 30, as listed in signoff/pending.
+
+3. Second route
+===============
+
+The slice was built again from synthesis at commit e1fcc5a, with the
+buffered scan outputs, and took 38 minutes to GDS. Detailed routing again
+ended with no violation. The sign-off run recorded in runs/signoff.csv ran
+on this layout. It started on the RTL of commit aafb60a, whose changes since
+e1fcc5a touch only assertions, and the top's word return (commit a11cd13)
+changed while it ran, so its later checks read that version. The slice holds
+neither change. It gave the following figures.
+
+=====================================  ==========
+Figure                                 Value
+=====================================  ==========
+Setup slack, every mode, SS            +17.1 ps
+Hold slack, every mode, FF             +9.7 ps
+Clock latency (mean), SS               247 ps
+Clock skew                             48.4 ps
+Utilization (with SRAMs)               59.9%
+Placed cells                           32,328
+Power, workload                        23.3 mW
+Static drop                            0.36%
+DRC (kit deck), LVS                    0, pass
+=====================================  ==========
+
+Gate simulation, equivalence, the RTL match, structure and the electrical
+checks now pass. The run fails on the static drop (0.35% on VDD and 0.36% on
+VSS against 0.3%, at a clock leaf buffer beside the survivor SRAM, where the
+first route read 0.19%) and on one fault entry, whose check fails without
+the fault on the utilization target. Both stand in signoff/pending, with
+the mutant draw.

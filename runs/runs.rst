@@ -13,7 +13,11 @@ is the standard cell area without taps, at the top without the slices. A
 dash marks a figure that the stage does not give, and the commit is that of
 the RTL (r03 ran before the packer and survivor edits of 72247ce), and
 the flow scripts of r02 to r06 were not yet committed. Runs r03 to r05 are recorded
-together in r03_top_fences, the others each under their own name.
+together in r03_top_fences, the others each under their own name. From
+r08 on, a routed stage gives the slack of its sign-off run. For r09, setup
+is from placement and hold from the clock tree's repair, and the overflow
+is the count of overflowed gcells at the tenth iteration of global routing.
+r10 was a trial of the stitching order and was not adopted.
 
 =====  ===========  ==========  ========  ========  ========  ========  =====  ==========  ========
 Run    Level        Stage       WNS       TNS       Hold      Overflow  DRC    Area (um2)  Commit
@@ -25,4 +29,7 @@ r04    manacor_rfc  legalize    failed    --        --        --        --     -
 r05    manacor_rfc  legalize    failed    --        --        --        --     --          72247ce
 r06    manacor_rfc  placement   -2.7      -2.7      -6.9      --        --     1,845       72247ce
 r07    both         RTL read    failed    --        --        --        --     --          62fea55
+r08    rfc_slice    routed      +17.1     0         +9.7      0         0      4,610       e1fcc5a
+r09    manacor_rfc  global rt.  +18.4     0         +14.9     9,315     --     --          a11cd13
+r10    rfc_slice    clock tree  +22.7     0         -1.2      --        --     --          edae543
 =====  ===========  ==========  ========  ========  ========  ========  =====  ==========  ========
