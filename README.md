@@ -36,9 +36,9 @@ measured figure, with the run or check that measured it.
 | Hold at FF                     | >= 0                     | slice +9.7 ps routed, every mode; top not routed        | signoff                |
 | Throughput                     | <= 16 cycles a block     | 16.0 cycles a block (bench workload)                    | bench                  |
 | Cells, slice                   | about 25,000             | 27,246 synthesized, 32,052 placed with tree and repair  | signoff size, r08      |
-| Cells, top                     | about 12,000             | 13,105 placed (r06)                                     | r06                    |
+| Cells, top                     | about 12,000             | 13,526 placed with scan and lockups, taps aside         | r09                    |
 | NUM_CANDIDATES                 | 2 to 4, nearest size     | 2                                                       | r01                    |
-| SLVT share                     | <= 25% of cells          | slice 19.3% routed; top 21.8% placed                    | slvt-share, r06        |
+| SLVT share                     | <= 25% of cells          | slice 19.3% routed; top 22.5% placed                    | slvt-share, r09        |
 | Slice utilization              | 54%                      | 54.0% placed, 59.9% routed (4,000 hold buffers)         | floorplan-final, r10   |
 | Channels between slices        | <= 12 um                 | 11.99 um                                                | floorplan check        |
 | Outline                        | 2:1                      | 495.72 x 247.86 um                                      | r06                    |
@@ -74,11 +74,12 @@ Closed:
   routed slice, sign-off run whole
 - scan: slice chains and the top's 128 chains through the slices with
   lockup latches, buffered scan outputs, and a scan shift simulation that
-  passes through every chain of both levels
-- own checks: scan shift and four-state reset simulations, flat timing,
-  clock skew across levels, SLVT share, static IR at 1.25 times the worse
-  workload, congestion map and floorplan targets on final databases, each
-  with a fault entry
+  passes through every chain of the slice's final netlist and of the top's
+  placed netlist
+- own checks, each with a fault entry: scan shift and four-state reset
+  simulations, flat timing, clock skew across levels, SLVT share, static IR
+  at 1.25 times the worse workload, congestion map and floorplan targets on
+  final databases. Those of the top wait on its routing
 
 Open, and why:
 
