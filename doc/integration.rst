@@ -49,7 +49,18 @@ drop a partly received block when rst_n is asserted.
 Scan mode needs test_mode = 1 for both shift and capture, and scan_en = 1 for
 shift. All three clocks run at 10 ns in shift. Capture runs at speed with the
 functional clocks. In test mode the reset synchronizers are bypassed, so the
-tester controls rst_n and aresetn directly.
+tester controls rst_n and aresetn directly. They are held high while the
+chains shift, and trst_n is held low, which keeps the TAP, whose flops are
+on no chain, in Test-Logic-Reset.
+
+The top has 128 chains (scan_in and scan_out bits of the same index), each
+of 372 or 373 flops, and each passes through one chain of one slice:
+chains 16k to 16k + 15 run through slice k. The scan flops have an
+inverting output only, so a chain inverts its data when it holds an odd
+number of flops. Lockup latches at every slice boundary and at the change
+from clk to aclk hold data for half a cycle and add no shift cycle. The
+exact length and polarity of each chain are printed by the scan shift
+simulation of the final netlists (make scan-sim).
 
 3.2 Memory BIST
 ---------------
