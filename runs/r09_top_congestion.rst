@@ -27,9 +27,10 @@ of 229.5 ps, comes nearest the mean of the top's registers:
 
 The top's own tree has a mean insertion delay of about 452 ps at SS. After
 the tree, 1,775 hold buffers went in, and four setup endpoints were left at
--108.6 ps. All four are scan inputs of AXI registers behind the clk-to-aclk
-lockup latch, which the flow's own mode times at the functional periods;
-sign-off times them only in the shift mode at 100 MHz.
+-108.6 ps (-129.9 ps in run E). The worst is the scan input of an AXI
+register behind the clk-to-aclk lockup latch, a path that the flow's own
+mode times at the functional periods and sign-off only in the shift mode
+at 100 MHz. The other three were not read.
 
 2. Global routing
 =================
@@ -62,11 +63,41 @@ In run B, the FIFO's buses crossed the south row of slices on M7, and 10,502
 of the overflowed gcells were M7 gcells under the top's M7 straps, which
 have no vertical capacity.
 
+A fifth run (E) placed the top with the returned words merged one column
+at a time (commit a11cd13). Placed setup slack rose to +18.4 ps, and the
+overflowed gcells at the tenth iteration fell from 11,153 to 9,315 (4,838
+against 7,637 at the fifteenth). After two rounds of 30 iterations the
+router gave up with the overflow below and handed it on:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             1232209        222618           18.07%             5 /  2 / 5656
+   M3             1460399        231588           15.86%             1 /  3 / 3924
+   M4             1142642        155108           13.57%             6 /  1 / 1059
+   M5             1053225        115644           10.98%             1 /  2 / 608
+   M6              719516         64651            8.99%             7 /  0 / 1940
+   M7              636801          8987            1.41%             0 /  1 / 317
+   Total          6244792        798596           12.79%            20 /  9 / 13504
+   [WARNING GRT-0115] Global routing finished with congestion.
+
+The whole die uses 12.8% of its tracks, so the overflow is local. The map
+(runs/pictures/manacor_rfc_overflow.png, drawn by ``make overflow-map`` from
+the router's report at the tenth iteration of its second round) puts it at
+the east end of the centre channel and along the edges of the last
+column's slices, around the merger.
+
+.. image:: pictures/manacor_rfc_overflow.png
+
 3. Next
 =======
 
-The channel's horizontal demand must fall below its tracks. The fix to be
-made in the RTL and floorplan is a word return that is merged one column of
-slices at a time along the channel, so that 64 bits pass any point, and a
-merger FIFO outside the channel with room for its buses. Run D continues with the overflow handed
-to the detailed router, whose violations the DRC count will show.
+The channel's horizontal demand must fall below its tracks. Run E merges
+the returned words one column of slices at a time, so that 64 bits pass any
+point of the channel, and that cut the overflow by a third. What remains is
+the merger's FIFO beside the channel's east end. It needs room outside the
+channel for itself and its buses, which the floorplan must make, for
+example with a wider east strip or with a column of the south band kept for
+it. Run D was stopped once run E had the newer RTL. Run E went on with the
+overflow handed to the detailed router, which had not finished when this
+record was written.
