@@ -129,6 +129,7 @@ Other targets are listed in the following table.
 | `make scan-sim`     | scan shift simulation through every chain             |
 | `make reset-sim`    | four-state reset simulation of both levels            |
 | `make own-checks`   | flat timing, skew, SLVT, IR, congestion, floorplan    |
+| `make overflow-map` | map of the top's global-route overflow report         |
 | `make signoff`      | every level to GDS, sign-off and the own checks       |
 
 ## Tools
