@@ -271,12 +271,32 @@ sequencer and the clock and reset entry. The centre channel carries the
 pipeline registers. Scan and other north-bound nets leave the channel on M7
 over the slices.
 
-With slice width w and height h, the top is 4w + 3 x 12 + 2 x 10 wide and
-45 + 2h + 12 + 10 high, and the 2:1 ratio gives w = h + 18.5. The row buffer
-sits in the slice's south-west corner with its pins facing east, and the
-survivor memory in the south-east corner with its pins facing west. The
-trellis stands between them, and all slice pins are on the north edge. The
-slice size is set from the first synthesis at 54% utilization.
+With slice width w and height h, the top is 4w + 3 x 12 + 10 + 30 wide and
+45 + 2h + 12 + 21 high, and the 2:1 ratio gives w = h + 20. The east strip
+is 30 um wide because the merger's FIFO (eight entries of 129 bits) and its
+output stage take about 950 um2 of cells, which neither a 10 um strip nor
+the east end of the centre channel can hold. The row buffer sits in the
+slice's south-west corner with its pins facing east, and the survivor memory
+in the south-east corner with its pins facing west. The trellis stands
+between them, and all slice pins are on the north edge. The slice's core is
+sized so that its utilization stays near 54% once the clock tree and its
+hold buffers are in, at about 51.5% after placement and 55% after the tree.
+
+The sizes in whole sites and rows are given in the following table.
+
+==========================  ===================
+Item                        Size (um)
+==========================  ===================
+Slice outline               112.536 x 92.61
+Slice core                  110.376 x 90.45
+Top outline                 525.96 x 262.98
+West strip                  9.99
+Channels between columns    11.988
+East strip                  29.862
+South band                  45.09
+Centre channel              11.88
+North strip                 20.79
+==========================  ===================
 
 Slices route on M1 to M6, with M1 and M2 rails, M5 and M6 straps and supply
 pins on M6. The top routes on M1 to M7, with M7 straps over the slices joined

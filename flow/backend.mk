@@ -40,10 +40,8 @@ export GDS_ALLOW_EMPTY        = fakeram.*
 # Global routing
 # ============================================================================
 
-# The top's centre channel runs at the limit of its tracks. Overflow that
-# global routing leaves is passed to the detailed router, and what remains
-# after it shows in the DRC count instead of stopping the flow.
+# The top's congestion is reported every five of its extra iterations, for
+# the overflow map of the centre channel.
 ifeq ($(DESIGN_NAME),manacor_rfc)
-export GLOBAL_ROUTE_ARGS      = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
-export DETAILED_ROUTE_END_ITERATION = 20
+export GLOBAL_ROUTE_ARGS      = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
 endif

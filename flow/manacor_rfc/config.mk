@@ -23,11 +23,14 @@ export FAST_LIB_FILES         = $(BC_NLDM_LIB_FILES) $(SLICE_VIEWS)/rfc_slice_fa
 # Floorplan
 # ============================================================================
 
-# Outline from the slice: 4 slices and 3 channels of 11.988 um wide with
-# strips of 9.99 um, 2 slices, the 45.09 um south band, an 11.88 um channel
-# and a 9.99 um north strip high, in whole sites and rows (2:1 exactly).
-export DIE_AREA               = 0 0 495.72 247.86
-export CORE_AREA              = 1.08 1.08 494.64 246.78
+# Outline from the slice: 4 slices and 3 channels of 11.988 um wide between
+# a 9.99 um west strip and a 29.862 um east strip, 2 slices, the 45.09 um
+# south band, an 11.88 um channel and a 20.79 um north strip high, in whole
+# sites and rows (2:1 exactly). The east strip holds the merger with its
+# FIFO of 1,032 flops, which overfilled the centre channel's east end when
+# the strip was 10 um wide (run r09).
+export DIE_AREA               = 0 0 525.96 262.98
+export CORE_AREA              = 1.08 1.08 524.88 261.9
 export FOOTPRINT_TCL          = $(RFC_ROOT)/flow/manacor_rfc/pins.tcl
 export POST_FLOORPLAN_TCL     = $(RFC_ROOT)/flow/manacor_rfc/floorplan.tcl
 export MACRO_PLACEMENT_TCL    = $(RFC_ROOT)/flow/manacor_rfc/macros.tcl
@@ -52,9 +55,8 @@ export SLICE_DATABASE        ?= $(abspath $(SLICE_VIEWS)/../results/asap7/rfc_sl
 
 export PRE_DETAIL_PLACE_TCL   = $(RFC_ROOT)/flow/manacor_rfc/fence_release.tcl
 
-# The global placer overfills the east end of the centre channel with the
-# merger's FIFO, so legalizing may move cells up to 100 um, into the south
-# band past the slices.
+# Once the fences are released, legalizing moves cells out of the crowded
+# parts of the channels, up to 46 um in run r11.
 export DETAIL_PLACEMENT_ARGS  = -max_displacement {120 100}
 export POST_DETAIL_PLACE_TCL  = $(RFC_ROOT)/flow/place.tcl
 

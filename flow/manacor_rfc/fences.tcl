@@ -46,11 +46,10 @@ set strips [dict create \
   east  [list [list [expr {$array_east + $halo}] [$core yMin] [$core xMax] [expr {$array_north + $halo}]]] \
   north [list [list [$core xMin] [expr {$array_north + $halo}] [$core xMax] [$core yMax]]]]
 
-# Members by name. The east strip holds the merger's output stage, whose
-# enables follow cmp_ready; its FIFO is left free to sit beside it.
+# Members by name. The east strip holds the whole merger, its FIFO too.
 set units [dict create \
   west  {u_distributor.*} \
-  east  {u_merger/cmp_* u_merger/out_* u_merger/fifo_count_q* u_merger/read_pointer_q*} \
+  east  {u_merger/*} \
   north {u_axi_regs.* u_axi_reset_sync.* u_tap.* u_bist_sequencer.*}]
 
 # The core reset register gates pix_ready in the west and cmp_valid in the

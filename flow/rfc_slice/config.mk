@@ -18,12 +18,13 @@ export ADDITIONAL_LIBS        = $(SRAM_LIBS)
 # ============================================================================
 
 # Synthesis with two candidates gave 3,800 um2 of cells besides 1,053 um2
-# of SRAM, and placement trims about 5%. Scan flops add 420 um2 (SDFHx1 is
-# 0.27 um wider than DFFHQNx1, 5,716 times), so the core holds 54% at
-# 9,516 um2. The top's 2:1 outline asks for a width of the height plus
-# 19.5 um. Width and height are whole sites and rows.
-export DIE_AREA               = 0 0 109.944 90.45
-export CORE_AREA              = 1.08 1.08 108.864 89.37
+# of SRAM, and scan flops add 420 um2 (SDFHx1 is 0.27 um wider than
+# DFFHQNx1, 5,716 times). A core of 9,516 um2 held 54% at placement, and
+# the tree's hold buffers on scan and SRAM inputs took it to 57.7% (run
+# r10). The core is sized at 9,984 um2, for about 51.5% at placement and
+# 55% after the tree. Width and height are whole sites and rows.
+export DIE_AREA               = 0 0 112.536 92.61
+export CORE_AREA              = 1.08 1.08 111.456 91.53
 export FOOTPRINT_TCL          = $(RFC_ROOT)/flow/rfc_slice/pins.tcl
 export MACRO_PLACEMENT_TCL    = $(RFC_ROOT)/flow/rfc_slice/macros.tcl
 export MACRO_PLACE_HALO       = 2 2

@@ -2,12 +2,12 @@
 # scan_stitch.tcl  Slice scan chains ordered by placement
 # ============================================================================
 
-# The scan flops are walked in a serpentine over bands of ten rows, west to
-# east and back, and the walk is cut into one run of equal length for each
-# scan_in port. SDFH has QN only, so every chain inverts at each flop, which
-# the test protocol allows for.
+# A link between two branches of the clock tree takes their skew, and the
+# derate on their unshared buffers, as a hold miss on SI. The scan flops are
+# therefore chained one clock net at a time (a clock gate's output or the
+# clock port's net). SDFH has QN only, so every chain inverts at each flop,
+# which the test protocol allows for.
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 
 set chain_count 0
 while {[$block findBTerm "scan_in\[$chain_count\]"] ne "NULL"} {
@@ -17,23 +17,87 @@ if {$chain_count == 0} {
   error "scan_stitch.tcl: no scan_in port"
 }
 
-# Serpentine order
-set band [expr {int(2.7 * $dbu)}]
-set keyed {}
+# Clock net of a flop, traced back through buffers and inverters
+proc clock_net {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    if {[llength [$net getBTerms]]} break
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set cell [$driver getInst]
+    if {![regexp {^(BUF|INV|CKINV|HB)} [[$cell getMaster] getName]]} break
+    set net [[$cell findITerm A] getNet]
+  }
+  if {$net eq "NULL"} {
+    error "scan_stitch.tcl: [$inst getName] has no clock"
+  }
+  return $net
+}
+
+# Index along a Hilbert curve over a square of side cells
+proc curve_index {side x y} {
+  set index 0
+  for {set step [expr {$side / 2}]} {$step > 0} {set step [expr {$step / 2}]} {
+    set right [expr {($x & $step) > 0}]
+    set up [expr {($y & $step) > 0}]
+    incr index [expr {$step * $step * ((3 * $right) ^ $up)}]
+    if {!$up} {
+      if {$right} {
+        set x [expr {$side - 1 - $x}]
+        set y [expr {$side - 1 - $y}]
+      }
+      lassign [list $y $x] x y
+    }
+  }
+  return $index
+}
+
+# Clock groups, each in curve order
+set core [$block getCoreArea]
+set span [expr {max([$core dx], [$core dy])}]
+set side 1024
+set groups [dict create]
+set flop_count 0
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} continue
   lassign [$inst getLocation] x y
-  set row [expr {$y / $band}]
-  set along [expr {$row % 2 ? -$x : $x}]
-  lappend keyed [list $row $along $inst]
+  set column [expr {min($side - 1, max(0, ($x - [$core xMin]) * $side / $span))}]
+  set row [expr {min($side - 1, max(0, ($y - [$core yMin]) * $side / $span))}]
+  dict lappend groups [[clock_net $inst] getName] [list [curve_index $side $column $row] $x $y $inst]
+  incr flop_count
 }
-set flops {}
-foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
-  lappend flops [lindex $entry 2]
-}
-set flop_count [llength $flops]
 if {$flop_count < $chain_count} {
   error "scan_stitch.tcl: $flop_count scan flops for $chain_count chains"
+}
+set groups [dict map {name members} $groups {lsort -integer -index 0 $members}]
+set group_count [dict size $groups]
+
+# Groups joined nearest end first, from the curve's start
+set flops {}
+set x [$core xMin]
+set y [$core yMin]
+while {[dict size $groups]} {
+  set nearest ""
+  dict for {name members} $groups {
+    foreach end {0 end} {
+      lassign [lindex $members $end] index member_x member_y
+      set distance [expr {abs($member_x - $x) + abs($member_y - $y)}]
+      if {$nearest eq "" || $distance < $nearest_distance} {
+        set nearest $name
+        set nearest_distance $distance
+        set nearest_end $end
+      }
+    }
+  }
+  set members [dict get $groups $nearest]
+  if {$nearest_end eq "end"} {
+    set members [lreverse $members]
+  }
+  foreach member $members {
+    lappend flops [lindex $member 3]
+  }
+  lassign [lindex $members end] index x y
+  dict unset groups $nearest
 }
 
 proc output_net {inst} {
@@ -101,4 +165,4 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   lappend lengths $length
 }
 
-utl::info FLW 901 "scan_stitch: $flop_count scan flops on $chain_count chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths]"
+utl::info FLW 901 "scan_stitch: $flop_count scan flops in $group_count clock groups on $chain_count chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths]"
