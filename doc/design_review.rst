@@ -12,8 +12,10 @@ Manacor-RFC design review
 The plan was reviewed before design work against the requirements alone,
 with each fault shown by a concrete case. A second reading of the plan added
 the cases S1 to S5, and the design work found the cases D1 to D3. The
-findings, their fixes and the test or run that covers each are given in the
-following table. Bench runs are named by their plusargs.
+floorplan change of run r11 (wider east and north strips, a larger slice
+core) was reviewed in the same way against the requirements and the plan,
+which gave the cases P1 to P4. The findings, their fixes and the test or
+run that covers each are given in the following table. Bench runs are named by their plusargs.
 
 =====  ===========================================  ========  ========================================  ==========================================
 ID     Failing case                                 Severity  Fix                                       Covered by
@@ -58,14 +60,27 @@ D1     Registers start at random in gate            medium    assertions hold on
        simulation, and the synchronized reset arms            for four cycles in a row                  starts and all ones)
        the assertions before it has reached the
        slices
-D2     The OR of the returned words folds into      high      words merged one column at a time; the    run r09, overflow map of the top
-       wide gates and the merger FIFO fills the               FIFO's place is still open
-       channel's east end, so top global routing
+D2     The OR of the returned words folds into      high      words merged one column at a time, the    runs r09 and r11, congestion map of the
+       wide gates and the merger FIFO fills the               whole merger fenced into a 30 um east     centre channel
+       channel's east end, so top global routing              strip
        overflows
-D3     A serpentine scan order links flops on       medium    chains grouped by clock gate halve the    run r10, floorplan check on the final
-       different clock branches, which takes 4,000            buffers, not yet adopted                  slice
-       hold buffers and lifts slice utilization to
+D3     A serpentine scan order links flops on       medium    chains stitched one clock group at a      runs r10 and r12, floorplan check on the
+       different clock branches, which takes 4,000            time, core sized for the tree's hold      placed and final slice
+       hold buffers and lifts slice utilization to            buffers
        59.9%
+P1     The resized slice core holds 51.5% at        medium    the plan states both stages, placement    floorplan check on the placed slice (CI)
+       placement, 0.5 points above the check's                near 51.5% and near 55% after the tree,   and on the final slice
+       51% floor, and 55% after the tree, not 54%             both held to 51% to 57%
+P2     A 10.4 um east strip over the full height    medium    none: a 10 um column would carry the      run r11 (no overflow at 30 um); the
+       would hold the merger at 46%, so the 30 um             FIFO's 129-bit write and read buses       narrow strip was not run
+       strip costs 7.8% of die area                           along its length; area cost recorded
+P3     Returned words of different columns meet     medium    none needed: the column merge is          bench test=hold and test=workload,
+       when consecutive requests come back with               combinational, with one register after    assertion one_word_source in the channel
+       different latencies                                    the OR, so every column has the same
+                                                              latency
+P4     cmp_ready reaches output registers spread    low       port budget timed in every mode           signoff timing and early port budgets on
+       along a 263 um edge, about 437 ps against                                                        the top
+       375 ps by estimate
 =====  ===========================================  ========  ========================================  ==========================================
 
 2. Checked and found to hold

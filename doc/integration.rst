@@ -68,7 +68,9 @@ simulation of the final netlists (make scan-sim).
 A BIST run is started and read through the TAP as follows.
 
 1. Hold trst_n low, or send five tck cycles with tap_tms = 1, to reach
-   Test-Logic-Reset.
+   Test-Logic-Reset. trst_n must rise with tap_tms = 1 or with tck
+   stopped, so that the controller stays in Test-Logic-Reset whichever
+   tck edge first sees the release.
 2. Load the instruction BIST_START (1000). The request is raised on
    Update-IR.
 3. Wait for the run. The datapath drains first, then March C- takes about

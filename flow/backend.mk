@@ -45,3 +45,25 @@ export GDS_ALLOW_EMPTY        = fakeram.*
 ifeq ($(DESIGN_NAME),manacor_rfc)
 export GLOBAL_ROUTE_ARGS      = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
 endif
+
+# ============================================================================
+# Top: clock balance and margins against extraction
+# ============================================================================
+
+# The leaves of clk's tree are brought to one arrival, since the port
+# registers of the east and west strips came out up to 96 ps late (run
+# r13). aclk's tree (62 registers) is then about 400 ps shorter than clk's,
+# which balances the slices, so cts_post.tcl delays it at the port. The
+# top's clock trunks run for hundreds of um and are routed on M4 to M7, near
+# the M5 wires that the tree builder and repair assume. Sign-off's
+# extraction of run r11 gave up to 0.46 ns of slew against 0.32 ns and hold
+# 34 ps below the flow's estimate on a few scan links, hence the wider
+# margins.
+ifeq ($(DESIGN_NAME),manacor_rfc)
+export RFC_BALANCE_LEAVES     = clk
+export RFC_BALANCED_CLOCKS    = aclk clk
+export PRE_GLOBAL_ROUTE_TCL   = $(RFC_ROOT)/flow/manacor_rfc/grt_pre.tcl
+export SLEW_MARGIN            = 30
+export CAP_MARGIN             = 20
+export HOLD_SLACK_MARGIN      = 40
+endif

@@ -17,7 +17,9 @@ together in r03_top_fences, the others each under their own name. From
 r08 on, a routed stage gives the slack of its sign-off run. For r09, setup
 is from placement and hold from the clock tree's repair, and the overflow
 is the count of overflowed gcells at the tenth iteration of global routing.
-r10 was a trial of the stitching order and was not adopted.
+r10 was a trial of the stitching order and was not adopted. r11 ran on the
+slice views of r08 in an outline sized for them (517.32 x 258.66 um), and
+its TNS is the sum of the setup misses of the func mode at SS.
 
 =====  ===========  ==========  ========  ========  ========  ========  =====  ==========  ========
 Run    Level        Stage       WNS       TNS       Hold      Overflow  DRC    Area (um2)  Commit
@@ -32,4 +34,6 @@ r07    both         RTL read    failed    --        --        --        --     -
 r08    rfc_slice    routed      +17.1     0         +9.7      0         0      4,610       e1fcc5a
 r09    manacor_rfc  global rt.  +18.4     0         +14.9     9,315     --     --          a11cd13
 r10    rfc_slice    clock tree  +22.7     0         -1.2      --        --     --          edae543
+r11    manacor_rfc  routed      -62.5     -482      -18.7     0         0      2,175       ce8c7ce
+r12    rfc_slice    routed      +23.9     0         +9.1      0         0      4,416       ce8c7ce
 =====  ===========  ==========  ========  ========  ========  ========  =====  ==========  ========

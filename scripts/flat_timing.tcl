@@ -54,7 +54,17 @@ foreach {check side} {setup max hold min} {
   set worst [lindex $paths 0]
   set slack [get_property $worst slack]
   set total [sta::time_sta_ui [sta::total_negative_slack_cmd $side]]
-  set failing [llength [find_timing_paths -path_delay $side -slack_max -0.001 -group_path_count 100000 -endpoint_path_count 1]]
+
+  # This OpenSTA crashes on a search for failing paths that finds none
+  set failing 0
+  if {$slack < 0} {
+    set failing [llength [find_timing_paths -path_delay $side -slack_max -0.001 -group_path_count 5000 -endpoint_path_count 1]]
+  }
+
+  # The worst paths of the check, for the run records
+  sta::redirect_file_begin [file join $::env(FLAT_WORK) $check.rpt]
+  report_checks -path_delay $side -group_path_count 5 -fields {slew cap fanout}
+  sta::redirect_file_end
   set endpoint [get_full_name [get_property $worst endpoint]]
   set startpoint [get_full_name [get_property $worst startpoint]]
   puts [format "flat_timing %s %s: worst slack %.1f ps, total %.1f ps, %d endpoints failing, %s to %s" \

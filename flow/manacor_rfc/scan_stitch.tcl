@@ -499,6 +499,25 @@ proc connect_scan {terminal net} {
   $terminal connect $net
 }
 
+# A scan input enters through a buffer of its own, placed at its pin, as
+# every other port does. It drives up to 130 um to its slice, where BUFx2
+# gave 0.35 ns of slew (run r14).
+proc input_buffer {chain net} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+  set buffer [odb::dbInst_create $block $master "scan_in_buffer_$chain"]
+  [$buffer findITerm A] connect $net
+  set out [odb::dbNet_create $block "scan_in_buffered_$chain"]
+  [$buffer findITerm Y] connect $out
+  set pin [[$block findBTerm "scan_in\[$chain\]"] getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max([$pin xMin], [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max([$pin yMin], [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $out
+}
+
 # A scan output leaves through a buffer of its own, placed at its pin, as
 # every other port does
 proc port_buffer {chain net} {
@@ -598,6 +617,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set net [odb::dbNet_create $block "scan_in\[$chain\]"]
     $scan_in connect $net
   }
+  set net [input_buffer $chain $net]
   foreach flop $before {
     connect_scan [$flop findITerm SI] $net
     set net [output_net $flop QN]
