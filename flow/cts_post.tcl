@@ -129,7 +129,6 @@ foreach entry $::rfc_macro_clock_pins {
   set best_cost 0
   if {[dict exists $block_latency $master]} {
     set target [expr {[dict get [register_means] $net_name] - [dict get $block_latency $master]}]
-    set candidates {}
     foreach net [lrange [tree_nets $root] 1 end] {
       set driver [$net getFirstOutput]
       if {$driver eq "NULL"} continue
@@ -137,22 +136,6 @@ foreach entry $::rfc_macro_clock_pins {
       set distance [expr {abs($x - $px) + abs($y - $py)}]
       if {$distance > $reach} continue
       set latency [driver_latency $driver]
-      if {$latency eq ""} continue
-      lappend candidates [list [expr {abs($latency - $target)}] $net]
-    }
-    if {![llength $candidates]} {
-      error "cts_post.tcl: no tree net within reach of $inst_name/$pin_name"
-    }
-
-    # The wire to the pin and the pin's load add to the driver's latency, so
-    # every candidate is tried at the pin itself
-    foreach candidate [lsort -real -index 0 $candidates] {
-      set net [lindex $candidate 1]
-      $iterm connect $net
-      estimate_parasitics -placement
-      get_property [get_pins "$inst_name/$pin_name"] arrival_max_rise
-      set latency [driver_latency $iterm]
-      $iterm disconnect
       if {$latency eq ""} continue
       set cost [expr {abs($latency - $target)}]
       if {$best eq "" || $cost < $best_cost} {
@@ -162,35 +145,10 @@ foreach entry $::rfc_macro_clock_pins {
       }
     }
     if {$best eq ""} {
-      error "cts_post.tcl: no arrival at $inst_name/$pin_name"
+      error "cts_post.tcl: no tree net within reach of $inst_name/$pin_name"
     }
-    puts [format "cts_post: %s/%s on %s, pin at %.1f ps for a target of %.1f ps" \
+    puts [format "cts_post: %s/%s on %s, driver at %.1f ps for a target of %.1f ps" \
       $inst_name $pin_name [$best getName] [expr {$best_latency * 1e12}] [expr {$target * 1e12}]]
-
-    # A pin still early gets delay buffers of its own in front of it
-    $iterm connect $best
-    set delays 0
-    lassign [[[$best getFirstOutput] getInst] getLocation] bx by
-    while {$target - $best_latency > 10e-12 && $delays < 8} {
-      incr delays
-      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] ${inst_name}_clock_delay_$delays]
-      $buffer setLocation $bx $by
-      $buffer setPlacementStatus PLACED
-      set delayed [odb::dbNet_create $block ${inst_name}_clock_delay_$delays]
-      $delayed setSigType CLOCK
-      [$buffer findITerm A] connect $best
-      [$buffer findITerm Y] connect $delayed
-      $iterm disconnect
-      $iterm connect $delayed
-      estimate_parasitics -placement
-      get_property [get_pins "$inst_name/$pin_name"] arrival_max_rise
-      set best_latency [driver_latency $iterm]
-      set best $delayed
-    }
-    $iterm disconnect
-    if {$delays} {
-      puts [format "cts_post: %s/%s behind %d delay buffers, pin at %.1f ps" $inst_name $pin_name $delays [expr {$best_latency * 1e12}]]
-    }
   } else {
     foreach leaf [leaf_nets $root] {
       lassign $leaf net x y
@@ -206,7 +164,6 @@ foreach entry $::rfc_macro_clock_pins {
     puts "cts_post: $inst_name/$pin_name on [$best getName], [expr {$best_cost / double([$block getDbUnitsPerMicron])}] um from its driver"
   }
   $iterm connect $best
-  estimate_parasitics -placement
   incr hung
 }
 utl::info FLW 911 "cts_post: $hung macro clock pins hung on the register tree"

@@ -2,9 +2,9 @@
 .. r11_top_east_strip.rst  Merger in a wide east strip, first routed top
 .. ============================================================================
 
-=====================================================
+======================================================
 Run r11: merger in a wide east strip, first routed top
-=====================================================
+======================================================
 
 The top of r09 overflowed at the east end of the centre channel, where the
 placer had put the merger's FIFO. This run widened the east strip so that

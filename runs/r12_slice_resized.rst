@@ -2,9 +2,9 @@
 .. r12_slice_resized.rst  Slice with a larger core and grouped scan chains
 .. ============================================================================
 
-=======================================================
+=========================================================
 Run r12: slice with a larger core and grouped scan chains
-=======================================================
+=========================================================
 
 The slice of r08 left two misses: 59.9% final utilization against the 54%
 target, from about 4,000 hold buffers on scan links between clock branches,
@@ -30,20 +30,20 @@ The chains hold 354 or 355 flops in 30 clock groups. Hold repair after the
 tree added 2.7% of cell area, against 6.3% in r08. ``signoff run --record``
 gave the following figures (runs/signoff.csv).
 
-=====================================  ============  ============
-Figure                                 r08           r12
-=====================================  ============  ============
-Setup slack, SS, every mode            +17.1 ps      +23.9 ps
-Hold slack, FF, every mode             +9.7 ps       +9.1 ps
-Utilization, final                     59.9%         55.1%
-Placed cells                           32,052        29,554
-Static drop, VDD / VSS                 0.35% / 0.36% 0.21% / 0.17%
-Clock latency (mean), SS               241 ps        248 ps
-Clock skew                             44.8 ps       46.7 ps
-Port register skew, SS                 --            23.3 ps
-Power, workload                        23.2 mW       23.4 mW
-DRC (kit deck)                         0             0
-=====================================  ============  ============
+=====================================  ==============  ==============
+Figure                                 r08             r12
+=====================================  ==============  ==============
+Setup slack, SS, every mode            +17.1 ps        +23.9 ps
+Hold slack, FF, every mode             +9.7 ps         +9.1 ps
+Utilization, final                     59.9%           55.1%
+Placed cells                           32,052          29,554
+Static drop, VDD / VSS                 0.35% / 0.36%   0.21% / 0.17%
+Clock latency (mean), SS               241 ps          248 ps
+Clock skew                             44.8 ps         46.7 ps
+Port register skew, SS                 --              23.3 ps
+Power, workload                        23.2 mW         23.4 mW
+DRC (kit deck)                         0               0
+=====================================  ==============  ==============
 
 The utilization lies inside the floorplan check's band of 51% to 57% at
 placement (51.6%) and on the final database (55.1%). The drop's worst point

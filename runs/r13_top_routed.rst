@@ -2,9 +2,9 @@
 .. r13_top_routed.rst  Top routed on the resized slice, aclk balanced
 .. ============================================================================
 
-==================================================
+===============================================
 Run r13: top routed on the resized slice of r12
-==================================================
+===============================================
 
 The top was taken from synthesis to GDS on the views of the slice of r12,
 in the outline of commit ce8c7ce (525.96 x 262.98 um), with the fixes that
@@ -71,8 +71,9 @@ failing hold paths, which found none, so the check gave no verdict.
 * the leaves of clk's tree are delayed to the 99th percentile of their
   arrivals (cts_balance.tcl), which brought every port register within
   12.3 ps of the mean on this run's tree at estimate, and registers on a
-  branch get a leaf of their own
-* each scan_in port enters through a buffer at its pin
-* a slice's clock pin is hung by the arrival at the pin itself
+  branch get a leaf of their own (run r14)
+* each scan_in port enters through a buffer at its pin (run r14)
 * the flat timing script skips the search for failing paths where the
   worst slack is not negative
+* hanging a slice's clock pin by the arrival at the pin itself was tried in
+  r15 and is not yet in the flow

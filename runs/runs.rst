@@ -19,7 +19,10 @@ is from placement and hold from the clock tree's repair, and the overflow
 is the count of overflowed gcells at the tenth iteration of global routing.
 r10 was a trial of the stitching order and was not adopted. r11 ran on the
 slice views of r08 in an outline sized for them (517.32 x 258.66 um), and
-its TNS is the sum of the setup misses of the func mode at SS.
+its TNS is the sum of the setup misses of the func mode at SS. r13 ran the
+flow of commit 475c6d5 without its leaf balancing and scan input buffers,
+r14 is the flow of the commit that added its record, and r15 was a trial
+that stopped in hold repair after the tree.
 
 =====  ===========  ==========  ========  ========  ========  ========  =====  ==========  ========
 Run    Level        Stage       WNS       TNS       Hold      Overflow  DRC    Area (um2)  Commit
@@ -36,4 +39,7 @@ r09    manacor_rfc  global rt.  +18.4     0         +14.9     9,315     --     -
 r10    rfc_slice    clock tree  +22.7     0         -1.2      --        --     --          edae543
 r11    manacor_rfc  routed      -62.5     -482      -18.7     0         0      2,175       ce8c7ce
 r12    rfc_slice    routed      +23.9     0         +9.1      0         0      4,416       ce8c7ce
+r13    manacor_rfc  routed      +18.2     0         +21.8     0         0      2,610       475c6d5
+r14    manacor_rfc  routed      -6.2      -10.8     +0.9      0         0      2,777       see text
+r15    manacor_rfc  clock tree  failed    --        -23.0     --        --     --          --
 =====  ===========  ==========  ========  ========  ========  ========  =====  ==========  ========
