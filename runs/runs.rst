@@ -40,6 +40,6 @@ r10    rfc_slice    clock tree  +22.7     0         -1.2      --        --     -
 r11    manacor_rfc  routed      -62.5     -482      -18.7     0         0      2,175       ce8c7ce
 r12    rfc_slice    routed      +23.9     0         +9.1      0         0      4,416       ce8c7ce
 r13    manacor_rfc  routed      +18.2     0         +21.8     0         0      2,610       475c6d5
-r14    manacor_rfc  routed      -6.2      -10.8     +0.9      0         0      2,777       see text
+r14    manacor_rfc  routed      -6.2      -10.8     +0.9      0         0      2,777       7342a55
 r15    manacor_rfc  clock tree  failed    --        -23.0     --        --     --          --
 =====  ===========  ==========  ========  ========  ========  ========  =====  ==========  ========
