@@ -67,7 +67,7 @@ the algorithm as specified, and the model keeps it.
 2. Test content
 ===============
 
-The project's own test content holds 272 blocks in ten classes, made by
+The project's own test content holds 280 blocks in eleven classes, made by
 ``model/gen_cases.py`` from a SplitMix64 generator with a fixed seed for each
 class. The generator is part of the script, so the content does not depend on
 the Python or NumPy version. The classes stand in the order of the following
@@ -92,9 +92,11 @@ First  Count  Class          Content
 256    16     rail_landings  full-scale steps from a rail that make large squared
                              errors decide near ties in the survivor compare, both
                              polarities
+272    8      winner_ties    the two candidate costs equal or one apart either
+                             way, at costs of 9,523 to 53,441
 =====  =====  =============  ========================================================
 
-The class rail_landings is directed at the RTL and is left out of the step
+The classes rail_landings and winner_ties are directed at the RTL and are left out of the step
 table sweep of section 4, which uses the first 256 blocks.
 
 3. Vector files
@@ -235,3 +237,5 @@ following:
   words
 - the committed vectors against a fresh generation, and the table in their
   manifest against the package
+- the cost offsets of the winner_ties class, and that a step-1 candidate never
+  costs more in state 1 than in state 0

@@ -4,6 +4,7 @@
 # ============================================================================
 
 import argparse
+import functools
 import itertools
 import math
 import sys
@@ -179,6 +180,77 @@ def rail_landings(random, index):
     return values
 
 
+# Winner ties: offset of candidate 0's cost over candidate 1's, and the
+# number of excursions that set the size of both costs.
+WINNER_TIES = [(3, 0), (3, 1), (3, -1), (14, 0), (14, 1), (14, -1), (17, 0), (17, 1)]
+WIDE_END = rfc_model.WIDE_LAST_SAMPLE + 1
+
+
+@functools.lru_cache(maxsize=None)
+def quiet_table(limit, top):
+    # Fewest samples, and the first value, that spend a given sum of squares
+    # from a given value and end on 0.
+    table = [[None] * (top + 1) for _ in range(limit + 1)]
+    for value in range(8):
+        table[0][value] = (1, 0)
+    table[0][0] = (0, 0)
+    for remaining in range(1, limit + 1):
+        for value in range(top + 1):
+            for step in range(max(1, value - 7), min(top, value + 7) + 1):
+                if step * step > remaining:
+                    break
+                rest = table[remaining - step * step][step]
+                if rest is not None and (table[remaining][value] is None or rest[0] + 1 < table[remaining][value][0]):
+                    table[remaining][value] = (rest[0] + 1, step)
+    return table
+
+
+def quiet_run(total, top):
+    # Values 1 to top, moving at most 7 a sample from 0 and back to 0, whose
+    # squares sum to total, then the closing 0.
+    table = quiet_table(2 * top * top, top)
+    run = []
+    value = 0
+    while total > 0:
+        value = table[total][value][1]
+        run.append(value)
+        total -= value * value
+    return run + [0]
+
+
+def winner_ties(random, index):
+    # Near ties in the winner compare, at candidate costs of 2^13 to 2^16.
+    # Excursions by one step of candidate 1 cost candidate 0 alone. A run of
+    # values below half that step, moving at most 7 a sample, then costs
+    # candidate 1 alone exactly the sum of their squares, since candidate 0
+    # follows it without error and candidate 1 stays on its floor.
+    _, table = rfc_model.configuration()
+    step = 1 << table[1]
+    top = 7 * ((step // 2 - 1) // 7)
+    excursions, offset = WINNER_TIES[index]
+
+    values = [0] * LENGTH
+    for excursion in range(excursions):
+        values[2 * excursion + 1] = step
+    first_cost = rfc_model.run_trellis(values, table[0]).cost
+    need = first_cost - offset
+
+    # Long plateau at the top for the bulk, a shortest run for the rest
+    run = []
+    ramp = list(range(7, top, 7))
+    plateau = max(0, (need - 2 * sum(value * value for value in ramp)) // (top * top) - 1)
+    if plateau > 0:
+        run = ramp + [top] * plateau + ramp[::-1] + [0]
+        need -= sum(value * value for value in run)
+    run += quiet_run(need, top)
+
+    start = 2 * excursions + 1
+    if start + len(run) > WIDE_END:
+        raise ValueError(f"winner tie {index} needs {start + len(run)} samples")
+    values[start:start + len(run)] = run
+    return values
+
+
 CLASSES = [
     ("flat",          flat,          16),
     ("ramp_slow",     ramp_slow,     16),
@@ -190,10 +262,11 @@ CLASSES = [
     ("saturation",    saturation,    16),
     ("natural",       natural,       120),
     ("rail_landings", rail_landings, 16),
+    ("winner_ties",   winner_ties,   8),
 ]
 
 # Directed classes test the RTL and stay out of the step table sweep.
-DIRECTED = {"rail_landings"}
+DIRECTED = {"rail_landings", "winner_ties"}
 
 SEED_BASE = 0x52464300
 

@@ -437,8 +437,8 @@ def test_generator_reference_values():
 
 def test_content_classes(content):
     blocks, classes = content
-    assert len(blocks) == 272
-    assert len({tuple(samples) for samples in blocks}) == 272
+    assert len(blocks) == 280
+    assert len({tuple(samples) for samples in blocks}) == 280
     assert [name for _, _, name in classes] == [name for name, _, _ in gen_cases.CLASSES]
     assert classes[0][0] == 0
     for (first, count, _), (following, _, _) in zip(classes, classes[1:]):
@@ -483,6 +483,31 @@ def test_rail_landings_decide_near_ties(content):
     margins = [margin for block_margins in falling for margin in block_margins]
     assert all(-2 * 4 * 575 < margin <= 0 for margin in margins)
     assert margins.count(0) > 0
+
+
+def test_winner_ties_meet_their_offsets(content):
+    blocks, classes = content
+    first, count, _ = [entry for entry in classes if entry[2] == "winner_ties"][0]
+    assert count == len(gen_cases.WINNER_TIES)
+
+    num_candidates, table = rfc_model.configuration()
+    for samples, (_, offset) in zip(blocks[first:first + count], gen_cases.WINNER_TIES):
+        encoding = rfc_model.encode(samples, num_candidates, table)
+        costs = [candidate.cost for candidate in encoding.candidates]
+        assert costs[0] - costs[1] == offset
+        assert 1 << 13 < costs[1] < 1 << 16
+        assert encoding.winner == (1 if offset > 0 else 0)
+        assert all(sample == 0 for sample in samples[rfc_model.WIDE_LAST_SAMPLE + 1:])
+
+
+def test_unit_step_never_prefers_state_one(content):
+    # With step 1 the floor is exact or clamps with the ceiling, so state 0
+    # never costs more than state 1 and the final state is always 0.
+    blocks, _ = content
+    for samples in blocks + random_blocks(11, 40):
+        trellis = rfc_model.run_trellis(samples, 0)
+        assert all(cost[0] <= cost[1] for cost in trellis.state_cost)
+        assert trellis.final_state == 0
 
 
 def test_committed_vectors_match_fresh_generation():
