@@ -2,42 +2,232 @@
 # ir_drop.tcl  Static drop at 1.25 times the worse workload
 # ============================================================================
 
-# Run once for the slice, then for the top, which adds the slice's drop to
-# its own. Sign-off analyses each level alone at the functional workload;
-# this adds the BIST workload, the factor and the sum of the levels.
+# Each level runs in two sessions, the slice before the top. IR_STEP=power
+# finds each instance's power in the BIST workload with the timer.
+# IR_STEP=drop solves both rails in both workloads without any Liberty
+# loaded, because with Liberty the solver also counts the timer's own power
+# of each cell, whatever power is set on the instance.
 proc fail {what} {
   puts "ir_drop: FAIL $what"
   exit 1
 }
 
-foreach name {IR_LEVEL IR_ODB IR_SPEF IR_LIBS IR_POWER IR_SDC IR_WORK} {
+foreach name {IR_STEP IR_LEVEL IR_ODB IR_MACROS IR_WORK} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     fail "$name is not set"
   }
 }
+set step  $::env(IR_STEP)
 set level $::env(IR_LEVEL)
-if {$level eq "rfc_slice"} {
-  file delete [file join $::env(IR_WORK) rfc_slice.ir]
+if {$step ni {power drop}} {
+  fail "IR_STEP is $step, not power or drop"
 }
-foreach path [concat $::env(IR_ODB) $::env(IR_SPEF) $::env(IR_LIBS) $::env(IR_POWER) $::env(IR_SDC)] {
-  if {![file readable $path]} {
-    fail "$path cannot be read"
+if {$level ni {rfc_slice manacor_rfc}} {
+  fail "IR_LEVEL is $level, not rfc_slice or manacor_rfc"
+}
+set slice_file [file join $::env(IR_WORK) rfc_slice.ir]
+set bist_table [file join $::env(IR_WORK) $level.bist.tsv]
+if {$step eq "power"} {
+  file delete $bist_table
+  if {$level eq "rfc_slice"} {
+    file delete $slice_file
   }
 }
 
 set scale        1.25
 set limit_pct    3.0
-set sram_watts   {fakeram_256x64 2.5e-3 fakeram7_256x32 1.5e-3}
-
-# Typical corner, as in sign-off's power and drop analysis
 set supply_volts 0.70
+set table_header {instance cell internal_w switching_w leakage_w total_w}
+
+# SRAM access power for IR, the specification's figure, added to each
+# SRAM's Liberty power in both workloads, as sign-off adds it in the
+# functional one
+if {![file readable $::env(IR_MACROS)]} {
+  fail "$::env(IR_MACROS) cannot be read"
+}
+set macro_watts [dict create]
+set stream [open $::env(IR_MACROS)]
+while {[gets $stream line] >= 0} {
+  if {[regexp {^\s*macro_mw\.(\w+)\s*=\s*([\d.]+)\s*$} $line -> master milliwatts]} {
+    dict set macro_watts $master [expr {1e-3 * $milliwatts}]
+  }
+}
+close $stream
+foreach master {fakeram_256x64 fakeram7_256x32} {
+  if {![dict exists $macro_watts $master]} {
+    fail "$::env(IR_MACROS) gives no macro_mw.$master"
+  }
+}
+
+proc read_table {path} {
+  global table_header
+  if {![file readable $path]} {
+    fail "$path cannot be read"
+  }
+  set stream [open $path]
+  if {[gets $stream line] < 0 || [split $line \t] ne $table_header} {
+    fail "$path does not begin with the instance table's header"
+  }
+  set watts [dict create]
+  while {[gets $stream line] >= 0} {
+    set fields [split $line \t]
+    if {[llength $fields] != 6 || ![string is double -strict [lindex $fields 5]]} {
+      fail "line not understood in $path: $line"
+    }
+    dict set watts [lindex $fields 0] [lindex $fields 5]
+  }
+  close $stream
+  return $watts
+}
+
+if {$step eq "power"} {
+
+  # ==========================================================================
+  # BIST workload: design, parasitics and mode at the typical corner
+  # ==========================================================================
+
+  foreach name {IR_SPEF IR_LIBS IR_SDC} {
+    if {![info exists ::env($name)] || $::env($name) eq ""} {
+      fail "$name is not set"
+    }
+  }
+  foreach path [concat $::env(IR_ODB) $::env(IR_SPEF) $::env(IR_LIBS) $::env(IR_SDC)] {
+    if {![file readable $path]} {
+      fail "$path cannot be read"
+    }
+  }
+  foreach lib $::env(IR_LIBS) {
+    read_liberty $lib
+  }
+  read_db $::env(IR_ODB)
+  if {[[ord::get_db_block] getName] ne $level} {
+    fail "$::env(IR_ODB) holds [[ord::get_db_block] getName], not $level"
+  }
+
+  # A flat layout's SPEF names its own divider, since its names hold slashes
+  set header [open $::env(IR_SPEF)]
+  set divider /
+  while {[gets $header line] >= 0 && ![regexp {^\*DIVIDER\s+(\S)} $line -> divider]} {}
+  close $header
+  sta::set_path_divider $divider
+  read_spef $::env(IR_SPEF)
+  sta::set_path_divider /
+
+  set ::env(SIGNOFF_MODE) bist
+  read_sdc $::env(IR_SDC)
+
+  # ==========================================================================
+  # BIST activity
+  # ==========================================================================
+
+  # March C- runs on all sixteen SRAMs at once with the datapath drained.
+  # The address, data, write and compare registers of the broadcast bus and
+  # the collars, and the SRAMs' read data, switch at every cycle, the most a
+  # register can do. Mode and valid stay high. Every other register and input
+  # holds. The clocks run at their full rate into every register, gated
+  # branches too, although the gates' enables come from the idle datapath,
+  # so the clock tree's power is an upper bound.
+  if {$level eq "rfc_slice"} {
+    set switching_names {bist_addr_q* bist_data_q* bist_write_q* *collar*expected_q* *collar*check_q*}
+    set high_names      {bist_mode_q* bist_valid_q*}
+  } else {
+    set switching_names {u_bist_sequencer*bist_addr* u_bist_sequencer*element_q* u_bist_sequencer*op_q*
+                         u_channel*bist_addr* u_channel*bist_data* u_channel*bist_write*}
+    set high_names      {u_channel*bist_mode* u_channel*bist_valid* u_bist_sequencer*busy*
+                         u_bist_sequencer*input_closed*}
+  }
+
+  proc matches {name patterns} {
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        return 1
+      }
+    }
+    return 0
+  }
+
+  set clock [get_clocks clk]
+  set_power_activity -input -activity 0.0 -duty 0.5
+  set switching {}
+  set high {}
+  set holding {}
+  foreach register [all_registers -cells] {
+    set name [get_full_name $register]
+    if {[get_property $register is_clock_gate]} continue
+    if {[matches $name $switching_names]} {
+      lappend switching $register
+    } elseif {[matches $name $high_names]} {
+      lappend high $register
+    } else {
+      lappend holding $register
+    }
+  }
+  foreach {kind cells} [list switching $switching "held high" $high] {
+    if {![llength $cells]} {
+      fail "$level: no $kind register matches its names"
+    }
+  }
+  set_power_activity -pins [get_pins -of_objects $holding -filter "direction == output"] -activity 0.0 -duty 0.5
+  set_power_activity -pins [get_pins -of_objects $high -filter "direction == output"] -activity 0.0 -duty 1.0
+  set_power_activity -pins [get_pins -of_objects $switching -filter "direction == output"] -activity 1.0 -duty 0.5 -clock $clock
+
+  set gates [get_cells -filter "is_clock_gate == 1" *]
+  if {[llength $gates]} {
+    set_power_activity -pins [get_pins -of_objects $gates -filter "direction == output"] -activity 2.0 -duty 0.5 -clock $clock
+  }
+
+  set srams [get_cells -filter "ref_name =~ fakeram*" *]
+  if {$level eq "rfc_slice"} {
+    if {[llength $srams] != 2} {
+      fail "$level holds [llength $srams] SRAMs, not 2"
+    }
+    set_power_activity -pins [get_pins -of_objects $srams -filter "direction == output"] -activity 1.0 -duty 0.5 -clock $clock
+    set_power_activity -input_ports [get_ports {bist_addr* bist_data bist_write}] -activity 1.0 -duty 0.5 -clock $clock
+    set_power_activity -input_ports [get_ports {bist_mode bist_valid}] -activity 0.0 -duty 1.0
+  }
+  puts "ir_drop $level bist activity: [llength $switching] registers switching, [llength $high] held high, [llength $holding] holding, [llength $gates] clock gates open"
+  report_power
+
+  # ==========================================================================
+  # BIST power of each instance
+  # ==========================================================================
+
+  set stream [open $bist_table w]
+  puts $stream [join $table_header \t]
+  set total 0.0
+  set sram_total 0.0
+  foreach inst [sta::network_leaf_instances] {
+    set name [string map {\\ {}} [get_full_name $inst]]
+    set cell [get_property $inst ref_name]
+    if {[$inst liberty_cell] eq "NULL"} {
+      if {$cell ne "rfc_slice" && [llength [get_pins -quiet -of_objects $inst -filter "direction == output"]]} {
+        fail "$name ($cell) drives a net but has no Liberty"
+      }
+      puts $stream [join [list $name $cell 0.0 0.0 0.0 0.0] \t]
+      continue
+    }
+    lassign [sta::instance_power $inst [sta::cmd_scene]] internal_watts switching_watts leakage_watts watts
+    if {[dict exists $macro_watts $cell]} {
+      set sram_total [expr {$sram_total + $watts}]
+    }
+    set total [expr {$total + $watts}]
+    puts $stream [join [list $name $cell $internal_watts $switching_watts $leakage_watts $watts] \t]
+  }
+  close $stream
+  puts [format "ir_drop %s bist power: %.2f mW at 1x from Liberty, SRAMs %.2f mW of it, slices and access power not counted" \
+          $level [expr {1e3 * $total}] [expr {1e3 * $sram_total}]]
+  exit 0
+}
 
 # ============================================================================
-# Design and parasitics at the typical corner
+# Drop: layout without Liberty
 # ============================================================================
 
-foreach lib $::env(IR_LIBS) {
-  read_liberty $lib
+if {![info exists ::env(IR_POWER)] || $::env(IR_POWER) eq ""} {
+  fail "IR_POWER is not set"
+}
+if {![file readable $::env(IR_ODB)]} {
+  fail "$::env(IR_ODB) cannot be read"
 }
 read_db $::env(IR_ODB)
 set block [ord::get_db_block]
@@ -45,14 +235,18 @@ if {[$block getName] ne $level} {
   fail "$::env(IR_ODB) holds [$block getName], not $level"
 }
 
-# A flat layout's SPEF names its own divider, since its names hold slashes
-set header [open $::env(IR_SPEF)]
-set divider /
-while {[gets $header line] >= 0 && ![regexp {^\*DIVIDER\s+(\S)} $line -> divider]} {}
-close $header
-sta::set_path_divider $divider
-read_spef $::env(IR_SPEF)
-sta::set_path_divider /
+# The kit gives no resistance above M7 and V8, and the top's database holds
+# the flow's lower estimate for M8 and M9. Each layer above takes M7's or
+# V8's sheet resistance, as sign-off's analysis does.
+set tech [ord::get_db_tech]
+foreach {layer from} {M8 M7 M9 M7 Pad M7 V9 V8} {
+  set ohms [[$tech findLayer $from] getResistance]
+  if {$ohms <= 0.0} {
+    fail "$from has no resistance in $::env(IR_ODB)"
+  }
+  puts [format "ir_drop %s layer %s: %.3f ohm, was %.3f" $level $layer $ohms [[$tech findLayer $layer] getResistance]]
+  [$tech findLayer $layer] setResistance $ohms
+}
 
 set_pdnsim_net_voltage -net VDD -voltage $supply_volts
 set_pdnsim_net_voltage -net VSS -voltage 0
@@ -66,13 +260,9 @@ set_pdnsim_net_voltage -net VSS -voltage 0
 # supply net becomes a plain strap, and a square of the strap's width at
 # each point becomes the pin.
 if {$level eq "manacor_rfc"} {
-  foreach name {IR_SOURCES IR_LAYER_RC} {
-    if {![info exists ::env($name)] || ![file readable $::env($name)]} {
-      fail "$name does not name a readable file"
-    }
+  if {![info exists ::env(IR_SOURCES)] || ![file readable $::env(IR_SOURCES)]} {
+    fail "IR_SOURCES does not name a readable file"
   }
-  source $::env(IR_LAYER_RC)
-
   set sources {VDD {} VSS {}}
   set net_name {}
   set stream [open $::env(IR_SOURCES)]
@@ -90,7 +280,6 @@ if {$level eq "manacor_rfc"} {
   close $stream
 
   set dbu [$block getDbUnitsPerMicron]
-  set tech [ord::get_db_tech]
   dict for {net_name points} $sources {
     if {![llength $points]} {
       fail "$::env(IR_SOURCES) lists no source of $net_name"
@@ -139,111 +328,49 @@ if {$level eq "manacor_rfc"} {
 }
 
 # ============================================================================
-# Workloads
+# Power of each workload
 # ============================================================================
 
-# Functional: each instance's power from sign-off's run of the bench's
-# workload on the final netlist
-set stream [open $::env(IR_POWER)]
-if {[gets $stream line] < 0 || [split $line \t] ne {instance cell internal_w switching_w leakage_w total_w}} {
-  fail "$::env(IR_POWER) does not begin with the instance table's header"
-}
-set func_watts [dict create]
-while {[gets $stream line] >= 0} {
-  set fields [split $line \t]
-  if {[llength $fields] != 6 || ![string is double -strict [lindex $fields 5]]} {
-    fail "line not understood in $::env(IR_POWER): $line"
-  }
-  dict set func_watts [lindex $fields 0] [lindex $fields 5]
-}
-close $stream
+# Functional: sign-off's run of the bench's workload on the final netlist.
+# BIST: the table of the power step. Each SRAM gets its access power.
+set workload_watts [dict create func [read_table $::env(IR_POWER)] bist [read_table $bist_table]]
 
-# The slice's power at the top comes from its own level's run of this script
+# Each slice at the top counts with the power of its own level's run
 if {$level eq "manacor_rfc"} {
-  set slice_file [file join $::env(IR_WORK) rfc_slice.ir]
   if {![file readable $slice_file]} {
     fail "$slice_file is missing: run the slice first"
   }
   source $slice_file
 }
 
-# BIST: March C- runs on every SRAM at once while the datapath is drained
-# and idle. The registers of the BIST controls and collars (slice) or of
-# the sequencer (top), and the SRAMs' read data, switch half the cycles.
-# Every other register and input holds, and the timer carries the activity
-# through the logic. Clocks run at their full rate into every register,
-# gated branches too, which bounds the clock power.
-set ::env(SIGNOFF_MODE) bist
-read_sdc $::env(IR_SDC)
-set bist_patterns [expr {$level eq "rfc_slice" ? {*bist* *collar*} : {*bist*}}]
-set switching {}
-set holding {}
-foreach register [all_registers -cells] {
-  set name [get_full_name $register]
-  set bist 0
-  foreach pattern $bist_patterns {
-    if {[string match $pattern $name]} {
-      set bist 1
-    }
-  }
-  if {$bist} {
-    lappend switching $register
-  } else {
-    lappend holding $register
-  }
-}
-if {![llength $switching]} {
-  fail "no register matches {$bist_patterns}"
-}
-lappend switching {*}[get_cells -filter "ref_name =~ fakeram*" *]
-set clock [get_clocks clk]
-set_power_activity -input -activity 0.0 -duty 0.5
-set_power_activity -pins [get_pins -of_objects $holding -filter "direction == output"] -activity 0.0 -duty 0.5
-set_power_activity -pins [get_pins -of_objects $switching -filter "direction == output"] -activity 0.5 -duty 0.5 -clock $clock
-if {$level eq "rfc_slice"} {
-  set_power_activity -input_ports [get_ports -filter "direction == input" bist_*] -activity 0.5 -duty 0.5 -clock $clock
-}
-puts "ir_drop $level bist activity: [llength $switching] registers and SRAMs switching, [llength $holding] holding"
-set bist_watts [dict create]
-foreach inst [sta::network_leaf_instances] {
-  if {[$inst liberty_cell] ne "NULL"} {
-    dict set bist_watts [string map {\\ {}} [get_full_name $inst]] [lindex [sta::instance_power $inst [sta::cmd_scene]] 3]
-  }
-}
-
-# ============================================================================
-# Drop of each workload and supply
-# ============================================================================
-
 proc load_watts {workload inst} {
-  global func_watts bist_watts sram_watts slice_results
+  global workload_watts macro_watts slice_results
   set name [string map {\\ {}} [$inst getName]]
   set master [[$inst getMaster] getName]
-  if {[dict exists $sram_watts $master]} {
-    return [dict get $sram_watts $master]
-  }
   if {$master eq "rfc_slice"} {
     return [dict get $slice_results $workload watts]
   }
-  if {$workload eq "func"} {
-    if {[dict exists $func_watts $name]} {
-      return [dict get $func_watts $name]
-    }
+  set table [dict get $workload_watts $workload]
+  if {![dict exists $table $name]} {
     foreach mterm [[$inst getMaster] getMTerms] {
       if {[$mterm getSigType] ni {POWER GROUND}} {
-        fail "$::env(IR_POWER) gives no power for $name"
+        fail "the $workload table gives no power for $name"
       }
     }
     return 0.0
   }
-  if {[dict exists $bist_watts $name]} {
-    return [dict get $bist_watts $name]
+  set watts [dict get $table $name]
+  if {[dict exists $macro_watts $master]} {
+    set watts [expr {$watts + [dict get $macro_watts $master]}]
   }
-  return 0.0
+  return $watts
 }
 
+# ============================================================================
+# Drop of each workload and rail
+# ============================================================================
+
 set results [dict create]
-set misses {}
 foreach workload {func bist} {
   set total 0.0
   foreach inst [$block getInsts] {
@@ -252,14 +379,14 @@ foreach workload {func bist} {
     psm::set_inst_power $inst [sta::cmd_scene] [expr {$scale * $watts}]
   }
   dict set results $workload watts $total
+  puts [format "ir_drop %s %s power: %.2f mW at 1x, %.2f mW at %.2fx" $level $workload [expr {1e3 * $total}] [expr {1e3 * $scale * $total}] $scale]
+
   foreach net_name {VDD VSS} {
     set voltages [file join $::env(IR_WORK) $level.$workload.$net_name.csv]
     file delete $voltages
-    sta::redirect_string_begin
-    set error [catch {analyze_power_grid -net $net_name -voltage_file $voltages} message]
-    sta::redirect_string_end
-    if {$error || ![file readable $voltages]} {
-      fail "analyze_power_grid on $net_name: [expr {$error ? $message : {no voltage file}}]"
+    psm::clear_solvers
+    if {[catch {analyze_power_grid -net $net_name -voltage_file $voltages} message] || ![file readable $voltages]} {
+      fail "analyze_power_grid on $net_name: $message"
     }
 
     # Worst drop at a cell's or macro's supply pin
@@ -284,33 +411,61 @@ foreach workload {func bist} {
       fail "$voltages holds no voltage"
     }
     dict set results $workload $net_name $volts
-    set share [expr {100.0 * $volts / $supply_volts}]
-    puts [format "ir_drop %s %s %s: %.2f mW at 1x, drop %.2f mV (%.2f%%) at %.2fx, worst at %s" \
-            $level $workload $net_name [expr {1e3 * $total}] [expr {1e3 * $volts}] $share $scale $at]
-
-    # The levels' drops add, the top's worst taken with the slice's worst
-    if {$level eq "manacor_rfc"} {
-      set slice_volts [dict get $slice_results $workload $net_name]
-      set sum [expr {100.0 * ($volts + $slice_volts) / $supply_volts}]
-      puts [format "ir_drop %s %s: top %.2f mV + slice %.2f mV = %.2f%% (limit %.1f%%)" \
-              $workload $net_name [expr {1e3 * $volts}] [expr {1e3 * $slice_volts}] $sum $limit_pct]
-      set share $sum
-    }
-    if {$share > $limit_pct} {
-      lappend misses [format "%s %s %.2f%%" $workload $net_name $share]
-    }
+    puts [format "ir_drop %s %s %s: %.2f mV (%.2f%%) at %.2fx, worst at %s" \
+            $level $workload $net_name [expr {1e3 * $volts}] [expr {100.0 * $volts / $supply_volts}] $scale $at]
   }
 }
 
-set worse [expr {[dict get $results func watts] >= [dict get $results bist watts] ? "func" : "bist"}]
-puts "ir_drop $level worse workload: $worse"
+# ============================================================================
+# Worse workload and the sum of the levels
+# ============================================================================
+
+# Each rail takes the worse workload at each level, and the levels' worst
+# drops add, wherever on the slice and the top they lie.
+proc worst {results net_name} {
+  set worse {}
+  set volts -1.0
+  foreach workload {func bist} {
+    if {![dict exists $results $workload $net_name]} {
+      fail "no $workload drop on $net_name"
+    }
+    if {[dict get $results $workload $net_name] > $volts} {
+      set volts [dict get $results $workload $net_name]
+      set worse $workload
+    }
+  }
+  return [list $worse $volts]
+}
+
+set misses {}
+foreach net_name {VDD VSS} {
+  lassign [worst $results $net_name] worse volts
+  set share [expr {100.0 * $volts / $supply_volts}]
+  puts [format "ir_drop %s %s: worse workload %s, %.2f mV (%.2f%%) at %.2fx" $level $net_name $worse [expr {1e3 * $volts}] $share $scale]
+  if {$level eq "manacor_rfc"} {
+    foreach workload {func bist} {
+      set both [expr {[dict get $results $workload $net_name] + [dict get $slice_results $workload $net_name]}]
+      puts [format "ir_drop sum %s %s: %.2f mV, %.2f%% at %.2fx, both levels in this workload" \
+              $workload $net_name [expr {1e3 * $both}] [expr {100.0 * $both / $supply_volts}] $scale]
+    }
+    lassign [worst $slice_results $net_name] slice_worse slice_volts
+    set share [expr {100.0 * ($volts + $slice_volts) / $supply_volts}]
+    puts [format "ir_drop sum %s: top %s %.2f mV + slice %s %.2f mV = %.2f mV, %.2f%% at %.2fx (limit below %.1f%%)" \
+            $net_name $worse [expr {1e3 * $volts}] $slice_worse [expr {1e3 * $slice_volts}] \
+            [expr {1e3 * ($volts + $slice_volts)}] $share $scale $limit_pct]
+  }
+  if {$share >= $limit_pct} {
+    lappend misses [format "%s %s %s %.2f%%" $level $worse $net_name $share]
+  }
+}
+
 if {$level eq "rfc_slice"} {
-  set stream [open [file join $::env(IR_WORK) rfc_slice.ir] w]
+  set stream [open $slice_file w]
   puts $stream "set slice_results {$results}"
   close $stream
 }
 
 if {[llength $misses]} {
-  fail "$level [join $misses {, }] over $limit_pct%"
+  fail "[join $misses {, }] at or over $limit_pct%"
 }
 puts "ir_drop: PASS"
