@@ -29,8 +29,8 @@ foreach line [lrange $annotation 1 end] {
   if {$name eq "" || [regexp {^Found (\d+) partially} $name]} continue
   set pin [get_pins -quiet $name]
   set net [expr {$pin ne "" ? [get_nets -quiet -of_objects $pin] : [get_nets -quiet $name]}]
-  if {$net eq "" || [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] +
-                     [llength [get_ports -quiet -of_objects $net -filter "direction == output"]] == 0} {
+  if {$net in {"" NULL} || [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] +
+                           [llength [get_ports -quiet -of_objects $net -filter "direction == output"]] == 0} {
     incr unloaded
   } else {
     lappend unannotated $name
@@ -45,6 +45,9 @@ puts "flat_timing $label parasitics: [llength $unannotated] loaded drivers unann
 # Setup and hold over every path group
 # ============================================================================
 
+# OpenSTA frees the paths of one search at the next (find_timing_paths or
+# report_checks), and reading a freed path crashes it. Every figure of the
+# worst path is therefore read before any other search.
 set misses {}
 foreach {check side} {setup max hold min} {
   set paths [find_timing_paths -path_delay $side -sort_by_slack -group_path_count 1]
@@ -53,20 +56,18 @@ foreach {check side} {setup max hold min} {
   }
   set worst [lindex $paths 0]
   set slack [get_property $worst slack]
-  set total [sta::time_sta_ui [sta::total_negative_slack_cmd $side]]
+  set startpoint [get_full_name [get_property $worst startpoint]]
+  set endpoint [get_full_name [get_property $worst endpoint]]
+  unset paths worst
 
-  # This OpenSTA crashes on a search for failing paths that finds none
-  set failing 0
-  if {$slack < 0} {
-    set failing [llength [find_timing_paths -path_delay $side -slack_max -0.001 -group_path_count 5000 -endpoint_path_count 1]]
-  }
+  set total [sta::time_sta_ui [sta::total_negative_slack_cmd $side]]
+  set failing [sta::endpoint_violation_count $side]
 
   # The worst paths of the check, for the run records
   sta::redirect_file_begin [file join $::env(FLAT_WORK) $check.rpt]
   report_checks -path_delay $side -group_path_count 5 -fields {slew cap fanout}
   sta::redirect_file_end
-  set endpoint [get_full_name [get_property $worst endpoint]]
-  set startpoint [get_full_name [get_property $worst startpoint]]
+
   puts [format "flat_timing %s %s: worst slack %.1f ps, total %.1f ps, %d endpoints failing, %s to %s" \
           $label $check $slack $total $failing $startpoint $endpoint]
   if {$slack < 0} {
