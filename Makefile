@@ -38,8 +38,10 @@ mutants:
 	$(SIGNOFF) run signoff/manacor_rfc.toml --only mutants --out build/signoff/manacor_rfc.mutants
 
 -include Makefile.flow
+-include Makefile.handoff
 -include Makefile.checks
 -include Makefile.signoff-checks
+-include Makefile.bist
 
 # ----------------------------------------------------------------------------
 # Full sign-off from a clean checkout
@@ -53,7 +55,6 @@ SIGNOFF_CORES ?= 8
 signoff:
 	$(MAKE) slice-abstract FLOW_CORES=$(SIGNOFF_CORES)
 	$(MAKE) top-final FLOW_CORES=$(SIGNOFF_CORES)
-	$(MAKE) handoff
 	status=0; \
 	for level in $(LEVELS); do \
 	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_CORES) --only parasitics --out build/signoff/$$level.views; \
@@ -61,7 +62,8 @@ signoff:
 	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/$$level || status=1; \
 	  $(MAKE) signoff-views LEVEL=$$level; \
 	done; \
-	$(MAKE) -k scan-sim reset-sim own-checks || status=1; \
+	$(MAKE) handoff RUN=$(RUN) || status=1; \
+	$(MAKE) -k scan-sim reset-sim bist-netlist own-checks || status=1; \
 	exit $$status
 
 # The own checks and their faults read a level's final layout, netlist,

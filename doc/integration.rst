@@ -6,11 +6,146 @@
 Manacor-RFC integration notes
 ==============================
 
-1. Clocks
+1. Design
 =========
 
-The SoC delivers three clocks at the block's pins, as given in the following
-table.
+Manacor-RFC is handed to chip integration as two hardened levels.
+``rfc_slice`` is placed eight times inside ``manacor_rfc``, and the SoC
+places ``manacor_rfc`` once in each encoder pipe. The top is a 2:1
+rectangle with the pixel stream on the west edge, the compressed stream on
+the east edge and the AXI4-Lite, TAP, clock, reset and test pins on the
+north edge. The south edge carries no pin and holds the keep-out for the
+SoC's process monitor and thermal sensor.
+
+The design is not signed off. The views below come from the best routed
+databases, run r12 for the slice and run r14 for the top, and the open
+items that concern integration are listed in section 9.
+
+2. Hand-off views
+=================
+
+2.1 Contents
+------------
+
+Every view is taken from a level's final database, in one folder with a
+subfolder a level. The views are listed in the following table, where
+LEVEL is ``rfc_slice`` or ``manacor_rfc``.
+
+======================  =====================================================
+File                    Contents
+======================  =====================================================
+LEVEL.gds               final layout (the top's holds the slices' layout)
+LEVEL.lef               abstract, pins and obstructions
+LEVEL.v                 netlist without fill, decap and tap cells
+LEVEL_slow.lib          timing view at SS, 0.63 V, 100 C
+LEVEL_fast.lib          timing view at FF
+LEVEL_typical.lib       timing view at TT
+LEVEL_CORNER.latency    mean clock insertion of the level's own registers
+                        (the slice's as one value in seconds)
+LEVEL_SS.spef           parasitics of the SS corner, and likewise
+                        LEVEL_FF.spef and LEVEL_TT.spef
+LEVEL_MODE.sdc          constraints of mode func, shift, capture or bist
+pins.rst                pin order and scan chains of both levels
+manifest.tsv            every file above with its source and checksum
+======================  =====================================================
+
+The slice's LEF, Liberty and latency files are the views that the top was
+built on, unchanged. The netlists are written from the final databases, so
+their net names match the parasitics. The top's timing views are written by
+``write_timing_model`` from the routed top and its parasitics, in one
+session a corner, from the constraints without their driving cells and
+with derates of 1, as the slice's are. The SoC applies its own drivers and
+on-chip variation to both. The three parasitic files of a level are one
+extraction, because ASAP7 has one RC rule set, and are named by corner so
+that every corner has its own file.
+
+The mode constraints are the project's constraints read in each mode on the
+routed level, with all three corners loaded, and written back as plain SDC
+in ps and fF (the file opens with ``set_units``). Port budgets in them
+count from a named register clock pin (``-reference_pin``), the register
+whose clock arrival lies nearest the mean at every corner, so they stand for
+the budgets of section 6 on this layout only. They keep the block's
+driving cell (BUFx4_ASAP7_75t_R), its 10 fF load and 5% on-chip
+variation, and the slice's keep a 10% derate on its SRAMs.
+
+The top's LEF covers the whole outline on every layer except the keep-out,
+which is open on M1 to M7 and on the base layers, so that the SoC can place
+and route its monitor there. The top's M8 and M9 supply straps and their
+vias cross the keep-out, so M8 and M9 stay closed over it. The supply pins
+are the M9 straps.
+
+2.2 Building
+------------
+
+The views are built by ``make handoff``, which empties its folder, writes
+every view and fails when a view is missing or empty, when a copy differs
+from its source, or when the folder holds a file that the manifest does not
+name. Its variables are given in the following table.
+
+======================  ========================  ==============================
+Variable                Default                   Meaning
+======================  ========================  ==============================
+RUN                     none, must be given       run of the top, in the manifest
+SLICE_RUN               RUN                       run of the slice
+HANDOFF                 build/handoff             output folder
+HANDOFF_FLOW            build/flow                flow results and slice views
+HANDOFF_SIGNOFF_VIEWS   build/signoff-views       each level's sign-off copy
+HANDOFF_THREADS         3                         threads of each tool session
+======================  ========================  ==============================
+
+The views of runs r12 and r14 are built with the following command.
+
+.. code-block:: text
+
+   make handoff RUN=r14 SLICE_RUN=r12 HANDOFF_FLOW=<copy of r14>/flow \
+        HANDOFF_SIGNOFF_VIEWS=<copy of r14>/signoff-views
+
+The manifest is a tab-separated file with one line a view, giving the path,
+kind, level, corner or mode, run, size, SHA-256 and source. Its first lines
+give the repository's commit and whether tracked files differed from it.
+The parasitics come from the copy that each level's last sign-off run
+leaves (make signoff-views), so that copy must be of the same run as the
+flow results.
+
+3. Floorplan and pins
+=====================
+
+3.1 Outline and keep-out
+------------------------
+
+The top is 525.96 x 262.98 um. The keep-out is the 30 x 45 um rectangle
+from x = 247.98 to 277.98 um and y = 0 to 45 um. It holds no cell of the
+top, no signal wire and no bump, and carries only the M8 and M9 supply
+straps named in section 2.1. No pin stands on the south edge, and the
+SoC's wires reach the monitor across the keep-out's south side, on M1 to
+M7. The slices stand on a 45 um south band and in two rows of four above
+it, and the placed slices are given in the pin tables.
+
+3.2 Pin order
+-------------
+
+Every pin of both levels, with its edge, order along the edge, layer and
+coordinate, and the bit order of every bus, is given in the generated pin
+tables (Manacor-RFC pins and scan chains, sections 1 to 6). The neighbours
+meet the top as follows:
+
+- the encoder meets the pixel stream (pix_data, pix_valid, pix_last,
+  pix_ready) on the west edge, on M4
+- the memory fabric meets the compressed stream (cmp_data, cmp_valid,
+  cmp_last, cmp_ready) on the east edge, on M4
+- the SoC's register fabric, JTAG chain, clock and reset controllers and
+  test controller meet the AXI4-Lite, TAP, clock, reset, test_mode, scan_en,
+  scan_in and scan_out pins on the north edge, on M5
+
+Each wide bus keeps its bit order along its edge, as section 2 of the pin
+tables gives it, and the neighbour's pins should follow the same order to
+avoid crossings.
+
+4. Clocks
+=========
+
+The SoC delivers three clocks at the block's pins, as given in the
+following table.
 
 =======  ==========================  ========================================
 Clock    Functional delivery         Shift mode
@@ -31,51 +166,301 @@ In shift mode the SoC's clock controller must deliver aclk undivided and equal
 to clk, because the scan chains run from the slices into the aclk domain. A
 divided aclk in shift mode loses every second bit of those chains.
 
-2. Resets
+The port budgets of section 6 count from the mean clock arrival at the
+block's own registers, not from the clock pin. The SoC's clock tree must
+therefore treat each clock pin as a sink whose insertion is the one given
+in the latency files and in the timing views' clock-tree arcs
+(max_clock_tree_path and min_clock_tree_path), listed in section 8.
+
+5. Resets
 =========
 
 The three resets are asynchronous inputs, each synchronized inside the block
 to its own clock, and their minimum lengths are given in the interface
-specification. A core reset abandons any partial block on both streams, so
-the encoder must restart at beat 0 of a new block and the memory fabric must
-drop a partly received block when rst_n is asserted.
+specification (section 5.1). Inside the block the path from rst_n to its
+synchronizer is bounded to two clk periods, from aresetn to two aclk periods
+and from trst_n to 40% of the tck period. A core reset abandons any
+partial block on both streams, so the encoder must restart at beat 0 of a
+new block and the memory fabric must drop a partly received block when
+rst_n is asserted.
 
-3. Test protocol
-================
+In test mode (test_mode = 1) rst_n and aresetn bypass their synchronizers
+and reach the reset registers directly, so the tester controls them in
+every capture cycle.
 
-3.1 Scan
+6. Port budgets
+===============
+
+The constraints give every port the budget outside the block shown in the
+following table, for an input as the latest arrival and for an output as
+the time that the receiver needs, both after the mean clock arrival of
+section 4. Every -min is 0.
+
+============================================  =====  ==================  =========
+Ports                                         Clock  Outside (-max)      Edge
+============================================  =====  ==================  =========
+pix_data, pix_valid, pix_last, pix_ready      clk    355 ps              west
+cmp_data, cmp_valid, cmp_last, cmp_ready      clk    445 ps              east
+test_mode, scan_en, scan_in, scan_out         clk    40% of the period   north
+axi_* (every AXI4-Lite port)                  aclk   800 ps              north
+tap_tms, tap_tdi, tap_tdo                     tck    4 ns (40%)          north
+============================================  =====  ==================  =========
+
+tap_tdo is launched on the falling edge of tck. The constraints drive every
+input with BUFx4_ASAP7_75t_R and load every output with 10 fF. The SoC's
+drivers must be at least as strong and its loads at most as large, or the
+block's timing must be checked again with the SoC's own. In shift mode the
+test ports' budget is 40% of 10 ns and every other port keeps its at-speed
+figure.
+
+7. Power and IR drop
+====================
+
+The static IR drop must stay within 3% a rail at 1.25 times the worse of
+two workloads, full-rate compression and memory BIST on all slices. That is
+2.4% at the workload itself, shared as 0.3% for the slice and 2.1% for the
+top, since the drops of the levels add. The whole 3% is used inside the
+block, from the bump pads to the cells. The SoC's package, bumps and any
+redistribution layer are outside it, so the SoC must hold every bump pad at
+the nominal supply within its own budget.
+
+The block's analysis feeds each rail from its bumps alone, as a source the
+size of a 16 um pad on the M9 straps beneath it. The SoC's bump map must
+match the grid given in the following table.
+
+=======================  ==================================================
+Item                     Value
+=======================  ==================================================
+pitch                    50 um in x and y
+sites                    11 columns by 5 rows, centred on the die
+first site               x = 12.98 um, y = 31.49 um from the lower left
+supply                   VDD where column + row is even, VSS where odd
+left out                 the site at x = 262.98, y = 31.49 um (keep-out)
+count                    28 VDD and 26 VSS bumps
+=======================  ==================================================
+
+The measured drops are given in section 8.
+
+8. Figures
+==========
+
+The figures that integration depends on are collected in the following
+table, with the run and check that made each. A figure marked as an
+estimate rests on the SRAM views, which exist at the typical corner only
+and are read at every corner with a 10% derate, or on the slice's abstract,
+by which the top is timed.
+
+=====================================  =============================  =====  ==================  ==========================
+Figure                                 Value                          Run    Source              Basis
+=====================================  =============================  =====  ==================  ==========================
+Slice setup slack, SS, every mode      +23.9 ps                       r12    sign-off            estimate, typical SRAM
+Slice hold slack, FF, every mode       +9.1 ps                        r12    sign-off            estimate, typical SRAM
+Top setup slack, SS, func              -6.2 ps on 2 endpoints         r14    sign-off            estimate, slice abstract
+Top hold slack, FF, every mode         +0.9 ps                        r14    sign-off            estimate, slice abstract
+Top clock insertion, clk, SS/TT/FF     493.1 / 379.8 / 314.5 ps       r14    hand-off latency    top registers only
+Top clock insertion, aclk, SS/TT/FF    520.3 / 377.1 / 293.0 ps       r14    hand-off latency    top registers only
+Top clock insertion, tck, SS/TT/FF     61.7 / 46.4 / 37.7 ps          r14    hand-off latency    top registers only
+Slice clock insertion, SS/TT/FF        229.7 / 169.8 / 135.6 ps       r12    slice views         slice registers
+Port register skew, top, SS            111.5 ps (6 of 406 over 44.4)  r14    sign-off            measured
+Power, top with eight slices           199.6 mW                       r14    sign-off            estimate, typical SRAM
+Power, one slice                       23.4 mW                        r12    sign-off            estimate, typical SRAM
+IR drop at 1 x, slice (sign-off)       0.21% (1.45 mV)                r12    sign-off            func workload
+IR drop at 1 x, top (sign-off)         1.97% (13.76 mV), worse rail   r14    sign-off            func workload
+IR drop at 1.25 x, slice, VDD          0.47% (3.28 mV)                r12    ir-drop own check   estimate, SRAM power
+IR drop at 1.25 x, top, VDD            1.73% (12.10 mV)               r14    ir-drop own check   estimate, SRAM power
+IR drop at 1.25 x, levels added        2.20% of 3.0%                  r14    ir-drop own check   estimate, SRAM power
+=====================================  =============================  =====  ==================  ==========================
+
+The insertion figures are the mean of the early and late arrival at the
+level's own registers, with the constraints' 5% derates, and the top's
+leave out the registers inside the slices. The own IR check takes the
+specification's SRAM powers (2.5 mW per 256x64, 1.5 mW per 256x32), finds
+the func workload the worse of the two at both levels, and scales it by
+1.25. Its percentages are of 0.7 V. The chain lengths are not repeated
+here. They stand in the pin tables (sections 8 and 9), generated from the
+same databases.
+
+9. Open items
+=============
+
+The following misses of run r14 concern integration. Each stands in the
+project's pending list with its figure.
+
+- Setup misses by 6.2 ps at SS on two paths from the centre channel into
+  slice 7, in func, capture and bist.
+- Six of 406 port registers (the merger's cmp_data[0] and five more) sit
+  111.5 ps after the mean clock arrival at SS, against 44.4 ps, so the
+  east edge's outputs of those bits leave later than the others.
+- Seven scan_in buffers drive up to 0.350 ns slew at SS against 0.32 ns.
+- Slices 4 and 5 hang 70.4 and 81.6 ps after the top's mean clock arrival
+  at SS, against 44.4 ps.
+- Flat timing of both levels together gives no verdict, because the timer
+  crashes on the flat top, so the top's timing rests on the slice's
+  abstract alone.
+
+10. Test protocol
+=================
+
+10.1 Modes
+----------
+
+The block has four modes, set by test_mode and scan_en as given in the
+specification (section 4.3). test_mode is static within a test. The clock
+gates take scan_en as their test enable, so they are open in shift and
+follow their functional enables in capture. The TAP's flip-flops are on no
+chain.
+
+10.2 Scan ports and chains
+--------------------------
+
+The top has scan_in and scan_out buses of 128 bits (the RTL's
+TOP_SCAN_CHAINS), one chain a bit, and chain i runs from scan_in[i] to
+scan_out[i] through one chain of one slice. The length and polarity of
+every chain, the slice it passes and its top flip-flops before and after
+the slice are given in the pin tables (sections 8 and 9), generated by
+scripts/pin_table.py from the final databases. Lockup latches stand where a
+chain enters or leaves a slice and where it passes from clk to aclk. They
+hold data for half a cycle and add no shift cycle. The scan flip-flops have
+an inverting output only, so a chain of an odd number of flip-flops inverts
+its data. The scan shift simulation of the final netlists (make scan-sim)
+measures every chain's length and polarity by simulation as well.
+
+10.3 Shift
+----------
+
+A shift is set up and run as follows.
+
+1. Hold trst_n low, which keeps the TAP in Test-Logic-Reset, and set
+   test_mode = 1.
+2. Hold rst_n and aresetn high.
+3. Set scan_en = 1.
+4. Run clk and aclk as one undivided 100 MHz clock, in phase at the pins
+   within the 20 ps of section 4, and tck at 10 ns.
+5. Apply as many shift cycles as the longest chain has flip-flops, with the
+   data of each shorter chain padded at its start.
+
+10.4 Capture
+------------
+
+A capture follows a shift as follows.
+
+1. Set scan_en = 0 at least one shift period (10 ns) before the first
+   capture edge, and set it back to 1 at least one shift period after the
+   last. scan_en is timed at 100 MHz only.
+2. Keep test_mode = 1 and trst_n low, and drive rst_n and aresetn to the
+   value that the pattern needs for the capture cycles (normally high).
+3. Switch the clock controller to the functional clocks, clk at 888.8 ps
+   and aclk divided by 2 and edge-aligned, and give the pattern's launch and
+   capture pulses at speed.
+4. Return to the shift clock and shift out while the next pattern shifts
+   in.
+
+After scan test the block's state is arbitrary. rst_n, aresetn and trst_n
+must all be asserted for their minimum lengths, with test_mode = 0, before
+functional use.
+
+10.5 TAP
 --------
 
-Scan mode needs test_mode = 1 for both shift and capture, and scan_en = 1 for
-shift. All three clocks run at 10 ns in shift. Capture runs at speed with the
-functional clocks. In test mode the reset synchronizers are bypassed, so the
-tester controls rst_n and aresetn directly. They are held high while the
-chains shift, and trst_n is held low, which keeps the TAP, whose flops are
-on no chain, in Test-Logic-Reset.
+The TAP follows IEEE 1149.1 with a 4-bit instruction register, which
+captures 0101. Instruction and data registers shift least significant bit
+first, tap_tdo changes on the falling edge of tck and is 0 outside
+Shift-IR and Shift-DR. The instructions are given in the following table,
+from the TAP's RTL.
 
-The top has 128 chains (scan_in and scan_out bits of the same index), each
-of 372 or 373 flops, and each passes through one chain of one slice:
-chains 16k to 16k + 15 run through slice k. The scan flops have an
-inverting output only, so a chain inverts its data when it holds an odd
-number of flops. Lockup latches at every slice boundary and at the change
-from clk to aclk hold data for half a cycle and add no shift cycle. The
-exact length and polarity of each chain are printed by the scan shift
-simulation of the final netlists (make scan-sim).
+============  ======  ===========  =====  ==================================
+Instruction   Code    Register     Bits   Capture and effect
+============  ======  ===========  =====  ==================================
+IDCODE        0001    IDCODE       32     0x15246001, selected in
+                                          Test-Logic-Reset
+BIST_START    1000    bypass       1      captures 0; the BIST request is
+                                          raised on Update-IR
+BIST_STATUS   1001    BIST status  18     captures the held result
+BYPASS        1111    bypass       1      captures 0; also every unused code
+============  ======  ===========  =====  ==================================
 
-3.2 Memory BIST
----------------
+The BIST status register holds the fail bits in bits 15:0, done in bit 16
+and the pending request in bit 17, so the first bit shifted out is fail bit
+0. A BIST_START loaded while a request is pending is ignored.
 
-A BIST run is started and read through the TAP as follows.
+10.6 Memory BIST
+----------------
+
+A BIST run is started and read through the TAP as follows, with
+test_mode = 0 and scan_en = 0 and every clock at its functional rate.
 
 1. Hold trst_n low, or send five tck cycles with tap_tms = 1, to reach
    Test-Logic-Reset. trst_n must rise with tap_tms = 1 or with tck
    stopped, so that the controller stays in Test-Logic-Reset whichever
    tck edge first sees the release.
 2. Load the instruction BIST_START (1000). The request is raised on
-   Update-IR.
-3. Wait for the run. The datapath drains first, then March C- takes about
-   2,600 clk cycles.
-4. Load BIST_STATUS (1001) and shift out its 18 bits. Repeat until bit 16
-   (done) is 1. Bits 15:0 give one fail bit per macro.
-5. Assert rst_n before using the datapath again, because BIST destroys the
+   Update-IR and held in the tck domain.
+3. The request crosses to clk through a two-flop synchronizer. Input closes
+   at the next block boundary, the blocks in flight drain, and the run
+   starts when the datapath is idle. The drain depends on the traffic
+   before the request.
+4. The run takes the cycles given in the following table.
+5. Load BIST_STATUS (1001) and shift out its 18 bits. Repeat until bit 16
+   (done) is 1, because done reaches the TAP through a two-flop synchronizer
+   on tck and the drain has no fixed length.
+6. Assert rst_n before using the datapath again, because BIST destroys the
    memory contents and input stays closed until a core reset.
+
+The phases of a run are given in the following table in clk cycles, from
+the rise of the request at the TAP on an idle datapath. The counts follow
+from the BIST sequencer's RTL for the 256 words of both SRAM types.
+
+===========  ==========================  ======  ============================
+Phase        March C- element            Cycles  Function
+===========  ==========================  ======  ============================
+request                                  2 or 3  two-flop synchronizer and the
+                                                 start edge, by tck's phase
+setup                                    8       collars' fail bits cleared
+march 0      up (w0)                     256     one write a word
+march 1      up (r0, w1)                 512     read, compare, write
+march 2      up (r1, w0)                 512
+march 3      down (r0, w1)               512
+march 4      down (r1, w0)               512
+march 5      up (r0)                     256     one read a word
+drain                                    16      last compares reach the result
+===========  ==========================  ======  ============================
+
+Done rises 2,584 cycles after the start edge. The broadcast bus passes a
+register in the centre channel and one in each slice, and every collar
+compares its read data a cycle after the read, so the drain covers the
+return of the last fail bits. The test words are all 0 or all 1, the same
+bit in every position of a word.
+
+Measured counts are not repeated here. The counts measured on the final
+netlists of runs r12 and r14, from the request to done and from the TAP's
+Update-IR to the status read, stand in the run record Memory BIST runs on
+the whole final netlist (section 3).
+
+The fail bits name the sixteen macros as given in the following table.
+Slice s stands in column s/2 from the west, the even slices in the south
+row and the odd ones mirrored in the north row.
+
+=====  ==============================================  ===============
+Bit    Macro instance                                  SRAM
+=====  ==============================================  ===============
+0      u_slice_0/u_row_buffer.u_sram/u_macro           fakeram_256x64
+1      u_slice_0/u_survivor/u_sram/u_macro             fakeram7_256x32
+2      u_slice_1/u_row_buffer.u_sram/u_macro           fakeram_256x64
+3      u_slice_1/u_survivor/u_sram/u_macro             fakeram7_256x32
+4      u_slice_2/u_row_buffer.u_sram/u_macro           fakeram_256x64
+5      u_slice_2/u_survivor/u_sram/u_macro             fakeram7_256x32
+6      u_slice_3/u_row_buffer.u_sram/u_macro           fakeram_256x64
+7      u_slice_3/u_survivor/u_sram/u_macro             fakeram7_256x32
+8      u_slice_4/u_row_buffer.u_sram/u_macro           fakeram_256x64
+9      u_slice_4/u_survivor/u_sram/u_macro             fakeram7_256x32
+10     u_slice_5/u_row_buffer.u_sram/u_macro           fakeram_256x64
+11     u_slice_5/u_survivor/u_sram/u_macro             fakeram7_256x32
+12     u_slice_6/u_row_buffer.u_sram/u_macro           fakeram_256x64
+13     u_slice_6/u_survivor/u_sram/u_macro             fakeram7_256x32
+14     u_slice_7/u_row_buffer.u_sram/u_macro           fakeram_256x64
+15     u_slice_7/u_survivor/u_sram/u_macro             fakeram7_256x32
+=====  ==============================================  ===============
+
+The instance names are those of the final netlists, in which the slice's
+row buffer keeps a flattened name (u_row_buffer.u_sram) and its survivor
+memory a hierarchical one.

@@ -1,0 +1,136 @@
+#!/usr/bin/env python3
+# ============================================================================
+# handoff_manifest.py  Manifest of the hand-off folder
+# ============================================================================
+
+import argparse
+import hashlib
+import pathlib
+import subprocess
+import sys
+
+ROOT = pathlib.Path(__file__).resolve().parent.parent
+LEVELS = ["rfc_slice", "manacor_rfc"]
+CORNERS = [("SS", "slow"), ("FF", "fast"), ("TT", "typical")]
+MODES = ["func", "shift", "capture", "bist"]
+
+
+def fail(message):
+    print(f"handoff: FAIL {message}")
+    sys.exit(1)
+
+
+def git(*arguments):
+    try:
+        result = subprocess.run(["git", *arguments], cwd=ROOT, stdout=subprocess.PIPE, stderr=subprocess.PIPE,
+                                text=True, check=True)
+    except (OSError, subprocess.CalledProcessError) as error:
+        fail(f"git {' '.join(arguments)}: {error}")
+    return result.stdout.strip()
+
+
+def sha256(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as stream:
+        for block in iter(lambda: stream.read(1 << 20), b""):
+            digest.update(block)
+    return digest.hexdigest()
+
+
+# ============================================================================
+# Expected files
+# ============================================================================
+
+def expected(flow, signoff_views):
+    rows = [("pins.rst", "pin order and scan chains", "both", "",
+             "written from both final databases by scripts/pin_table.py")]
+    for level in LEVELS:
+        results = flow / "results/asap7" / level / "base"
+        database = results / "6_final.odb"
+        rows.append((f"{level}/{level}.gds", "GDS", level, "", results / "6_final.gds"))
+        rows.append((f"{level}/{level}.v", "netlist", level, "",
+                     f"written from {database} by scripts/handoff_netlist.tcl"))
+        if level == "rfc_slice":
+            rows.append((f"{level}/{level}.lef", "LEF abstract", level, "", flow / "views/rfc_slice.lef"))
+        else:
+            rows.append((f"{level}/{level}.lef", "LEF abstract", level, "",
+                         f"written from {database} by flow/manacor_rfc/handoff_lef.tcl"))
+        for extraction, corner in CORNERS:
+            if level == "rfc_slice":
+                rows.append((f"{level}/{level}_{corner}.lib", "Liberty", level, extraction,
+                             flow / f"views/rfc_slice_{corner}.lib"))
+                rows.append((f"{level}/{level}_{corner}.latency", "clock insertion", level, extraction,
+                             flow / f"views/rfc_slice_{corner}.latency"))
+            else:
+                written = f"written from {database} and {extraction}.spef by scripts/handoff_liberty.tcl"
+                rows.append((f"{level}/{level}_{corner}.lib", "Liberty", level, extraction, written))
+                rows.append((f"{level}/{level}_{corner}.latency", "clock insertion", level, extraction, written))
+        for extraction, _ in CORNERS:
+            rows.append((f"{level}/{level}_{extraction}.spef", "SPEF", level, extraction,
+                         signoff_views / level / "parasitics" / f"{extraction}.spef"))
+        for mode in MODES:
+            rows.append((f"{level}/{level}_{mode}.sdc", "SDC", level, mode,
+                         f"constraints/{level}.sdc in mode {mode}, written on {database} by scripts/handoff_sdc.tcl"))
+    return rows
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("handoff", type=pathlib.Path)
+    parser.add_argument("--run", required=True)
+    parser.add_argument("--slice-run", required=True)
+    parser.add_argument("--flow", type=pathlib.Path, required=True)
+    parser.add_argument("--signoff-views", type=pathlib.Path, required=True)
+    arguments = parser.parse_args()
+
+    if not arguments.run.strip() or not arguments.slice_run.strip():
+        fail("no run name; give RUN, for example RUN=r14, and SLICE_RUN where the slice came from another run")
+    runs = {"rfc_slice": arguments.slice_run, "manacor_rfc": arguments.run,
+            "both": f"{arguments.run}, slice {arguments.slice_run}"}
+    commit = git("rev-parse", "HEAD")
+    changed = git("status", "--porcelain", "--untracked-files=no")
+    state = "dirty" if changed else "clean"
+
+    rows = expected(arguments.flow.resolve(), arguments.signoff_views.resolve())
+    problems = []
+    lines = []
+    for path, kind, level, view, source in rows:
+        file = arguments.handoff / path
+        if not file.is_file():
+            problems.append(f"{path} is missing")
+            continue
+        if file.stat().st_size == 0:
+            problems.append(f"{path} is empty")
+            continue
+        digest = sha256(file)
+
+        # A copied view must still equal its source
+        if isinstance(source, pathlib.Path):
+            if not source.is_file() or sha256(source) != digest:
+                problems.append(f"{path} differs from its source {source}")
+        lines.append("\t".join([path, kind, level, view, runs[level], str(file.stat().st_size), digest, str(source)]))
+
+    named = {row[0] for row in rows} | {"manifest.tsv"}
+    for file in sorted(arguments.handoff.rglob("*")):
+        if file.is_file() and file.relative_to(arguments.handoff).as_posix() not in named:
+            problems.append(f"{file.relative_to(arguments.handoff)} is not a hand-off view")
+
+    if problems:
+        for problem in problems:
+            print(f"handoff: {problem}")
+        fail(f"{len(problems)} of {len(rows)} views missing, empty or unexpected")
+
+    manifest = arguments.handoff / "manifest.tsv"
+    with open(manifest, "w") as stream:
+        stream.write(f"# Manacor-RFC hand-off views of run {arguments.run} (top) and run {arguments.slice_run} (slice)\n")
+        stream.write(f"# repository commit {commit}, tree {state} (tracked files)\n")
+        stream.write("# corner: SS slow, FF fast, TT typical\n")
+        stream.write("path\tkind\tlevel\tcorner_or_mode\trun\tbytes\tsha256\tsource\n")
+        for line in lines:
+            stream.write(line + "\n")
+    print(f"handoff: {len(lines)} views of run {arguments.run} (slice {arguments.slice_run}) "
+          f"at commit {commit[:12]} ({state}) in {manifest}")
+
+
+if __name__ == "__main__":
+    main()
