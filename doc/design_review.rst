@@ -14,7 +14,12 @@ with each fault shown by a concrete case. A second reading of the plan added
 the cases S1 to S5, and the design work found the cases D1 to D3. The
 floorplan change of run r11 (wider east and north strips, a larger slice
 core) was reviewed in the same way against the requirements and the plan,
-which gave the cases P1 to P4. The findings, their fixes and the test or
+which gave the cases P1 to P4. The top's clock structure of run r16 (trunk,
+slice spine and one branch root per group of top registers) and the column
+copies of the broadcast registers were reviewed the same way before their
+run, which gave the cases C1 to C7. A review of the routed runs r12 and r14
+against the specification's limits gave the cases F3 to F6 and F8; F1, F2
+and F7 of that review are the cases C2 and C1 and C4. The findings, their fixes and the test or
 run that covers each are given in the following table. Bench runs are named by their plusargs.
 
 =====  ===========================================  ========  ========================================  ==========================================
@@ -81,6 +86,47 @@ P3     Returned words of different columns meet     medium    none needed: the c
 P4     cmp_ready reaches output registers spread    low       port budget timed in every mode           signoff timing and early port budgets on
        along a 263 um edge, about 437 ps against                                                        the top
        375 ps by estimate
+C1     One register set drives the 160-bit beat     high      one set of broadcast registers for each   top setup at SS in every mode; signoff
+       bus into all eight slices, so the last                 column of slices, kept apart in           equivalence and bench on the new RTL
+       buffer of the far column's branch drives               synthesis
+       65 fF and setup misses by 6.2 ps (r14)
+C2     Delay chains on 1,544 leaves bring the       high      trunk to the hub, a slice spine and one   top run record: latency, delay cells and
+       top's registers to the slices' depth; the              root per group of top registers, each     placed cells by kind; hold repair's
+       mean latency of 526 ps costs 5% derate on              delayed once at its root                  buffer count
+       every unshared clock path
+C3     A slice hung by its driving net's latency    high      slices on a symmetric H from the hub,     own cross-level skew check; flat timing
+       without the wire to its pin arrives up to              each checked and delayed by its own       of the boundary paths
+       81.6 ps late (slices 4 and 5, r14)                     pin's arrival
+C4     Port registers on a leaf behind three        medium    the west and east strips each get their   signoff clocks (port register skew)
+       long-wire repeaters arrive 111.5 ps late               own root at the strip's centre, so no
+       (r14)                                                  leaf of theirs hangs on a long run
+C5     A group far from the port (east strip)       medium    every group is delayed to the latest      run record: mean arrival of each group
+       could come later than the slices, so                   consumer, slices included, by the same    and slice after balancing
+       the slices would need the delay instead                step, in either direction
+C6     aclk's 62 registers arrive about 300 ps      medium    aclk delayed at its port to clk's mean,   signoff crossings and timing of the aclk
+       before clk's mean, which breaks hold on                unchanged                                 to clk paths in every mode
+       the related-clock paths
+C7     The slice's own insertion delay of about     low       not changed in this release: the          run record of r16; the slice's latency
+       230 ps sets the depth of every top                     slice's tree is balanced against its      breakdown is given in the specification
+       branch                                                 gated branches (clock gate and two        (clocking)
+                                                              levels)
+F3     The own flat-timing check ended without a    high      the check reads every figure of a path    own flat-timing check in every mode and
+       verdict in every mode and corner, and the              before the next search (OpenSTA frees     corner, run record flat_timing
+       slice's view held each input's setup as one            found paths then); the view's setup is
+       figure at a 0 ps edge with no slew limit,              written at a 160 ps edge, hold at 0 ps,
+       so -6.2 ps at the top read -142.3 ps flat              and each input pin carries the 160 ps
+                                                              as its limit
+F4     The own IR check gave 1.73% at 1.25 x the    high      SRAM access power added to the Liberty    own IR check at both levels, run record
+       functional workload against the sign-off               power, the drop solved from the layout    ir_drop; fault hot_workload
+       command's 1.92% and 1.97% at 1 x, since it             alone, both rails, BIST on all slices
+       replaced the SRAMs' power and solved with              against the functional workload, the
+       the timer's power loaded                               levels' worst drops added
+F5     A slowed ingest write grant changes only     low       latency of a lone block into an idle      bench test=frames, eight lone blocks,
+       latency, and no bench run measured it                  design fixed at 958 clk cycles in the     one a slice; the slowed grant gives 977
+                                                              specification (Latency)
+F6     The BUFx2 at each scan input drives up to    medium    BUFx4 at each scan input; the post-route  signoff electrical at the top
+       130 um to its slice and reaches 0.350 ns               ECO repairs slew on sign-off's
+       of slew against 0.32 ns at sign-off (r14)              extraction
 =====  ===========================================  ========  ========================================  ==========================================
 
 2. Checked and found to hold

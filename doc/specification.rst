@@ -200,6 +200,46 @@ A survivor word holds the decisions of one sample index for the four lanes.
 Bit 8b + 2c + s is the survivor of lane b, candidate c and state s. The words
 of a pass stand at 128h + i, where the half h alternates between passes.
 
+3.5 Latency
+-----------
+
+A block that enters an idle design has a fixed latency. When STATUS.idle is
+1, the eight beats of a block are transferred on consecutive clk edges and
+cmp_ready is held at 1, the first beat of its code is transferred exactly 958
+clk cycles after the edge that transferred its eighth beat. This holds for
+every slice. A block that arrives while its slice is busy waits for the
+slice's next forward pass and for the blocks ahead of it at the merger, so
+its latency depends on the traffic and is not fixed.
+
+The 958 cycles follow from the pipeline as given in the following table. Each
+row gives the clk edge of an event, counted from the edge that transferred
+the eighth beat.
+
+=========  ======================================================================
+Edge       Event
+=========  ======================================================================
+-2 to 17   the 20 row-buffer words written, one a cycle, the first two cycles
+           after the first beat entered the slice
+3          eighth beat enters the slice, behind the pixel input, distributor
+           and channel registers
+18         forward pass committed, one cycle after the last word
+38         forward pass starts, 20 cycles after the commit
+40 to 548  samples 0 to 127 of lane 0 enter the trellis, one every four cycles
+556        winner and final state decided, after the four trellis stages, the
+           final-state compare and the candidate compare
+558        traceback starts, 126 survivor reads
+945        last code word written into the slot, after re-encode and packing
+946        block available for output
+949        merger request reaches the slice
+953        first code word leaves the slice, four cycles after the request
+958        first beat on cmp_data with cmp_valid
+=========  ======================================================================
+
+In an idle slice no other block uses the row-buffer port, so the ingest
+writes one word every cycle and no later step waits for the port. The
+testbench's frames run sends eight such blocks of different content, one to
+each slice, and checks the figure on every one.
+
 4. Clocks, resets and modes
 ===========================
 
@@ -254,6 +294,58 @@ shift      1           1            all clocks 10 ns
 capture    1           0            as func
 bist       0           0            as func, the BIST sequencer owns the SRAMs
 =========  ==========  ===========  ===========================================
+
+4.4 Clock distribution
+----------------------
+
+clk enters at the middle of the north edge, straight above the vertical
+channel between the second and third columns of slices. A trunk of BUFx12
+buffers, one every 80 um or less, runs down that channel to the hub where
+it crosses the centre channel. From the hub, a symmetric H of the same
+buffers reaches the eight slice clock pins: one tap midway between each pair
+of columns, then one tap at each column, which drives the two slices facing
+each other across the channel. Every slice therefore sees the same cells
+and the same wire lengths. Two further runs along the centre channel carry
+clk to the roots of the west and east strips, at the middle of each strip's
+height. The north strip's root sits at the clock entry and the channel's
+root at the hub. The tree builder grows a tree below each of the four roots
+and nothing above them.
+
+A slice's registers see the arrival at its clock pin plus the slice's own
+insertion delay. That sum is the latest of all, so every group root is
+delayed to it once, by a chain of delay cells ahead of the root, and the
+group's registers share the chain. aclk, whose 62 registers need no trunk,
+is delayed at its port to clk's mean arrival. The latency and skew budgets
+are derived in the following table (SS, from the slice's abstract and the
+top's tree before routing, run r16).
+
+=====================  ======================================================
+Item                   Budget
+=====================  ======================================================
+stage of the trunk     about 47 ps a BUFx12 with 80 um of wire at SS, 30 ps
+                       at FF
+slice pin              entry, two trunk stages, the hub and four stages of the
+                       H, about 310 ps at SS and 188 ps at FF
+slice insertion        230 ps at SS and 136 ps at FF (mean of the slice's
+                       registers in its abstract)
+register latency       about 540 ps at SS and 324 ps at FF for every group
+group means            within 10 ps of the slices at FF and 25 ps at SS,
+                       after the delay chains
+skew of port           44.4 ps (5% of the period) at every corner, of which
+registers              the spread of group means takes 25 ps and each tree's
+                       own skew the rest
+derate                 5% of the unshared latency on each side of a path;
+                       only the entry and the trunk (about 80 ps at SS) are
+                       shared by all groups, so a path between groups loses
+                       about 46 ps of setup at SS, and a short one needs
+                       about 27 ps of hold at FF, which hold buffers give
+=====================  ======================================================
+
+The slice's own insertion delay was left unchanged. Its register tree is
+balanced against the gated branches, each of which holds a clock gate and
+two levels of buffers, so three delay buffers (83 ps at SS) precede the
+register tree's root. A shallower slice would shorten every top branch by
+the same amount, at the cost of a new slice layout and its sign-off.
 
 5. Floorplan
 ============

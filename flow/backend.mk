@@ -50,20 +50,24 @@ endif
 # Top: clock balance and margins against extraction
 # ============================================================================
 
-# The leaves of clk's tree are brought to one arrival, since the port
-# registers of the east and west strips came out up to 96 ps late (run
-# r13). aclk's tree (62 registers) is then about 400 ps shorter than clk's,
-# which balances the slices, so cts_post.tcl delays it at the port. The
-# top's clock trunks run for hundreds of um and are routed on M4 to M7, near
-# the M5 wires that the tree builder and repair assume. Sign-off's
-# extraction of run r11 gave up to 0.46 ns of slew against 0.32 ns and hold
-# 34 ps below the flow's estimate on a few scan links, hence the wider
-# margins.
+# clk's trunk, the slice spine along the centre channel and one branch
+# root for each group of top registers are built before the tree builder,
+# which grows trees below the roots only. Each root is then delayed to the
+# slices' arrival. aclk's tree (62 registers) is far shorter than clk's, so
+# cts_post.tcl delays it at the port. The top's clock trunks run for
+# hundreds of um and are routed on M4 to M7, near the M5 wires that the
+# tree builder and repair assume. Sign-off's extraction of run r11 gave up
+# to 0.46 ns of slew against 0.32 ns, hence the wider slew and capacitance
+# margins. Hold margins of 40 and 20 ps put 2,974 and 2,805 hold buffers on
+# the new tree (run r16), crowding the centre channel until global routing
+# overflowed beside the hub, so hold keeps a 10 ps margin and the post-route
+# ECO takes the last few endpoints.
 ifeq ($(DESIGN_NAME),manacor_rfc)
-export RFC_BALANCE_LEAVES     = clk
+export PRE_CTS_TCL            = $(RFC_ROOT)/flow/manacor_rfc/clock_tree.tcl
+export RFC_CLOCK_BALANCE      = $(RFC_ROOT)/flow/manacor_rfc/clock_balance.tcl
 export RFC_BALANCED_CLOCKS    = aclk clk
 export PRE_GLOBAL_ROUTE_TCL   = $(RFC_ROOT)/flow/manacor_rfc/grt_pre.tcl
 export SLEW_MARGIN            = 30
 export CAP_MARGIN             = 20
-export HOLD_SLACK_MARGIN      = 40
+export HOLD_SLACK_MARGIN      = 10
 endif

@@ -88,9 +88,10 @@ proc register_means {} {
   return $means
 }
 
-# Leaves of a wide tree at one arrival, before the blocks are hung on it
-if {[info exists ::env(RFC_BALANCE_LEAVES)]} {
-  source $::env(RFC_ROOT)/flow/cts_balance.tcl
+# Branches of a tree built by the level's own script brought to one
+# arrival, before the blocks are hung on it
+if {[info exists ::env(RFC_CLOCK_BALANCE)]} {
+  source $::env(RFC_CLOCK_BALANCE)
 }
 
 # A hardened block's own insertion delay comes from the file that its

@@ -70,10 +70,10 @@ proc column_scan_ports {column} {
 # ports of each column of slices above that column and the rest between
 set north [concat [column_scan_ports 0] [column_scan_ports 1] \
                   [ports_of {axi_aw* axi_w* axi_b* axi_ar* axi_r* aclk aresetn
-                             clk rst_n tck trst_n tap_* test_mode scan_en}] \
+                             rst_n tck trst_n tap_* test_mode scan_en}] \
                   [column_scan_ports 2] [column_scan_ports 3]]
 set block [ord::get_db_block]
-set placed_count [expr {[llength [ports_of {pix_* cmp_*}]] + [llength $north]}]
+set placed_count [expr {[llength [ports_of {pix_* cmp_*}]] + [llength $north] + 1}]
 set signal_count 0
 foreach bterm [$block getBTerms] {
   if {[[$bterm getNet] getSigType] ni {POWER GROUND}} {
@@ -84,3 +84,37 @@ if {$placed_count != $signal_count} {
   error "pins.tcl: $placed_count pins placed, $signal_count signal ports"
 }
 spread $north north M5 0.012 0.048
+
+# Clock entry
+# clk enters straight above the vertical channel between the second and
+# third columns of slices (macros.tcl), where its trunk runs down to the
+# centre of the channel. It takes the free track nearest that line.
+set dbu [$block getDbUnitsPerMicron]
+set slice_width [expr {[[[ord::get_db] findMaster rfc_slice] getWidth] / double($dbu)}]
+set clock_x [expr {185 * 0.054 + 2 * $slice_width + 1.5 * 222 * 0.054}]
+set taken {}
+foreach bterm [$block getBTerms] {
+  foreach pin [$bterm getBPins] {
+    foreach box [$pin getBoxes] {
+      lappend taken [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    }
+  }
+}
+set track [expr {0.012 + round(($clock_x - 0.012) / 0.048) * 0.048}]
+for {set step 0} {$step < 40} {incr step} {
+  set candidate [expr {$track + (($step % 2) ? 1 : -1) * (($step + 1) / 2) * 0.048}]
+  set clear 1
+  foreach x $taken {
+    if {abs($x - $candidate) < 0.3} {
+      set clear 0
+      break
+    }
+  }
+  if {$clear} break
+}
+if {!$clear} {
+  error "pins.tcl: no free track for clk near $clock_x um"
+}
+place_pin -pin_name clk -layer M5 -location [list $candidate [expr {[[$block getDieArea] yMax] / double($dbu)}]] \
+  -pin_size {0.024 0.192} -force_to_die_boundary
+

@@ -503,7 +503,7 @@ proc connect_scan {terminal net} {
 # every other port does
 proc input_buffer {chain net} {
   set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+  set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
   set buffer [odb::dbInst_create $block $master "scan_in_buffer_$chain"]
   [$buffer findITerm A] connect $net
   set out [odb::dbNet_create $block "scan_in_buffered_$chain"]

@@ -53,8 +53,43 @@ set_timing_derate -late -cell_delay 1.0
 set_timing_derate -early -net_delay 1.0
 set_timing_derate -late -net_delay 1.0
 
-write_timing_model -library_name rfc_slice_$corner -cell_name rfc_slice \
-  $::env(ABSTRACT_VIEWS)/rfc_slice_$corner.lib
+# write_timing_model gives each input one scalar setup and hold, while a
+# slow edge at a pin slows the slice's first cells. Setup is therefore
+# written at a 160 ps edge and hold at a sharp one, and each input pin
+# carries the 160 ps as its limit, so that the top keeps its edges within
+# it. The view was written at a 0 ps edge before, and the top's 793 ps edges
+# at slice pins cost 136 ps of setup that only flat timing saw (run r14).
+set view $::env(ABSTRACT_VIEWS)/rfc_slice_$corner.lib
+set slew_limit 160
+write_timing_model -library_name rfc_slice_$corner -cell_name rfc_slice $view.hold
+set_input_transition $slew_limit [all_inputs -no_clocks]
+write_timing_model -library_name rfc_slice_$corner -cell_name rfc_slice $view.setup
+
+set hold [open $view.hold]
+set setup [open $view.setup]
+set merged [open $view w]
+set type ""
+set previous ""
+while {[gets $setup line] >= 0} {
+  gets $hold hold_line
+  if {[regexp {^\s*timing\(\)} $line]} {
+    set type ""
+  }
+  regexp {timing_type : (\w+);} $line -> type
+  if {[string match hold_* $type]} {
+    set line $hold_line
+  }
+  puts $merged $line
+  if {[regexp {^(\s*)direction : input;} $line -> indent] && ![regexp {pin\("clk"\)} $previous]} {
+    puts $merged "${indent}max_transition : $slew_limit;"
+  }
+  set previous $line
+}
+close $hold
+close $setup
+close $merged
+file delete $view.hold $view.setup
+
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $::env(ABSTRACT_VIEWS)/rfc_slice.lef
 }
