@@ -15,12 +15,12 @@ the cases S1 to S5, and the design work found the cases D1 to D3. The
 floorplan change of run r11 (wider east and north strips, a larger slice
 core) was reviewed in the same way against the requirements and the plan,
 which gave the cases P1 to P4. The top's clock structure of run r16 (trunk,
-slice spine and one branch root per group of top registers) and the column
-copies of the broadcast registers were reviewed the same way before their
-run, which gave the cases C1 to C7. A review of the routed runs r12 and r14
-against the specification's limits gave the cases F3 to F6 and F8; F1, F2
-and F7 of that review are the cases C2 and C1 and C4. The findings, their fixes and the test or
-run that covers each are given in the following table. Bench runs are named by their plusargs.
+slice spine and one branch root per group of top registers) and the fix of
+the broadcast bus were reviewed the same way before their runs, which gave
+the cases C1 to C7. A review of the routed runs r12 and r14
+against the specification's limits gave the cases F3 to F6 and F8; its
+cases F1, F2 and F7 are C2, C1 and C4 here. The findings, their fixes and
+the test or run that covers each are given in the following table. Bench runs are named by their plusargs.
 
 =====  ===========================================  ========  ========================================  ==========================================
 ID     Failing case                                 Severity  Fix                                       Covered by
@@ -86,10 +86,12 @@ P3     Returned words of different columns meet     medium    none needed: the c
 P4     cmp_ready reaches output registers spread    low       port budget timed in every mode           signoff timing and early port budgets on
        along a 263 um edge, about 437 ps against                                                        the top
        375 ps by estimate
-C1     One register set drives the 160-bit beat     high      one set of broadcast registers for each   top setup at SS in every mode; signoff
-       bus into all eight slices, so the last                 column of slices, kept apart in           equivalence and bench on the new RTL
-       buffer of the far column's branch drives               synthesis
-       65 fF and setup misses by 6.2 ps (r14)
+C1     One register set drives the 160-bit beat     high      the slice view carries a 160 ps slew      top setup and electrical at SS in every
+       bus into all eight slices, so the last                 limit on every input, so the flow's       mode; own flat timing
+       buffer of the far column's branch drives               repair buffers the bus; one register set
+       65 fF, the slice pin sees a 793 ps edge                a column (r16) overflowed the centre
+       and setup misses by 6.2 ps (r14)                       channel in global routing and was
+                                                              dropped
 C2     Delay chains on 1,544 leaves bring the       high      trunk to the hub, a slice spine and one   top run record: latency, delay cells and
        top's registers to the slices' depth; the              root per group of top registers, each     placed cells by kind; hold repair's
        mean latency of 526 ps costs 5% derate on              delayed once at its root                  buffer count

@@ -69,16 +69,16 @@ module manacor_rfc
   logic                                 merger_rst_n_q;
   logic                                 control_rst_n_q;
   logic                                 channel_rst_n_q;
-  logic [NUM_SLICES/2-1:0]              slice_rst_n;
+  logic                                 slice_rst_n;
 
   // Beat bus
   logic [BEAT_BITS-1:0]                 beat_data;
   logic [NUM_SLICES-1:0]                beat_valid;
   logic                                 beat_last;
   logic [NUM_SLICES-1:0]                credit;
-  logic [NUM_SLICES/2-1:0][BEAT_BITS-1:0] slice_in_data;
+  logic [BEAT_BITS-1:0]                 slice_in_data;
   logic [NUM_SLICES-1:0]                slice_in_valid;
-  logic [NUM_SLICES/2-1:0]              slice_in_last;
+  logic                                 slice_in_last;
   logic [NUM_SLICES-1:0]                slice_in_credit;
 
   // Output words
@@ -95,7 +95,7 @@ module manacor_rfc
 
   // Configuration and status
   logic [NUM_CANDIDATES-1:0]            cand_enable;
-  logic [NUM_SLICES/2-1:0][NUM_CANDIDATES-1:0] slice_cand_enable;
+  logic [NUM_CANDIDATES-1:0]            slice_cand_enable;
   logic [NUM_SLICES-1:0]                slice_stat_idle;
   logic [NUM_SLICES-1:0]                slice_idle;
   logic                                 counters_clear;
@@ -123,12 +123,12 @@ module manacor_rfc
   logic                                 bist_data;
   logic                                 bist_clear;
   logic [2*NUM_SLICES-1:0]              bist_fail;
-  logic [NUM_SLICES/2-1:0]              slice_bist_mode;
-  logic [NUM_SLICES/2-1:0]              slice_bist_valid;
-  logic [NUM_SLICES/2-1:0]              slice_bist_write;
-  logic [NUM_SLICES/2-1:0][7:0]         slice_bist_addr;
-  logic [NUM_SLICES/2-1:0]              slice_bist_data;
-  logic [NUM_SLICES/2-1:0]              slice_bist_clear;
+  logic                                 slice_bist_mode;
+  logic                                 slice_bist_valid;
+  logic                                 slice_bist_write;
+  logic [7:0]                           slice_bist_addr;
+  logic                                 slice_bist_data;
+  logic                                 slice_bist_clear;
   logic [NUM_SLICES-1:0][1:0]           slice_bist_fail;
 
   // ==========================================================================
@@ -246,24 +246,24 @@ module manacor_rfc
 
   rfc_slice u_slice_0 (
     .clk             (clk),
-    .rst_n           (slice_rst_n[0]),
-    .in_data         (slice_in_data[0]),
+    .rst_n           (slice_rst_n),
+    .in_data         (slice_in_data),
     .in_valid        (slice_in_valid[0]),
-    .in_last         (slice_in_last[0]),
+    .in_last         (slice_in_last),
     .in_credit       (slice_in_credit[0]),
     .out_req         (slice_out_req[0]),
     .out_data        (slice_out_data[0]),
     .out_valid       (slice_out_valid[0]),
     .out_last        (slice_out_last[0]),
     .out_avail       (slice_out_avail[0]),
-    .cfg_cand_enable (slice_cand_enable[0]),
+    .cfg_cand_enable (slice_cand_enable),
     .stat_idle       (slice_stat_idle[0]),
-    .bist_mode       (slice_bist_mode[0]),
-    .bist_valid      (slice_bist_valid[0]),
-    .bist_write      (slice_bist_write[0]),
-    .bist_addr       (slice_bist_addr[0]),
-    .bist_data       (slice_bist_data[0]),
-    .bist_clear      (slice_bist_clear[0]),
+    .bist_mode       (slice_bist_mode),
+    .bist_valid      (slice_bist_valid),
+    .bist_write      (slice_bist_write),
+    .bist_addr       (slice_bist_addr),
+    .bist_data       (slice_bist_data),
+    .bist_clear      (slice_bist_clear),
     .bist_fail       (slice_bist_fail[0]),
     .test_mode       (test_mode),
     .scan_en         (scan_en),
@@ -273,24 +273,24 @@ module manacor_rfc
 
   rfc_slice u_slice_1 (
     .clk             (clk),
-    .rst_n           (slice_rst_n[0]),
-    .in_data         (slice_in_data[0]),
+    .rst_n           (slice_rst_n),
+    .in_data         (slice_in_data),
     .in_valid        (slice_in_valid[1]),
-    .in_last         (slice_in_last[0]),
+    .in_last         (slice_in_last),
     .in_credit       (slice_in_credit[1]),
     .out_req         (slice_out_req[1]),
     .out_data        (slice_out_data[1]),
     .out_valid       (slice_out_valid[1]),
     .out_last        (slice_out_last[1]),
     .out_avail       (slice_out_avail[1]),
-    .cfg_cand_enable (slice_cand_enable[0]),
+    .cfg_cand_enable (slice_cand_enable),
     .stat_idle       (slice_stat_idle[1]),
-    .bist_mode       (slice_bist_mode[0]),
-    .bist_valid      (slice_bist_valid[0]),
-    .bist_write      (slice_bist_write[0]),
-    .bist_addr       (slice_bist_addr[0]),
-    .bist_data       (slice_bist_data[0]),
-    .bist_clear      (slice_bist_clear[0]),
+    .bist_mode       (slice_bist_mode),
+    .bist_valid      (slice_bist_valid),
+    .bist_write      (slice_bist_write),
+    .bist_addr       (slice_bist_addr),
+    .bist_data       (slice_bist_data),
+    .bist_clear      (slice_bist_clear),
     .bist_fail       (slice_bist_fail[1]),
     .test_mode       (test_mode),
     .scan_en         (scan_en),
@@ -300,24 +300,24 @@ module manacor_rfc
 
   rfc_slice u_slice_2 (
     .clk             (clk),
-    .rst_n           (slice_rst_n[1]),
-    .in_data         (slice_in_data[1]),
+    .rst_n           (slice_rst_n),
+    .in_data         (slice_in_data),
     .in_valid        (slice_in_valid[2]),
-    .in_last         (slice_in_last[1]),
+    .in_last         (slice_in_last),
     .in_credit       (slice_in_credit[2]),
     .out_req         (slice_out_req[2]),
     .out_data        (slice_out_data[2]),
     .out_valid       (slice_out_valid[2]),
     .out_last        (slice_out_last[2]),
     .out_avail       (slice_out_avail[2]),
-    .cfg_cand_enable (slice_cand_enable[1]),
+    .cfg_cand_enable (slice_cand_enable),
     .stat_idle       (slice_stat_idle[2]),
-    .bist_mode       (slice_bist_mode[1]),
-    .bist_valid      (slice_bist_valid[1]),
-    .bist_write      (slice_bist_write[1]),
-    .bist_addr       (slice_bist_addr[1]),
-    .bist_data       (slice_bist_data[1]),
-    .bist_clear      (slice_bist_clear[1]),
+    .bist_mode       (slice_bist_mode),
+    .bist_valid      (slice_bist_valid),
+    .bist_write      (slice_bist_write),
+    .bist_addr       (slice_bist_addr),
+    .bist_data       (slice_bist_data),
+    .bist_clear      (slice_bist_clear),
     .bist_fail       (slice_bist_fail[2]),
     .test_mode       (test_mode),
     .scan_en         (scan_en),
@@ -327,24 +327,24 @@ module manacor_rfc
 
   rfc_slice u_slice_3 (
     .clk             (clk),
-    .rst_n           (slice_rst_n[1]),
-    .in_data         (slice_in_data[1]),
+    .rst_n           (slice_rst_n),
+    .in_data         (slice_in_data),
     .in_valid        (slice_in_valid[3]),
-    .in_last         (slice_in_last[1]),
+    .in_last         (slice_in_last),
     .in_credit       (slice_in_credit[3]),
     .out_req         (slice_out_req[3]),
     .out_data        (slice_out_data[3]),
     .out_valid       (slice_out_valid[3]),
     .out_last        (slice_out_last[3]),
     .out_avail       (slice_out_avail[3]),
-    .cfg_cand_enable (slice_cand_enable[1]),
+    .cfg_cand_enable (slice_cand_enable),
     .stat_idle       (slice_stat_idle[3]),
-    .bist_mode       (slice_bist_mode[1]),
-    .bist_valid      (slice_bist_valid[1]),
-    .bist_write      (slice_bist_write[1]),
-    .bist_addr       (slice_bist_addr[1]),
-    .bist_data       (slice_bist_data[1]),
-    .bist_clear      (slice_bist_clear[1]),
+    .bist_mode       (slice_bist_mode),
+    .bist_valid      (slice_bist_valid),
+    .bist_write      (slice_bist_write),
+    .bist_addr       (slice_bist_addr),
+    .bist_data       (slice_bist_data),
+    .bist_clear      (slice_bist_clear),
     .bist_fail       (slice_bist_fail[3]),
     .test_mode       (test_mode),
     .scan_en         (scan_en),
@@ -354,24 +354,24 @@ module manacor_rfc
 
   rfc_slice u_slice_4 (
     .clk             (clk),
-    .rst_n           (slice_rst_n[2]),
-    .in_data         (slice_in_data[2]),
+    .rst_n           (slice_rst_n),
+    .in_data         (slice_in_data),
     .in_valid        (slice_in_valid[4]),
-    .in_last         (slice_in_last[2]),
+    .in_last         (slice_in_last),
     .in_credit       (slice_in_credit[4]),
     .out_req         (slice_out_req[4]),
     .out_data        (slice_out_data[4]),
     .out_valid       (slice_out_valid[4]),
     .out_last        (slice_out_last[4]),
     .out_avail       (slice_out_avail[4]),
-    .cfg_cand_enable (slice_cand_enable[2]),
+    .cfg_cand_enable (slice_cand_enable),
     .stat_idle       (slice_stat_idle[4]),
-    .bist_mode       (slice_bist_mode[2]),
-    .bist_valid      (slice_bist_valid[2]),
-    .bist_write      (slice_bist_write[2]),
-    .bist_addr       (slice_bist_addr[2]),
-    .bist_data       (slice_bist_data[2]),
-    .bist_clear      (slice_bist_clear[2]),
+    .bist_mode       (slice_bist_mode),
+    .bist_valid      (slice_bist_valid),
+    .bist_write      (slice_bist_write),
+    .bist_addr       (slice_bist_addr),
+    .bist_data       (slice_bist_data),
+    .bist_clear      (slice_bist_clear),
     .bist_fail       (slice_bist_fail[4]),
     .test_mode       (test_mode),
     .scan_en         (scan_en),
@@ -381,24 +381,24 @@ module manacor_rfc
 
   rfc_slice u_slice_5 (
     .clk             (clk),
-    .rst_n           (slice_rst_n[2]),
-    .in_data         (slice_in_data[2]),
+    .rst_n           (slice_rst_n),
+    .in_data         (slice_in_data),
     .in_valid        (slice_in_valid[5]),
-    .in_last         (slice_in_last[2]),
+    .in_last         (slice_in_last),
     .in_credit       (slice_in_credit[5]),
     .out_req         (slice_out_req[5]),
     .out_data        (slice_out_data[5]),
     .out_valid       (slice_out_valid[5]),
     .out_last        (slice_out_last[5]),
     .out_avail       (slice_out_avail[5]),
-    .cfg_cand_enable (slice_cand_enable[2]),
+    .cfg_cand_enable (slice_cand_enable),
     .stat_idle       (slice_stat_idle[5]),
-    .bist_mode       (slice_bist_mode[2]),
-    .bist_valid      (slice_bist_valid[2]),
-    .bist_write      (slice_bist_write[2]),
-    .bist_addr       (slice_bist_addr[2]),
-    .bist_data       (slice_bist_data[2]),
-    .bist_clear      (slice_bist_clear[2]),
+    .bist_mode       (slice_bist_mode),
+    .bist_valid      (slice_bist_valid),
+    .bist_write      (slice_bist_write),
+    .bist_addr       (slice_bist_addr),
+    .bist_data       (slice_bist_data),
+    .bist_clear      (slice_bist_clear),
     .bist_fail       (slice_bist_fail[5]),
     .test_mode       (test_mode),
     .scan_en         (scan_en),
@@ -408,24 +408,24 @@ module manacor_rfc
 
   rfc_slice u_slice_6 (
     .clk             (clk),
-    .rst_n           (slice_rst_n[3]),
-    .in_data         (slice_in_data[3]),
+    .rst_n           (slice_rst_n),
+    .in_data         (slice_in_data),
     .in_valid        (slice_in_valid[6]),
-    .in_last         (slice_in_last[3]),
+    .in_last         (slice_in_last),
     .in_credit       (slice_in_credit[6]),
     .out_req         (slice_out_req[6]),
     .out_data        (slice_out_data[6]),
     .out_valid       (slice_out_valid[6]),
     .out_last        (slice_out_last[6]),
     .out_avail       (slice_out_avail[6]),
-    .cfg_cand_enable (slice_cand_enable[3]),
+    .cfg_cand_enable (slice_cand_enable),
     .stat_idle       (slice_stat_idle[6]),
-    .bist_mode       (slice_bist_mode[3]),
-    .bist_valid      (slice_bist_valid[3]),
-    .bist_write      (slice_bist_write[3]),
-    .bist_addr       (slice_bist_addr[3]),
-    .bist_data       (slice_bist_data[3]),
-    .bist_clear      (slice_bist_clear[3]),
+    .bist_mode       (slice_bist_mode),
+    .bist_valid      (slice_bist_valid),
+    .bist_write      (slice_bist_write),
+    .bist_addr       (slice_bist_addr),
+    .bist_data       (slice_bist_data),
+    .bist_clear      (slice_bist_clear),
     .bist_fail       (slice_bist_fail[6]),
     .test_mode       (test_mode),
     .scan_en         (scan_en),
@@ -435,24 +435,24 @@ module manacor_rfc
 
   rfc_slice u_slice_7 (
     .clk             (clk),
-    .rst_n           (slice_rst_n[3]),
-    .in_data         (slice_in_data[3]),
+    .rst_n           (slice_rst_n),
+    .in_data         (slice_in_data),
     .in_valid        (slice_in_valid[7]),
-    .in_last         (slice_in_last[3]),
+    .in_last         (slice_in_last),
     .in_credit       (slice_in_credit[7]),
     .out_req         (slice_out_req[7]),
     .out_data        (slice_out_data[7]),
     .out_valid       (slice_out_valid[7]),
     .out_last        (slice_out_last[7]),
     .out_avail       (slice_out_avail[7]),
-    .cfg_cand_enable (slice_cand_enable[3]),
+    .cfg_cand_enable (slice_cand_enable),
     .stat_idle       (slice_stat_idle[7]),
-    .bist_mode       (slice_bist_mode[3]),
-    .bist_valid      (slice_bist_valid[3]),
-    .bist_write      (slice_bist_write[3]),
-    .bist_addr       (slice_bist_addr[3]),
-    .bist_data       (slice_bist_data[3]),
-    .bist_clear      (slice_bist_clear[3]),
+    .bist_mode       (slice_bist_mode),
+    .bist_valid      (slice_bist_valid),
+    .bist_write      (slice_bist_write),
+    .bist_addr       (slice_bist_addr),
+    .bist_data       (slice_bist_data),
+    .bist_clear      (slice_bist_clear),
     .bist_fail       (slice_bist_fail[7]),
     .test_mode       (test_mode),
     .scan_en         (scan_en),

@@ -7,15 +7,15 @@ module rfc_channel
 (
   input  logic                                  clk,
   input  logic                                  rst_n,
-  output logic [NUM_SLICES/2-1:0]               slice_rst_n,
+  output logic                                  slice_rst_n,
 
   // Beat bus
   input  logic [BEAT_BITS-1:0]                  beat_data,
   input  logic [NUM_SLICES-1:0]                 beat_valid,
   input  logic                                  beat_last,
-  output logic [NUM_SLICES/2-1:0][BEAT_BITS-1:0] slice_in_data,
+  output logic [BEAT_BITS-1:0]                  slice_in_data,
   output logic [NUM_SLICES-1:0]                 slice_in_valid,
-  output logic [NUM_SLICES/2-1:0]               slice_in_last,
+  output logic                                  slice_in_last,
   input  logic [NUM_SLICES-1:0]                 slice_in_credit,
   output logic [NUM_SLICES-1:0]                 credit,
 
@@ -33,7 +33,7 @@ module rfc_channel
 
   // Configuration and status
   input  logic [NUM_CANDIDATES-1:0]             cand_enable,
-  output logic [NUM_SLICES/2-1:0][NUM_CANDIDATES-1:0] slice_cand_enable,
+  output logic [NUM_CANDIDATES-1:0]             slice_cand_enable,
   input  logic [NUM_SLICES-1:0]                 slice_stat_idle,
   output logic [NUM_SLICES-1:0]                 slice_idle,
 
@@ -44,12 +44,12 @@ module rfc_channel
   input  logic [7:0]                            bist_addr,
   input  logic                                  bist_data,
   input  logic                                  bist_clear,
-  output logic [NUM_SLICES/2-1:0]               slice_bist_mode,
-  output logic [NUM_SLICES/2-1:0]               slice_bist_valid,
-  output logic [NUM_SLICES/2-1:0]               slice_bist_write,
-  output logic [NUM_SLICES/2-1:0][7:0]          slice_bist_addr,
-  output logic [NUM_SLICES/2-1:0]               slice_bist_data,
-  output logic [NUM_SLICES/2-1:0]               slice_bist_clear,
+  output logic                                  slice_bist_mode,
+  output logic                                  slice_bist_valid,
+  output logic                                  slice_bist_write,
+  output logic [7:0]                            slice_bist_addr,
+  output logic                                  slice_bist_data,
+  output logic                                  slice_bist_clear,
   input  logic [NUM_SLICES-1:0][1:0]            slice_bist_fail,
   output logic [2*NUM_SLICES-1:0]               bist_fail
 );
@@ -58,20 +58,11 @@ module rfc_channel
   // Registers
   // ==========================================================================
 
-  localparam int COLUMNS = NUM_SLICES / 2;
+  logic                             slice_rst_n_q;
 
-  logic [COLUMNS-1:0]                      slice_rst_n_q;
-  logic [COLUMNS-1:0][BEAT_BITS-1:0]       in_data_q;
-  logic [COLUMNS-1:0]                      in_last_q;
-  logic [COLUMNS-1:0][NUM_CANDIDATES-1:0]  cand_enable_q;
-  logic [COLUMNS-1:0]                      bist_mode_q;
-  logic [COLUMNS-1:0]                      bist_valid_q;
-  logic [COLUMNS-1:0]                      bist_write_q;
-  logic [COLUMNS-1:0][7:0]                 bist_addr_q;
-  logic [COLUMNS-1:0]                      bist_data_q;
-  logic [COLUMNS-1:0]                      bist_clear_q;
-
+  logic [BEAT_BITS-1:0]             in_data_q;
   logic [NUM_SLICES-1:0]            in_valid_q;
+  logic                             in_last_q;
   logic [NUM_SLICES-1:0]            credit_q;
 
   logic [NUM_SLICES-1:0]            out_req_q;
@@ -81,7 +72,15 @@ module rfc_channel
   logic                             word_last_q;
   logic [NUM_SLICES-1:0]            avail_q;
 
+  logic [NUM_CANDIDATES-1:0]        cand_enable_q;
   logic [NUM_SLICES-1:0]            idle_q;
+
+  logic                             bist_mode_q;
+  logic                             bist_valid_q;
+  logic                             bist_write_q;
+  logic [7:0]                       bist_addr_q;
+  logic                             bist_data_q;
+  logic                             bist_clear_q;
   logic [2*NUM_SLICES-1:0]          bist_fail_q;
 
   // Word return
@@ -101,62 +100,49 @@ module rfc_channel
 
   assign merged_data = column_data[NUM_SLICES/2-1];
 
-  // Broadcast stages, one set for each column of slices (2c and 2c + 1)
-  // A single set drove all eight slices along the channel and missed setup
-  // into the far column (r14). Each set is placed beside its column, and
-  // keep stops synthesis from merging the sets back into one.
-  for (genvar c = 0; c < COLUMNS; c++) begin : g_column
-    (* keep *)
-    always_ff @(posedge clk) begin
-      slice_rst_n_q[c] <= rst_n;
-      in_data_q[c]     <= beat_data;
-      cand_enable_q[c] <= cand_enable;
-      bist_addr_q[c]   <= bist_addr;
-      bist_data_q[c]   <= bist_data;
-    end
-
-    (* keep *)
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        in_last_q[c]    <= 1'b0;
-        bist_mode_q[c]  <= 1'b0;
-        bist_valid_q[c] <= 1'b0;
-        bist_write_q[c] <= 1'b0;
-        bist_clear_q[c] <= 1'b0;
-      end else begin
-        in_last_q[c]    <= beat_last;
-        bist_mode_q[c]  <= bist_mode;
-        bist_valid_q[c] <= bist_valid;
-        bist_write_q[c] <= bist_write;
-        bist_clear_q[c] <= bist_clear;
-      end
-    end
+  // Slice reset stage
+  always_ff @(posedge clk) begin
+    slice_rst_n_q <= rst_n;
   end
 
-  // Return stages
+  // Data and configuration stages
   always_ff @(posedge clk) begin
-    word_data_q <= merged_data;
+    in_data_q     <= beat_data;
+    word_data_q   <= merged_data;
+    cand_enable_q <= cand_enable;
+    bist_addr_q   <= bist_addr;
+    bist_data_q   <= bist_data;
   end
 
   // Control stages
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       in_valid_q   <= '0;
+      in_last_q    <= 1'b0;
       credit_q     <= '0;
       out_req_q    <= '0;
       word_valid_q <= 1'b0;
       word_last_q  <= 1'b0;
       avail_q      <= '0;
       idle_q       <= '0;
+      bist_mode_q  <= 1'b0;
+      bist_valid_q <= 1'b0;
+      bist_write_q <= 1'b0;
+      bist_clear_q <= 1'b0;
       bist_fail_q  <= '0;
     end else begin
       in_valid_q   <= beat_valid;
+      in_last_q    <= beat_last;
       credit_q     <= slice_in_credit;
       out_req_q    <= request;
       word_valid_q <= |slice_out_valid;
       word_last_q  <= |slice_out_last;
       avail_q      <= slice_out_avail;
       idle_q       <= slice_stat_idle;
+      bist_mode_q  <= bist_mode;
+      bist_valid_q <= bist_valid;
+      bist_write_q <= bist_write;
+      bist_clear_q <= bist_clear;
       bist_fail_q  <= slice_bist_fail;
     end
   end

@@ -48,10 +48,9 @@ export MAX_ROUTING_LAYER      = M7
 export PLACE_DENSITY          = 0.55
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(RFC_ROOT)/flow/manacor_rfc/fences.tcl
 
-# The broadcast registers go to their slices' pins, and scan chains are
-# stitched by location, once the cells have places. The slice's own chains
-# are counted in its placed database, beside its views.
-export POST_GLOBAL_PLACE_TCL  = $(RFC_ROOT)/flow/manacor_rfc/place_post.tcl
+# Scan chains are stitched by location once the cells have places. The
+# slice's own chains are counted in its placed database, beside its views.
+export POST_GLOBAL_PLACE_TCL  = $(RFC_ROOT)/flow/manacor_rfc/scan_stitch.tcl
 export SLICE_DATABASE        ?= $(abspath $(SLICE_VIEWS)/../results/asap7/rfc_slice/base/3_place.odb)
 
 export PRE_DETAIL_PLACE_TCL   = $(RFC_ROOT)/flow/manacor_rfc/fence_release.tcl
