@@ -39,6 +39,7 @@ mutants:
 
 -include Makefile.flow
 -include Makefile.handoff
+-include Makefile.eco
 -include Makefile.checks
 -include Makefile.signoff-checks
 -include Makefile.bist

@@ -1,0 +1,218 @@
+# ============================================================================
+# eco.tcl  Post-route hold, slew and capacitance repair
+# ============================================================================
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+
+# Routed database, its constraints and sign-off's parasitics
+read_db $::env(ECO_ODB)
+
+# The committed SDC, given as ECO_SDC, times its ports from the built tree
+set ::clock_tree_built 1
+read_sdc $::env(ECO_SDC)
+source $::env(SET_RC_TCL)
+set_propagated_clock [all_clocks]
+read_spef -corner slow $::env(ECO_SPEF_SLOW)
+read_spef -corner fast $::env(ECO_SPEF_FAST)
+set_dont_use $::env(DONT_USE_CELLS)
+
+# Worst slack of each corner (ps) and the counts over a limit
+proc eco_figures {} {
+  set figures {}
+  foreach corner {slow fast} {
+    lappend figures [format "%s setup %.1f hold %.1f ps" $corner \
+      [expr {[sta::worst_slack_scene $corner max] * 1e12}] \
+      [expr {[sta::worst_slack_scene $corner min] * 1e12}]]
+  }
+  lappend figures "[sta::endpoint_violation_count max] setup and [sta::endpoint_violation_count min] hold endpoints"
+  lappend figures "[sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance pins"
+  return [join $figures ", "]
+}
+
+set before [eco_figures]
+utl::info FLW 920 "eco: before, $before"
+report_checks -path_delay max -scenes slow -format end -group_path_count 5
+report_checks -path_delay min -scenes fast -format end -group_path_count 5
+report_check_types -max_slew -max_capacitance -violators
+
+# ============================================================================
+# Repair
+# ============================================================================
+
+set block [ord::get_db_block]
+remove_fillers
+
+# Cells and their nets before repair
+proc signal_nets {inst} {
+  set names {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      lappend names [$net getName]
+    }
+  }
+  return $names
+}
+
+set cells {}
+foreach inst [$block getInsts] {
+  dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] [signal_nets $inst]]
+}
+
+source_env_var_if_exists FASTROUTE_TCL
+source_step_tcl PRE GLOBAL_ROUTE
+global_route -start_incremental
+
+# Nets that repair_design touches get placement estimates, the others keep
+# sign-off's parasitics. Estimates read low against extraction, hence the
+# slew margin.
+est::set_parasitics_src placement
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
+
+# Setup by sizing and pin swaps only. On a routed database repair_timing
+# gives each net that it changes a new global route in place of its wire,
+# and its buffer removal stops there on a pin without a route (GRT-0703).
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence sizeup,swap -skip_buffer_removal
+
+# The delay cells serve hold here alone; the flow's list bars every *xp* cell.
+unset_dont_use $::env(ECO_HOLD_CELLS)
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+set_dont_use $::env(ECO_HOLD_CELLS)
+
+# Legalize new and resized cells only
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  set name [$inst getName]
+  if {[dict exists $cells $name] && [lindex [dict get $cells $name] 0] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Nets of added, removed, resized and moved cells lose their wires
+set changed_nets {}
+set added {}
+set altered {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  if {[dict exists $cells $name]} {
+    lassign [dict get $cells $name] old_master location orient
+    dict unset cells $name
+    if {$old_master eq $master && $location eq [$inst getLocation] && $orient eq [$inst getOrient]} continue
+    dict incr altered $master
+  } else {
+    dict incr added $master
+  }
+  foreach net_name [signal_nets $inst] {
+    dict set changed_nets $net_name 1
+  }
+  utl::info FLW 921 "eco: $name $master at [$inst getLocation]"
+}
+dict for {name entry} $cells {
+  foreach net_name [lindex $entry 3] {
+    dict set changed_nets $net_name 1
+  }
+}
+foreach net_name [dict keys $changed_nets] {
+  set net [$block findNet $net_name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+set summary "added {$added}, resized or moved {$altered}, [dict size $cells] removed, [dict size $changed_nets] nets rerouted"
+utl::info FLW 922 "eco: $summary"
+
+# The incremental router counts only the demand of the nets it reroutes,
+# and can still report an overflowed gcell. Detailed routing judges the
+# real space, and its violations fail the stage.
+global_route -end_incremental -allow_congestion -verbose
+
+# ============================================================================
+# Routing and fill
+# ============================================================================
+
+set route_args [list -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1]
+append_env_var route_args dbProcessNode -db_process_node 1
+append_env_var route_args OR_SEED -or_seed 1
+append_env_var route_args OR_K -or_k 1
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
+append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+
+# The router can stop on a net that repair did not touch, whose pin lost its
+# access point next to a moved cell (DRT-1231). That net loses its wire too,
+# and routing starts again.
+for {set attempt 1} {1} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route {*}$route_args} message]
+  set route_log [utl::teeStringEnd]
+  if {!$failed} break
+  if {$attempt == 3 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $route_log -> pin]} {
+    error $message
+  }
+  set split [string last / $pin]
+  set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+  set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
+  odb::dbWire_destroy [$net getWire]
+  utl::warn FLW 923 "eco: DRT-1231 at $pin, net [$net getName] unrouted, routing again"
+}
+
+set antenna_rounds 0
+while {[check_antennas] && $antenna_rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
+  repair_antennas
+  detailed_route {*}$route_args
+  incr antenna_rounds
+}
+set routing_violations [drt::detailed_route_num_drvs]
+set open_nets [expr {![design_is_routed -verbose]}]
+check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco_antennas.log
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+# A routing with violations or open nets is kept apart, so that make does
+# not take it for a finished stage.
+set clean [expr {$routing_violations == 0 && !$open_nets}]
+if {$clean} {
+  write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+  write_db $::env(RESULTS_DIR)/6_1_fill.odb
+} else {
+  write_db $::env(RESULTS_DIR)/6_0_eco-failed.odb
+}
+
+# ============================================================================
+# Timing after extraction
+# ============================================================================
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/6_0_eco.spef
+read_spef -corner slow $::env(RESULTS_DIR)/6_0_eco.spef
+read_spef -corner fast $::env(RESULTS_DIR)/6_0_eco.spef
+
+set after [eco_figures]
+report_checks -path_delay max -scenes slow -format end -group_path_count 5
+report_checks -path_delay min -scenes fast -format end -group_path_count 5
+report_check_types -max_slew -max_capacitance -violators
+
+utl::info FLW 924 "eco: before, $before"
+utl::info FLW 924 "eco: after, $after"
+utl::info FLW 924 "eco: $summary, $routing_violations routing violations"
+if {$open_nets} {
+  utl::error FLW 925 "eco: detailed routing left open nets"
+}
+if {!$clean} {
+  utl::error FLW 926 "eco: detailed routing left $routing_violations violations, see $::env(REPORTS_DIR)/6_0_eco_drc.rpt"
+}
