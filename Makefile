@@ -56,6 +56,7 @@ SIGNOFF_CORES ?= 8
 signoff:
 	$(MAKE) slice-abstract FLOW_CORES=$(SIGNOFF_CORES)
 	$(MAKE) top-final FLOW_CORES=$(SIGNOFF_CORES)
+	$(MAKE) top-eco ECO_CORES=$(SIGNOFF_CORES)
 	status=0; \
 	for level in $(LEVELS); do \
 	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_CORES) --only parasitics --out build/signoff/$$level.views; \

@@ -65,6 +65,25 @@ source_env_var_if_exists FASTROUTE_TCL
 source_step_tcl PRE GLOBAL_ROUTE
 global_route -start_incremental
 
+# Clock leaves
+# repair_design leaves clock nets alone, so the leaf buffer of every
+# register that sees more than ECO_CLOCK_SLEW ps of clock slew at the slow
+# corner is sized up to BUFx16f. Long leaves of the channel's tree gave up
+# to 102 ps at the typical corner against 60 ps (run r17).
+set clock_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+set sized_leaves {}
+foreach pin [get_pins -of_objects [get_cells -hier *] -filter "name==CLK"] {
+  if {[get_property $pin slew_max] <= $::env(ECO_CLOCK_SLEW)} continue
+  set net [[[sta::sta_to_db_inst [get_cells -of_objects $pin]] findITerm CLK] getNet]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set leaf [$driver getInst]
+  if {![regexp {^BUFx(4|8|12)_} [[$leaf getMaster] getName]] || [lsearch -exact $sized_leaves $leaf] >= 0} continue
+  $leaf swapMaster $clock_master
+  lappend sized_leaves $leaf
+}
+utl::info FLW 927 "eco: [llength $sized_leaves] clock leaf buffers sized up to BUFx16f"
+
 # Nets that repair_design touches get placement estimates, the others keep
 # sign-off's parasitics. Estimates read low against extraction, hence the
 # slew margin.

@@ -16,7 +16,7 @@ manacor_rfc,synth_cells,11507
 manacor_rfc,timed_endpoints,27172
 manacor_rfc,wire_length_um,296507
 rfc_slice,bench_cycles_per_block,16
-rfc_slice,bench_steady_end_ns,31112.4
+rfc_slice,bench_steady_end_ns,32021.7
 rfc_slice,bench_steady_start_ns,2014.4
 rfc_slice,cell_area_um2,4415.64
 rfc_slice,core_area_um2,9983.51
@@ -25,7 +25,7 @@ rfc_slice,excepted_endpoints,0
 rfc_slice,exceptions,2
 rfc_slice,hold_slack_ns,0.009089
 rfc_slice,period_ns,0.8888
-rfc_slice,power_mw,23.3809
+rfc_slice,power_mw,23.3279
 rfc_slice,setup_slack_ns,0.023938
 rfc_slice,synth_cells,27327
 rfc_slice,timed_endpoints,46296

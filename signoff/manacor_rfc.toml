@@ -10,8 +10,8 @@ related_clocks = [["clk", "aclk"]]
 
 [files]
 synth = "build/flow/results/asap7/manacor_rfc/base/1_2_yosys.v"
-odb   = "build/flow/results/asap7/manacor_rfc/base/6_final.odb"
-gds   = "build/flow/results/asap7/manacor_rfc/base/6_final.gds"
+odb   = "build/flow/results/asap7/manacor_rfc/eco/6_final.odb"
+gds   = "build/flow/results/asap7/manacor_rfc/eco/6_final.gds"
 
 # ============================================================================
 # Modes
