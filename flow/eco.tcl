@@ -66,23 +66,82 @@ source_step_tcl PRE GLOBAL_ROUTE
 global_route -start_incremental
 
 # Clock leaves
-# repair_design leaves clock nets alone, so the leaf buffer of every
-# register that sees more than ECO_CLOCK_SLEW ps of clock slew at the slow
-# corner is sized up to BUFx16f. Long leaves of the channel's tree gave up
-# to 102 ps at the typical corner against 60 ps (run r17).
+# repair_design leaves clock nets alone. A leaf whose registers see more
+# than ECO_CLOCK_SLEW ps of clock slew at the slow corner is split: a
+# BUFx16f on the leaf's own input takes the farther half of its registers.
+# Long leaves of the channel's tree gave up to 102 ps at the typical corner
+# against 60 ps (run r17), and sizing their buffers up alone left 96 ps.
+# Splitting them (run r18 trial) brought their registers' clocks about
+# 30 ps earlier and the word registers of the channel missed setup by that,
+# so the split is off unless ECO_CLOCK_SLEW is above 0.
 set clock_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
-set sized_leaves {}
-foreach pin [get_pins -of_objects [get_cells -hier *] -filter "name==CLK"] {
+set slow_leaves {}
+set clock_pins {}
+if {$::env(ECO_CLOCK_SLEW) > 0} {
+  set clock_pins [get_pins -of_objects [get_cells -hier *] -filter "name==CLK"]
+}
+foreach pin $clock_pins {
   if {[get_property $pin slew_max] <= $::env(ECO_CLOCK_SLEW)} continue
   set net [[[sta::sta_to_db_inst [get_cells -of_objects $pin]] findITerm CLK] getNet]
   set driver [$net getFirstOutput]
-  if {$driver eq "NULL"} continue
-  set leaf [$driver getInst]
-  if {![regexp {^BUFx(4|8|12)_} [[$leaf getMaster] getName]] || [lsearch -exact $sized_leaves $leaf] >= 0} continue
-  $leaf swapMaster $clock_master
-  lappend sized_leaves $leaf
+  if {$driver ne "NULL" && [regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+    dict set slow_leaves [$net getName] $driver
+  }
 }
-utl::info FLW 927 "eco: [llength $sized_leaves] clock leaf buffers sized up to BUFx16f"
+set touched_nets {}
+set split 0
+dict for {net_name driver} $slow_leaves {
+  set net [$block findNet $net_name]
+  lassign [[$driver getInst] getLocation] dx dy
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [[$iterm getInst] getLocation] x y
+    lappend sinks [list [expr {abs($x - $dx) + abs($y - $dy)}] $iterm $x $y]
+  }
+  set far [lrange [lsort -integer -index 0 $sinks] [expr {[llength $sinks] / 2}] end]
+  set sum_x 0
+  set sum_y 0
+  foreach sink $far {
+    incr sum_x [lindex $sink 2]
+    incr sum_y [lindex $sink 3]
+  }
+  incr split
+  set clone [odb::dbInst_create $block $clock_master eco_clock_split_$split]
+  $clone setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+  $clone setPlacementStatus PLACED
+  set output [odb::dbNet_create $block eco_clock_split_${split}_net]
+  $output setSigType CLOCK
+  [$clone findITerm A] connect [[[$driver getInst] findITerm A] getNet]
+  [$clone findITerm Y] connect $output
+  foreach sink $far {
+    set iterm [lindex $sink 1]
+    $iterm disconnect
+    $iterm connect $output
+  }
+  lappend touched_nets $net_name
+}
+utl::info FLW 927 "eco: $split clock leaves split"
+
+# Slice inputs with slow edges
+# The slice's view limits each input to a 160 ps edge. A scan input driven
+# across the channel from its port buffer or lockup latch can exceed it
+# after extraction (up to 259 ps, run r17), while the estimate that
+# repair_design works from reads it below the limit. Such a pin gets a
+# buffer of its own beside it.
+set input_buffers 0
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name==rfc_slice"] -filter "direction==input"] {
+  if {[get_property $pin slew_max] <= $::env(ECO_INPUT_SLEW)} continue
+  if {[get_property $pin is_clock]} continue
+  set iterm [sta::sta_to_db_pin $pin]
+  lassign [$iterm getAvgXY] ok x y
+  set dbu [$block getDbUnitsPerMicron]
+  incr input_buffers
+  insert_buffer -load_pins [list $pin] -buffer_cell BUFx4f_ASAP7_75t_L \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name eco_input_buffer_$input_buffers -net_name eco_input_buffer_${input_buffers}_net
+}
+utl::info FLW 928 "eco: $input_buffers slice inputs given a buffer"
 
 # Nets that repair_design touches get placement estimates, the others keep
 # sign-off's parasitics. Estimates read low against extraction, hence the
@@ -140,6 +199,9 @@ dict for {name entry} $cells {
   foreach net_name [lindex $entry 3] {
     dict set changed_nets $net_name 1
   }
+}
+foreach net_name $touched_nets {
+  dict set changed_nets $net_name 1
 }
 foreach net_name [dict keys $changed_nets] {
   set net [$block findNet $net_name]

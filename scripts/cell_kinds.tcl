@@ -25,11 +25,11 @@ foreach inst [$block getInsts] {
     set kind lockup
   } elseif {[regexp {^scan_(in|out)_buffer} $name]} {
     set kind scan_ports
-  } elseif {[regexp {^(clk|aclk|tck)_|^clkbuf_|^clkload|^clock_|_delay_[0-9]+$} $name]} {
+  } elseif {[regexp {^(clk|aclk|tck)_|^clkbuf_|^clkload|^clock_|^eco_clock_|_delay_[0-9]+$} $name]} {
     set kind clock
   } elseif {[string match hold* $name]} {
     set kind hold
-  } elseif {[regexp {^(wire|place|rebuffer|split|input|output|load_slew|max_length|repair|buffer|fanout|gate_)} $name]} {
+  } elseif {[regexp {^(wire|place|rebuffer|split|input|output|load_slew|max_length|repair|buffer|fanout|gate_|eco_input_buffer)} $name]} {
     set kind repeaters
   } elseif {[regexp {^(SDF|DFF|DLL|DHL|ICG|ASYNC)} $cell]} {
     set kind registers
