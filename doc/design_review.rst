@@ -129,6 +129,11 @@ F5     A slowed ingest write grant changes only     low       latency of a lone 
 F6     The BUFx2 at each scan input drives up to    medium    BUFx4 at each scan input; the post-route  signoff electrical at the top
        130 um to its slice and reaches 0.350 ns               ECO repairs slew on sign-off's
        of slew against 0.32 ns at sign-off (r14)              extraction
+F8     A post-route ECO at a 20 ps hold margin      medium    hold repaired at its cause by the clock   make top-eco, run r18 (2 delay cells, 0
+       placed 1,122 hold buffers in the east                  structure (C2); the committed ECO stage   routing violations), run record eco
+       strip and left 157 detailed-route                      repairs the last endpoints at a 5 ps
+       violations (r11 trial)                                 margin with delay cells, and a routing
+                                                              violation fails it
 =====  ===========================================  ========  ========================================  ==========================================
 
 2. Checked and found to hold

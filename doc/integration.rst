@@ -18,7 +18,7 @@ north edge. The south edge carries no pin and holds the keep-out for the
 SoC's process monitor and thermal sensor.
 
 The design is not signed off. The views below come from the best routed
-databases, run r12 for the slice and run r14 for the top, and the open
+databases, run r12 for the slice and run r18 for the top, and the open
 items that concern integration are listed in section 9.
 
 2. Hand-off views
@@ -93,12 +93,11 @@ HANDOFF_SIGNOFF_VIEWS   build/signoff-views       each level's sign-off copy
 HANDOFF_THREADS         3                         threads of each tool session
 ======================  ========================  ==============================
 
-The views of runs r12 and r14 are built with the following command.
+The views of runs r12 and r18 are built with the following command.
 
 .. code-block:: text
 
-   make handoff RUN=r14 SLICE_RUN=r12 HANDOFF_FLOW=<copy of r14>/flow \
-        HANDOFF_SIGNOFF_VIEWS=<copy of r14>/signoff-views
+   make handoff RUN=r18 SLICE_RUN=r12
 
 The manifest is a tab-separated file with one line a view, giving the path,
 kind, level, corner or mode, run, size, SHA-256 and source. Its first lines
@@ -255,48 +254,48 @@ Figure                                 Value                          Run    Sou
 =====================================  =============================  =====  ==================  ==========================
 Slice setup slack, SS, every mode      +23.9 ps                       r12    sign-off            estimate, typical SRAM
 Slice hold slack, FF, every mode       +9.1 ps                        r12    sign-off            estimate, typical SRAM
-Top setup slack, SS, func              -6.2 ps on 2 endpoints         r14    sign-off            estimate, slice abstract
-Top hold slack, FF, every mode         +0.9 ps                        r14    sign-off            estimate, slice abstract
-Top clock insertion, clk, SS/TT/FF     493.1 / 379.8 / 314.5 ps       r14    hand-off latency    top registers only
-Top clock insertion, aclk, SS/TT/FF    520.3 / 377.1 / 293.0 ps       r14    hand-off latency    top registers only
-Top clock insertion, tck, SS/TT/FF     61.7 / 46.4 / 37.7 ps          r14    hand-off latency    top registers only
+Top setup slack, SS, func              -35.0 ps on 5 endpoints        r18    sign-off            estimate, slice abstract
+Top hold slack, FF, every mode         +2.4 ps                        r18    sign-off            estimate, slice abstract
+Top clock insertion, clk, SS/TT/FF     507.7 / 378.9 / 304.8 ps       r18    hand-off latency    top registers only
+Top clock insertion, aclk, SS/TT/FF    509.5 / 368.7 / 285.7 ps       r18    hand-off latency    top registers only
+Top clock insertion, tck, SS/TT/FF     62.2 / 46.8 / 37.9 ps          r18    hand-off latency    top registers only
 Slice clock insertion, SS/TT/FF        229.7 / 169.8 / 135.6 ps       r12    slice views         slice registers
-Port register skew, top, SS            111.5 ps (6 of 406 over 44.4)  r14    sign-off            measured
+Port register skew, top, SS            34.1 ps (0 of 412 over 44.4)   r18    sign-off            measured
 Power, top with eight slices           199.6 mW                       r14    sign-off            estimate, typical SRAM
 Power, one slice                       23.4 mW                        r12    sign-off            estimate, typical SRAM
 IR drop at 1 x, slice (sign-off)       0.21% (1.45 mV)                r12    sign-off            func workload
-IR drop at 1 x, top (sign-off)         1.97% (13.76 mV), worse rail   r14    sign-off            func workload
-IR drop at 1.25 x, slice, VDD          0.47% (3.28 mV)                r12    ir-drop own check   estimate, SRAM power
-IR drop at 1.25 x, top, VDD            1.73% (12.10 mV)               r14    ir-drop own check   estimate, SRAM power
-IR drop at 1.25 x, levels added        2.20% of 3.0%                  r14    ir-drop own check   estimate, SRAM power
+IR drop at 1 x, top (sign-off)         1.94% (13.6 mV), worse rail    r18    sign-off            func workload
+IR drop at 1.25 x, slice, VDD          0.27% (1.87 mV), BIST          r12    ir-drop own check   estimate, SRAM power
+IR drop at 1.25 x, top, VDD            2.67% (18.72 mV), BIST         r18    ir-drop own check   estimate, SRAM power
+IR drop at 1.25 x, levels added        2.94% VDD, 2.92% VSS of 3.0%   r18    ir-drop own check   estimate, SRAM power
 =====================================  =============================  =====  ==================  ==========================
 
 The insertion figures are the mean of the early and late arrival at the
 level's own registers, with the constraints' 5% derates, and the top's
 leave out the registers inside the slices. The own IR check takes the
-specification's SRAM powers (2.5 mW per 256x64, 1.5 mW per 256x32), finds
-the func workload the worse of the two at both levels, and scales it by
-1.25. Its percentages are of 0.7 V. The chain lengths are not repeated
+specification's SRAM access powers (2.5 mW per 256x64, 1.5 mW per 256x32)
+on top of their Liberty power, finds the BIST workload the worse of the two
+at both levels, and scales it by 1.25. Its percentages are of 0.7 V. The chain lengths are not repeated
 here. They stand in the pin tables (sections 8 and 9), generated from the
 same databases.
 
 9. Open items
 =============
 
-The following misses of run r14 concern integration. Each stands in the
+The following misses of run r18 concern integration. Each stands in the
 project's pending list with its figure.
 
-- Setup misses by 6.2 ps at SS on two paths from the centre channel into
-  slice 7, in func, capture and bist.
-- Six of 406 port registers (the merger's cmp_data[0] and five more) sit
-  111.5 ps after the mean clock arrival at SS, against 44.4 ps, so the
-  east edge's outputs of those bits leave later than the others.
-- Seven scan_in buffers drive up to 0.350 ns slew at SS against 0.32 ns.
-- Slices 4 and 5 hang 70.4 and 81.6 ps after the top's mean clock arrival
-  at SS, against 44.4 ps.
-- Flat timing of both levels together gives no verdict, because the timer
-  crashes on the flat top, so the top's timing rests on the slice's
-  abstract alone.
+- Setup misses by 35.0 ps at SS on five scan_in paths into slice 3, in
+  func, capture and bist, behind the buffers that the post-route ECO put
+  at the slice's scan inputs.
+- One repeater input sees 0.330 ns of slew at SS against 0.32 ns.
+- Six registers of the centre channel see 102.1 ps of clock slew at TT
+  against 60 ps.
+- The row-buffer SRAMs of slices 0 to 3 are clocked 45.1 to 45.7 ps after
+  the top's mean at SS, against 44.4 ps. Every slice's registers are within
+  18.3 ps.
+- Flat timing of both levels together reads the same scan_in miss as
+  -23.7 ps.
 
 10. Test protocol
 =================

@@ -316,8 +316,9 @@ insertion delay. That sum is the latest of all, so every group root is
 delayed to it once, by a chain of delay cells ahead of the root, and the
 group's registers share the chain. aclk, whose 62 registers need no trunk,
 is delayed at its port to clk's mean arrival. The latency and skew budgets
-are derived in the following table (SS, from the slice's abstract and the
-top's tree before routing, run r16).
+are derived in the following table, from the slice's abstract and the
+top's tree before routing (run r17), with the routed figures of the own
+clock-skew check where they differ.
 
 =====================  ======================================================
 Item                   Budget
@@ -329,6 +330,8 @@ slice pin              entry, two trunk stages, the hub and four stages of the
 slice insertion        230 ps at SS and 136 ps at FF (mean of the slice's
                        registers in its abstract)
 register latency       about 540 ps at SS and 324 ps at FF for every group
+                       before routing; after routing the top's registers
+                       average 512 ps at SS, the slices 517 to 530 ps
 group means            within 10 ps of the slices at FF and 25 ps at SS,
                        after the delay chains
 skew of port           44.4 ps (5% of the period) at every corner, of which

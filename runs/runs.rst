@@ -22,7 +22,13 @@ slice views of r08 in an outline sized for them (517.32 x 258.66 um), and
 its TNS is the sum of the setup misses of the func mode at SS. r13 ran the
 flow of commit 475c6d5 without its leaf balancing and scan input buffers,
 r14 is the flow of the commit that added its record, and r15 was a trial
-that stopped in hold repair after the tree.
+that stopped in hold repair after the tree. r16 gave the broadcast bus one
+register set per column and overflowed in global routing (the overflow is
+the count after 25 extra iterations), r17 is the new clock structure routed
+with one register set, and r18 is r17 after the post-route ECO stage; the
+three are recorded together in r17_top_clock_structure. The slice's row
+r12 gives the figures of its recorded sign-off run, which ran again on the
+same layout with the later bench and gave SIGNOFF PASS.
 
 =====  ===========  ==========  ========  ========  ========  ========  =====  ==========  ========
 Run    Level        Stage       WNS       TNS       Hold      Overflow  DRC    Area (um2)  Commit
@@ -42,4 +48,7 @@ r12    rfc_slice    routed      +23.9     0         +9.1      0         0      4
 r13    manacor_rfc  routed      +18.2     0         +21.8     0         0      2,610       475c6d5
 r14    manacor_rfc  routed      -6.2      -10.8     +0.9      0         0      2,777       7342a55
 r15    manacor_rfc  clock tree  failed    --        -23.0     --        --     --          --
+r16    manacor_rfc  global rt.  +1.4      --        +7.6      51        --     --          9d312b3
+r17    manacor_rfc  routed      -28.2     -47.7     -7.2      0         0      --          94492b5
+r18    manacor_rfc  ECO         -35.0     -83.6     +2.4      0         0      2,374       cfdd285
 =====  ===========  ==========  ========  ========  ========  ========  =====  ==========  ========

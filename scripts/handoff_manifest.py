@@ -45,7 +45,7 @@ def expected(flow, signoff_views):
     rows = [("pins.rst", "pin order and scan chains", "both", "",
              "written from both final databases by scripts/pin_table.py")]
     for level in LEVELS:
-        results = flow / "results/asap7" / level / "base"
+        results = flow / "results/asap7" / level / ("eco" if level == "manacor_rfc" else "base")
         database = results / "6_final.odb"
         rows.append((f"{level}/{level}.gds", "GDS", level, "", results / "6_final.gds"))
         rows.append((f"{level}/{level}.v", "netlist", level, "",
