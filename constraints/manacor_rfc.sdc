@@ -122,6 +122,19 @@ set_input_delay {*}$outside -min 0 [get_ports {test_mode scan_en scan_in[*]}]
 set_output_delay {*}$outside -max $test_share [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 
+# With scan_en at 0 every flop that scan_in reaches takes its D input, so
+# scan_in is sampled only in shift mode, at 100 MHz. Its setup is dropped
+# in the other modes and its hold kept; make scan-in-exception proves the
+# endpoints on the final netlists. The flow's own mode gives it the shift
+# period, as it does scan_en.
+if {$mode in {func capture bist}} {
+  set_false_path -setup -from [get_ports {scan_in[*]}]
+}
+if {$mode eq "flow"} {
+  set_multicycle_path -setup -start 11 -from [get_ports {scan_in[*]}]
+  set_multicycle_path -hold -start 10 -from [get_ports {scan_in[*]}]
+}
+
 # AXI4-Lite on aclk
 set outside [at_mean_arrival aclk]
 set axi_inputs [get_ports {axi_awaddr[*] axi_awprot[*] axi_awvalid axi_wdata[*] axi_wstrb[*] axi_wvalid

@@ -123,4 +123,21 @@ for {set round 0} {$round < 3} {incr round} {
     $round [expr {$target * 1e12}] $added [join $summary {, }]]
   if {$added == 0} break
 }
+# After routing, the top's registers came out about 11 ps ahead of the
+# slices' mean at SS, since the estimate reads their long trees slower than
+# the routed wires (run r17). RFC_CLOCK_GROUP_EXTRA more delay cells at each
+# root move the groups behind the slices by the rest of the step.
+set extra [expr {[info exists ::env(RFC_CLOCK_GROUP_EXTRA)] ? $::env(RFC_CLOCK_GROUP_EXTRA) : 0}]
+if {$extra > 0} {
+  foreach branch $::rfc_clock_branches {
+    lassign $branch group root
+    delay_before [[$block findInst $root] findITerm A] $extra clk_$group
+  }
+  estimate_parasitics -placement
+  set summary {}
+  dict for {group mean} [group_means] {
+    lappend summary [format "%s %.1f" $group [expr {$mean * 1e12}]]
+  }
+  utl::info FLW 924 "clock_balance: $extra more delay cells at each root ([join $summary {, }])"
+}
 utl::info FLW 923 "clock_balance: $::clock_delay_count delay cells at the branch roots and slice pins"

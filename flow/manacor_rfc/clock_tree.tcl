@@ -197,11 +197,15 @@ if {[llength [$port_net getITerms]] != 1} {
 }
 
 # The tree builder grows trees below the branch roots and on the other
-# clocks only, so the trunk and the spine stay as built here.
+# clocks only, so the trunk and the spine stay as built here. Its automatic
+# clustering left two long leaves of the channel's tree at 102 ps of clock
+# slew at TT against 60 ps (run r17), so leaves are held to 16 registers
+# within 40 um.
 set other_roots {}
 foreach clock {aclk tck} {
   lappend other_roots [[[$block findBTerm $clock] getNet] getName]
 }
 set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets \
+  -sink_clustering_size 16 -sink_clustering_max_diameter 40 \
   -buf_list $::env(CTS_BUF_LIST) -clk_nets [concat $branch_nets $other_roots]]
 utl::info FLW 921 "clock_tree: trees below [join [concat $branch_nets $other_roots] {, }]"
