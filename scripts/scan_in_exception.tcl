@@ -113,7 +113,7 @@ if {![llength $ports]} {
 set flops 0
 set misses {}
 foreach port $ports {
-  set endpoints [all_fanout -from $port -endpoints_only -flat -trace_arcs all]
+  set endpoints [get_fanout -from $port -endpoints_only -flat -trace_arcs all]
   if {![llength $endpoints]} {
     lappend misses "[get_full_name $port] reaches no endpoint"
     continue
