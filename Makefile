@@ -51,12 +51,16 @@ mutants:
 # Both levels to GDS, the hand-off views, the sign-off command at each level
 # and the project's own checks. Every step runs; the target fails at the end
 # if any did.
+# Layouts repeat exactly only at the thread count that built them: the
+# slice was built at 8 threads, the top of run r20 and its ECO at 7.
 SIGNOFF_CORES ?= 8
+SLICE_CORES   ?= 8
+TOP_CORES     ?= 7
 
 signoff:
-	$(MAKE) slice-abstract FLOW_CORES=$(SIGNOFF_CORES)
-	$(MAKE) top-final FLOW_CORES=$(SIGNOFF_CORES)
-	$(MAKE) top-eco ECO_CORES=$(SIGNOFF_CORES)
+	$(MAKE) slice-abstract FLOW_CORES=$(SLICE_CORES)
+	$(MAKE) top-final FLOW_CORES=$(TOP_CORES)
+	$(MAKE) top-eco ECO_CORES=$(TOP_CORES)
 	status=0; \
 	for level in $(LEVELS); do \
 	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_CORES) --only parasitics --out build/signoff/$$level.views; \

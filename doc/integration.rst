@@ -212,6 +212,11 @@ block's timing must be checked again with the SoC's own. In shift mode the
 test ports' budget is 40% of 10 ns and every other port keeps its at-speed
 figure.
 
+scan_in is read only while scan_en is 1, so in the func, capture and bist
+modes its setup is not timed and its hold is. make scan-in-exception
+checks on the final netlists that every scan_in port reaches only the SI
+pins of scan flops whose SE is held at 0 in those modes.
+
 7. Power and IR drop
 ====================
 

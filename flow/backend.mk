@@ -70,4 +70,10 @@ export PRE_GLOBAL_ROUTE_TCL   = $(RFC_ROOT)/flow/manacor_rfc/grt_pre.tcl
 export SLEW_MARGIN            = 30
 export CAP_MARGIN             = 20
 export HOLD_SLACK_MARGIN      = 10
+
+# Routing left the top's registers 11 to 18 ps ahead of the slices' at SS
+# and the row-buffer SRAMs of four slices up to 46.1 ps behind them, over
+# the 44.4 ps of the cross-level skew target (run r19). One more delay
+# cell at each group root brought them within 8.6 ps (run r20).
+export RFC_CLOCK_GROUP_EXTRA  = 1
 endif

@@ -123,25 +123,48 @@ dict for {net_name driver} $slow_leaves {
 }
 utl::info FLW 927 "eco: $split clock leaves split"
 
-# Slice inputs with slow edges
-# The slice's view limits each input to a 160 ps edge. A scan input driven
-# across the channel from its port buffer or lockup latch can exceed it
-# after extraction (up to 259 ps, run r17), while the estimate that
-# repair_design works from reads it below the limit. Such a pin gets a
-# buffer of its own beside it.
-set input_buffers 0
-foreach pin [get_pins -of_objects [get_cells -filter "ref_name==rfc_slice"] -filter "direction==input"] {
-  if {[get_property $pin slew_max] <= $::env(ECO_INPUT_SLEW)} continue
-  if {[get_property $pin is_clock]} continue
-  set iterm [sta::sta_to_db_pin $pin]
-  lassign [$iterm getAvgXY] ok x y
-  set dbu [$block getDbUnitsPerMicron]
-  incr input_buffers
-  insert_buffer -load_pins [list $pin] -buffer_cell BUFx4f_ASAP7_75t_L \
-    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-    -buffer_name eco_input_buffer_$input_buffers -net_name eco_input_buffer_${input_buffers}_net
+# Slow edges on the extracted wires
+# A buffer that the flow sized on estimated wires can drive a routed wire
+# whose extracted slew exceeds its load's limit (BUFx3 driving 26 fF to the
+# in_data pins of slices 6 and 7 at 170 ps against the view's 160 ps, run
+# r19). A buffer added at the pin fixed the edge but cost that path 68 ps of
+# setup (r19 trial). The driver is sized up instead, one step at a time,
+# until the pin is below its limit by ECO_SIZE_MARGIN percent, read on
+# sign-off's parasitics, which the wire keeps.
+set size_steps {BUFx4f BUFx6f BUFx8 BUFx12f BUFx16f}
+proc slew_violators {} {
+  set file [file join $::env(REPORTS_DIR) 6_0_eco_slew.rpt]
+  report_check_types -max_slew -violators -digits 3 > $file
+  set channel [open $file]
+  set pins {}
+  foreach line [split [read $channel] "\n"] {
+    if {[regexp {^\s*(\S+)\s+([\d.]+)\s+[\d.]+\s+-[\d.]+\s+\(VIOLATED\)} $line -> name limit]} {
+      dict set pins $name $limit
+    }
+  }
+  close $channel
+  return $pins
 }
-utl::info FLW 928 "eco: $input_buffers slice inputs given a buffer"
+set sized 0
+dict for {name limit} [slew_violators] {
+  set pin [get_pins $name]
+  set goal [expr {$limit * (1.0 - $::env(ECO_SIZE_MARGIN) / 100.0)}]
+  if {[get_property $pin slew_max] <= $goal} continue
+  set net [get_nets -of_objects $pin]
+  set driver [get_pins -of_objects $net -filter "direction==output"]
+  if {[llength $driver] != 1} continue
+  set cell [get_cells -of_objects $driver]
+  if {![regexp {^(BUFx\w+?)_ASAP7_75t_(\w)$} [get_property $cell ref_name] -> size flavour]} continue
+  set index [lsearch $size_steps $size]
+  foreach step [lrange $size_steps [expr {$index + 1}] end] {
+    replace_cell $cell ${step}_ASAP7_75t_$flavour
+    if {[get_property $pin slew_max] <= $goal} break
+  }
+  incr sized
+  utl::info FLW 928 [format "eco: %s sized to %s, %s at %.1f ps against %.1f ps" [get_full_name $cell] \
+    [get_property $cell ref_name] $name [get_property $pin slew_max] $limit]
+}
+utl::info FLW 929 "eco: $sized drivers of slow edges sized up"
 
 # Nets that repair_design touches get placement estimates, the others keep
 # sign-off's parasitics. Estimates read low against extraction, hence the
