@@ -63,7 +63,7 @@ signoff:
 	$(MAKE) top-eco ECO_CORES=$(TOP_CORES)
 	status=0; \
 	for level in $(LEVELS); do \
-	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_CORES) --only parasitics --out build/signoff/$$level.views; \
+	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_CORES) --only parasitics,power --out build/signoff/$$level.views; \
 	  $(MAKE) signoff-views LEVEL=$$level SIGNOFF_RUN=build/signoff/$$level.views; \
 	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/$$level || status=1; \
 	  $(MAKE) signoff-views LEVEL=$$level; \
@@ -75,8 +75,8 @@ signoff:
 # The own checks and their faults read a level's final layout, netlist,
 # parasitics and power from a copy of its last sign-off run, since every run
 # empties its own folder first. make signoff takes a first copy from a run
-# of the parasitics check alone, so that the faults of the whole run find
-# the level's own layout and parasitics.
+# of the parasitics and power checks alone, so that the faults of the whole
+# run find the level's own layout, parasitics and power.
 SIGNOFF_RUN ?= build/signoff/$(LEVEL)
 
 signoff-views:
