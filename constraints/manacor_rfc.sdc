@@ -125,9 +125,11 @@ set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 # With scan_en at 0 every flop that scan_in reaches takes its D input, so
 # scan_in is sampled only in shift mode, at 100 MHz. Its setup is dropped
 # in the other modes and its hold kept; make scan-in-exception proves the
-# endpoints on the final netlists. The flow's own mode gives it the shift
-# period, as it does scan_en.
-if {$mode in {func capture bist}} {
+# endpoints on the final netlists. The chains exist once the layout
+# stitches them, and the synthesized netlist leaves scan_in unread. The
+# flow's own mode gives it the shift period, as it does scan_en.
+set scan_endpoints [get_fanout -from [get_ports {scan_in[*]}] -endpoints_only -flat]
+if {$mode in {func capture bist} && [llength $scan_endpoints]} {
   set_false_path -setup -from [get_ports {scan_in[*]}]
 }
 if {$mode eq "flow"} {
