@@ -131,9 +131,23 @@ F6     The BUFx2 at each scan input drives up to    medium    BUFx4 at each scan
        of slew against 0.32 ns at sign-off (r14)              extraction
 F8     A post-route ECO at a 20 ps hold margin      medium    hold repaired at its cause by the clock   make top-eco, run r18 (2 delay cells, 0
        placed 1,122 hold buffers in the east                  structure (C2); the committed ECO stage   routing violations), run record eco
-       strip and left 157 detailed-route                      repairs the last endpoints at a 5 ps
-       violations (r11 trial)                                 margin with delay cells, and a routing
-                                                              violation fails it
+       strip and left 157 detailed-route                      repairs the last endpoints at a 10 ps
+       violations (r11 trial)                                 margin with delay cells, in two rounds,
+                                                              and a routing violation fails it
+F9     scan_in is timed at speed in func, capture   high      setup from scan_in dropped in those       make scan-in-exception on the final
+       and bist, where scan_en holds every flop               three modes, hold kept; shift times it    netlists (fails in shift); signoff slack
+       on D, and missed by 35.0 ps into slice 3               at 100 MHz                                at the top, run r20
+       behind the ECO's pin buffers (r18)
+F10    Two long leaves of the channel's tree        medium    every leaf of the top's register trees    signoff clocks at the top, run r20
+       reach 102.1 ps of clock slew at TT                     held to 16 registers within 40 um
+       against 60 ps (r17)
+F11    After routing the top's registers arrive     medium    one more delay cell at each group root    own clock-skew check, runs r19 and r20
+       11 to 18 ps before the slices' and the                 after the balance at estimate
+       row-buffer SRAMs up to 46.1 ps after the
+       top's mean against 44.4 ps (r19)
+F12    A buffer added at a slice pin over 120 ps    medium    the ECO sizes up the driver of a slow     make top-eco, runs r19 and r20
+       cost that in_data path 68 ps of setup                  edge on sign-off's parasitics and
+       (r19 ECO)                                              buffers no pin
 =====  ===========================================  ========  ========================================  ==========================================
 
 2. Checked and found to hold

@@ -76,4 +76,5 @@ export HOLD_SLACK_MARGIN      = 10
 # the 44.4 ps of the cross-level skew target (run r19). One more delay
 # cell at each group root brought them within 8.6 ps (run r20).
 export RFC_CLOCK_GROUP_EXTRA  = 1
+export RFC_LEAF_SPAN          = 60
 endif

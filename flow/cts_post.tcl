@@ -88,6 +88,73 @@ proc register_means {} {
   return $means
 }
 
+# Long leaves split in two
+# The tree builder can give a leaf registers far apart along a channel (up
+# to 139 um at the top, run r20, whatever the diameter it was given), whose
+# clock edge then reaches 128 ps at TT against 60 ps. A leaf whose
+# registers span more than RFC_LEAF_SPAN um (width plus height) is split
+# across its longer side: a copy of its buffer, on the same input net, takes
+# the far half, and each buffer moves to the middle of its registers.
+if {[info exists ::env(RFC_LEAF_SPAN)]} {
+  set dbu [$block getDbUnitsPerMicron]
+  set span_limit [expr {$::env(RFC_LEAF_SPAN) * $dbu}]
+  set split 0
+  for {set round 0} {$round < 3} {incr round} {
+    set long {}
+    foreach net [$block getNets] {
+      if {[$net getSigType] ne "CLOCK" || ![string match clknet_leaf_* [$net getName]]} continue
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} continue
+      set sinks {}
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [[$iterm getInst] getLocation] x y
+        lappend sinks [list $iterm $x $y]
+      }
+      if {[llength $sinks] < 2} continue
+      set xs [lmap sink $sinks {lindex $sink 1}]
+      set ys [lmap sink $sinks {lindex $sink 2}]
+      set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+      set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+      if {$width + $height > $span_limit} {
+        lappend long [list $net $driver $sinks [expr {$width >= $height ? 1 : 2}]]
+      }
+    }
+    if {![llength $long]} break
+    foreach entry $long {
+      lassign $entry net driver sinks axis
+      set sinks [lsort -integer -index $axis $sinks]
+      set half [expr {[llength $sinks] / 2}]
+      set near [lrange $sinks 0 [expr {$half - 1}]]
+      set far [lrange $sinks $half end]
+      incr split
+      set leaf [$driver getInst]
+      set name [$leaf getName]_split_$split
+      set copy [odb::dbInst_create $block [$leaf getMaster] $name]
+      set output [odb::dbNet_create $block clknet_leaf_split_$split]
+      $output setSigType CLOCK
+      [$copy findITerm A] connect [[$leaf findITerm A] getNet]
+      [$copy findITerm Y] connect $output
+      foreach sink $far {
+        set iterm [lindex $sink 0]
+        $iterm disconnect
+        $iterm connect $output
+      }
+      foreach {inst group} [list $leaf $near $copy $far] {
+        set sum_x 0
+        set sum_y 0
+        foreach sink $group {
+          incr sum_x [lindex $sink 1]
+          incr sum_y [lindex $sink 2]
+        }
+        $inst setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+        $inst setPlacementStatus PLACED
+      }
+    }
+  }
+  utl::info FLW 913 "cts_post: $split long leaves split"
+}
+
 # Branches of a tree built by the level's own script brought to one
 # arrival, before the blocks are hung on it
 if {[info exists ::env(RFC_CLOCK_BALANCE)]} {

@@ -9,13 +9,16 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 # Routed database, its constraints and sign-off's parasitics
 read_db $::env(ECO_ODB)
 
-# The committed SDC, given as ECO_SDC, times its ports from the built tree
-set ::clock_tree_built 1
-read_sdc $::env(ECO_SDC)
+# The committed SDC, given as ECO_SDC, takes its port budgets from the
+# register nearest the mean clock arrival, so it is read once the
+# parasitics are in. The flow's written SDC kept the register chosen at the
+# clock tree stage, which put pix_valid's path 7.9 ps off sign-off's (r20).
 source $::env(SET_RC_TCL)
-set_propagated_clock [all_clocks]
 read_spef -corner slow $::env(ECO_SPEF_SLOW)
 read_spef -corner fast $::env(ECO_SPEF_FAST)
+set ::clock_tree_built 1
+read_sdc $::env(ECO_SDC)
+set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 
 # Worst slack of each corner (ps) and the counts over a limit
