@@ -76,5 +76,8 @@ export HOLD_SLACK_MARGIN      = 10
 # the 44.4 ps of the cross-level skew target (run r19). One more delay
 # cell at each group root brought them within 8.6 ps (run r20).
 export RFC_CLOCK_GROUP_EXTRA  = 1
-export RFC_LEAF_SPAN          = 60
+
+# RFC_LEAF_SPAN (um) has cts_post.tcl split the leaves whose registers span
+# farther. Run r21 split 22 leaves at 60 um and was stopped in detailed
+# routing, so the recorded layout (r20) is built without it.
 endif
