@@ -138,9 +138,11 @@ F9     scan_in is timed at speed in func, capture   high      setup from scan_in
        and bist, where scan_en holds every flop               three modes, hold kept; shift times it    netlists (fails in shift); signoff slack
        on D, and missed by 35.0 ps into slice 3               at 100 MHz                                at the top, run r20
        behind the ECO's pin buffers (r18)
-F10    Two long leaves of the channel's tree        medium    every leaf of the top's register trees    signoff clocks at the top, run r20
-       reach 102.1 ps of clock slew at TT                     held to 16 registers within 40 um
-       against 60 ps (r17)
+F10    Two long leaves of the channel's tree        medium    open: leaves held to 16 registers within  signoff clocks at the top, run r20
+       reach 102.1 ps of clock slew at TT                     40 um, which the tree builder did not     (128.2 ps on 29 pins); r21 record
+       against 60 ps (r17)                                    honour; a split of long leaves at the
+                                                              tree stage (r21) was not routed to the
+                                                              end
 F11    After routing the top's registers arrive     medium    one more delay cell at each group root    own clock-skew check, runs r19 and r20
        11 to 18 ps before the slices' and the                 after the balance at estimate
        row-buffer SRAMs up to 46.1 ps after the

@@ -18,7 +18,7 @@ north edge. The south edge carries no pin and holds the keep-out for the
 SoC's process monitor and thermal sensor.
 
 The design is not signed off. The views below come from the best routed
-databases, run r12 for the slice and run r18 for the top, and the open
+databases, run r12 for the slice and run r20 for the top, and the open
 items that concern integration are listed in section 9.
 
 2. Hand-off views
@@ -93,11 +93,11 @@ HANDOFF_SIGNOFF_VIEWS   build/signoff-views       each level's sign-off copy
 HANDOFF_THREADS         3                         threads of each tool session
 ======================  ========================  ==============================
 
-The views of runs r12 and r18 are built with the following command.
+The views of runs r12 and r20 are built with the following command.
 
 .. code-block:: text
 
-   make handoff RUN=r18 SLICE_RUN=r12
+   make handoff RUN=r20 SLICE_RUN=r12
 
 The manifest is a tab-separated file with one line a view, giving the path,
 kind, level, corner or mode, run, size, SHA-256 and source. Its first lines
@@ -259,20 +259,20 @@ Figure                                 Value                          Run    Sou
 =====================================  =============================  =====  ==================  ==========================
 Slice setup slack, SS, every mode      +23.9 ps                       r12    sign-off            estimate, typical SRAM
 Slice hold slack, FF, every mode       +9.1 ps                        r12    sign-off            estimate, typical SRAM
-Top setup slack, SS, func              -35.0 ps on 5 endpoints        r18    sign-off            estimate, slice abstract
-Top hold slack, FF, every mode         +2.4 ps                        r18    sign-off            estimate, slice abstract
-Top clock insertion, clk, SS/TT/FF     507.7 / 378.9 / 304.8 ps       r18    hand-off latency    top registers only
-Top clock insertion, aclk, SS/TT/FF    509.5 / 368.7 / 285.7 ps       r18    hand-off latency    top registers only
-Top clock insertion, tck, SS/TT/FF     62.2 / 46.8 / 37.9 ps          r18    hand-off latency    top registers only
+Top setup slack, SS, every mode       +1.1 ps                        r20    sign-off            estimate, slice abstract
+Top hold slack, FF, every mode         +8.1 ps                        r20    sign-off            estimate, slice abstract
+Top clock insertion, clk, SS/TT/FF     520.8 / 388.9 / 313.2 ps       r20    hand-off latency    top registers only
+Top clock insertion, aclk, SS/TT/FF    529.2 / 382.7 / 296.4 ps       r20    hand-off latency    top registers only
+Top clock insertion, tck, SS/TT/FF     62.1 / 46.7 / 37.8 ps          r20    hand-off latency    top registers only
 Slice clock insertion, SS/TT/FF        229.7 / 169.8 / 135.6 ps       r12    slice views         slice registers
-Port register skew, top, SS            34.1 ps (0 of 412 over 44.4)   r18    sign-off            measured
-Power, top with eight slices           199.6 mW                       r14    sign-off            estimate, typical SRAM
+Port register skew, top, SS            53.7 ps (2 of 402 over 44.4)   r20    sign-off            measured
+Power, top with eight slices           195.3 mW                       r20    sign-off            estimate, typical SRAM
 Power, one slice                       23.4 mW                        r12    sign-off            estimate, typical SRAM
 IR drop at 1 x, slice (sign-off)       0.21% (1.45 mV)                r12    sign-off            func workload
-IR drop at 1 x, top (sign-off)         1.94% (13.6 mV), worse rail    r18    sign-off            func workload
+IR drop at 1 x, top (sign-off)         1.94% (13.5 mV), worse rail    r20    sign-off            func workload
 IR drop at 1.25 x, slice, VDD          0.27% (1.87 mV), BIST          r12    ir-drop own check   estimate, SRAM power
-IR drop at 1.25 x, top, VDD            2.67% (18.72 mV), BIST         r18    ir-drop own check   estimate, SRAM power
-IR drop at 1.25 x, levels added        2.94% VDD, 2.92% VSS of 3.0%   r18    ir-drop own check   estimate, SRAM power
+IR drop at 1.25 x, top, VDD            2.67% (18.71 mV), BIST         r20    ir-drop own check   estimate, SRAM power
+IR drop at 1.25 x, levels added        2.94% VDD, 2.92% VSS of 3.0%   r20    ir-drop own check   estimate, SRAM power
 =====================================  =============================  =====  ==================  ==========================
 
 The insertion figures are the mean of the early and late arrival at the
@@ -287,20 +287,20 @@ same databases.
 9. Open items
 =============
 
-The following misses of run r18 concern integration. Each stands in the
+The following misses of run r20 concern integration. Each stands in the
 project's pending list with its figure.
 
-- Setup misses by 35.0 ps at SS on five scan_in paths into slice 3, in
-  func, capture and bist, behind the buffers that the post-route ECO put
-  at the slice's scan inputs.
-- One repeater input sees 0.330 ns of slew at SS against 0.32 ns.
-- Six registers of the centre channel see 102.1 ps of clock slew at TT
-  against 60 ps.
-- The row-buffer SRAMs of slices 0 to 3 are clocked 45.1 to 45.7 ps after
-  the top's mean at SS, against 44.4 ps. Every slice's registers are within
-  18.3 ps.
-- Flat timing of both levels together reads the same scan_in miss as
-  -23.7 ps.
+- 29 of 2,565 register clock pins of the top see up to 128.2 ps of clock
+  slew at TT against 60 ps. They hang on leaves of the centre channel's
+  tree whose registers are spread over up to 138.7 um.
+- Two of 402 port registers are clocked up to 53.7 ps from the mean
+  arrival at SS against 44.4 ps (merger_rst_n_q early, and
+  u_channel.slice_out_req[7] late at TT and FF), so their ports' budgets
+  count from a mean that they miss by that much.
+- Flat timing of both levels together reads hold -8.3 ps at FF on 42
+  paths from a slice's last scan flop to the top's lockup latch behind it.
+  Sign-off through the slice's view reads them at +8.1 ps or more. These
+  paths carry scan data in shift mode only.
 
 10. Test protocol
 =================
@@ -438,7 +438,8 @@ bit in every position of a word.
 Measured counts are not repeated here. The counts measured on the final
 netlists of runs r12 and r14, from the request to done and from the TAP's
 Update-IR to the status read, stand in the run record Memory BIST runs on
-the whole final netlist (section 3).
+the whole final netlist (section 3). Run r20's netlists gave the same 2,587
+cycles from request to done (record of runs r19 to r21, section 7).
 
 The fail bits name the sixteen macros as given in the following table.
 Slice s stands in column s/2 from the west, the even slices in the south

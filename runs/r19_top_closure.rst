@@ -84,7 +84,7 @@ Global-route overflow              0           0
 r20's setup miss lay on slice 0's out_data[32] through the OR tree of the
 merge bus to the channel's word register in the east strip, behind an
 OR3x1 with a 172.7 ps output edge and a BUFx2 driving 20 fF. The ECO's
-sizing took it up. r20 is the layout carried on.
+sizing took it up.
 
 4. Post-route ECO
 =================
@@ -102,15 +102,138 @@ repaired hold endpoint by at least 7.2 ps once the ECO's nets were routed
 and extracted.
 
 The ECO runs in two rounds, the second from the first one's database and
-extraction, since the first round's rerouting left one repeater input at
-325.6 ps. Its figures on r20 are given in the following table.
+extraction, since a first round's rerouting left one repeater input at
+325.6 ps. A first run of both rounds on r20 still read the flow's written
+SDC, whose input budgets hang on the register that was nearest the mean
+clock arrival at the tree stage. Sign-off chooses that register again on
+the routed layout, and its timing checks of that result read setup
+-2.6 ps from pix_valid to u_distributor.port_beat_q[1], which the ECO had
+read at +5.3 ps. The flow's own timer gave the same -2.6 ps once the
+committed SDC was read after the parasitics, so the ECO now does that, and
+both rounds ran again on r20. Their figures are given in the following
+table.
 
 =============================  ===============  ===============  ===============
-Figure                         before           first round      second round
+Figure (ECO's extraction)      before           first round      second round
 =============================  ===============  ===============  ===============
 Setup slack, SS                -8.1 ps          +1.0 ps          +1.1 ps
-Hold slack, FF                 -7.0 ps          +9.9 ps          +10.0 ps
+Hold slack, FF                 -7.0 ps          +9.4 ps          +9.4 ps
 Slew misses                    5                1                0
-Cells added                    --               87               1
+Cells added                    --               47               0
+Cells resized                  --               6                2
 Detailed-route violations      --               0                0
 =============================  ===============  ===============  ===============
+
+The first round sized five drivers of slow edges, for example:
+
+.. code-block:: text
+
+   [INFO FLW-0928] eco: place4720 sized to BUFx16f_ASAP7_75t_L, u_slice_4/in_data[17] at 157.2 ps against 160.0 ps
+   [INFO FLW-0928] eco: wire7325 sized to BUFx16f_ASAP7_75t_L, wire7324/A at 314.8 ps against 320.0 ps
+
+5. Clock leaves of r20 and the split of run r21
+===============================================
+
+Sign-off's timing checks of r20 after the first run of both ECO rounds
+(not recorded) read 128.2 ps of clock slew at TT on 29 of 2,565 register
+clock pins and port register skew of 53.7 ps at SS on 2 of 402 port
+registers, against 60 and 44.4 ps. The long leaves came from the tree builder itself: in r20's
+database right after the tree, the channel's leaves spanned up to 138.7 um
+(17 registers), whatever the 40 um diameter that it was given, and the
+registers did not move afterwards.
+
+.. code-block:: text
+
+   net clknet_leaf_9_clk_channel_root_net driver BUFx8_ASAP7_75t_L loads 17 x 253.7..376.4 y 147.6..163.5 slew_ss 137.9
+
+The own flat-timing check of r20 failed hold at FF by 8.3 ps on 42 paths
+from a slice's last scan flop to the top's lockup latch behind it, whose
+clock arrives 93 ps after the slice's flop at FF, 71 ps after the top's
+mean of 313.2 ps; sign-off, through the slice's view, reads them at
++8.1 ps or more. Whether these latches hang on the long leaves was not
+checked.
+
+flow/cts_post.tcl can split every leaf of the top whose registers span
+more than RFC_LEAF_SPAN um, before the balance and timing repair: a copy
+of the leaf buffer on the same input net takes the far half, and each
+buffer moves to the middle of its registers. Run r21 (r20's flow with a
+span of 60 um, from synthesis, at 7 threads) split 22 leaves and reached
+global routing with setup +5.2 ps, hold +10.0 ps and no overflow:
+
+.. code-block:: text
+
+   [INFO FLW-0913] cts_post: 22 long leaves split
+
+It was stopped in its second round of detailed routing, when the process
+group of r20's ECO was ended, and there was no time left to route it again
+and sign it off. Its clock slew, port skew and flat hold after routing were
+therefore not measured, the split stays off in flow/backend.mk, and the
+layout carried on is r20's.
+
+6. Recorded sign-off run (r20)
+==============================
+
+The pending rows were written from a run of the timing checks alone, and
+``signoff run --record`` then ran whole on r20's ECO layout. A first whole
+run was stopped once its crossings check failed: with the setup exception,
+scan_in counted as an asynchronous input in func, capture and bist (118
+crossings into the slices' scan inputs). signoff/manacor_rfc.toml now lists
+it as a static crossing in those modes, with the proof as its reason, and
+the second whole run, whose figures follow, gave SIGNOFF OPEN (29 checks passed, clocks open).
+
+=====================================  ==============================
+Figure                                 Value
+=====================================  ==============================
+Setup slack, SS, every mode            +1.1 ps
+Hold slack, FF, every mode             +8.1 ps
+Port register skew, SS                 53.7 ps (2 of 402 over 44.4)
+Clock slew, TT                         128.2 ps on 29 of 2,565 pins
+Static drop, VDD / VSS                 1.94% on the worse rail (13.5 mV)
+Placed cells (top only)                17,061
+Mutant draws                           97% and 90%
+DRC, LVS                               clean, clean
+=====================================  ==============================
+
+The placed cells of the top, counted by scripts/cell_kinds.tcl, are given
+in the following table beside r18's.
+
+==========  ========  ========
+Kind        r18       r20
+==========  ========  ========
+logic       8,470     8,489
+registers   2,423     2,423
+scan ports  256       256
+lockup      142       142
+clock       578       344
+hold        944       1,172
+repeaters   4,230     4,235
+placed      17,043    17,061
+==========  ========  ========
+
+7. Own checks on r20
+====================
+
+Scan shift through all 128 chains (372 to 373 flops each), four-state
+reset at both levels, memory BIST through the TAP on the whole final
+netlist (16 of 16 pass, the planted stuck bit read back on slice 5's
+survivor memory alone, March C- in 2,560 cycles at every macro), the
+scan_in exception proof in func, capture and bist, SLVT (19.1%), the
+cross-level skew check (slices within 9.5 ps of the top's registers and
+SRAMs within 33.3 ps at SS), the IR check (2.94% on VDD and 2.92% on VSS with both levels added, BIST the worse workload) and the floorplan
+and congestion checks (both levels; no overflow in the centre channel) passed. Flat timing passed at SS
+(setup +0.3 ps) and failed hold at FF by 8.3 ps in func, capture and bist
+and by 5.6 ps in shift, as given in section 5.
+
+.. code-block:: text
+
+   flat_timing func/fast hold: worst slack -8.3 ps, total -143.6 ps, 42 endpoints failing, u_slice_6/u_traceback/choices[344]$_DFF_P_/QN to scan_lockup_out_103/D
+   bist    request to done 2587 clk cycles, expected 3 + 8 + 2560 + 16 = 2587
+
+8. Not run
+==========
+
+``make signoff`` did not run as one piece. Its steps ran one at a time,
+from an empty build/, with the recipe's thread counts: the slice to its
+views, the top to GDS (in a second work tree on the same slice views),
+the ECO, each level's parasitics and power checks, the whole sign-off runs,
+the hand-off views and the own checks. Run r21 was not routed to the end.

@@ -28,7 +28,14 @@ the count after 25 extra iterations), r17 is the new clock structure routed
 with one register set, and r18 is r17 after the post-route ECO stage; the
 three are recorded together in r17_top_clock_structure. The slice's row
 r12 gives the figures of its recorded sign-off run, which ran again on the
-same layout with the later bench and gave SIGNOFF PASS.
+same layout with the later bench and gave SIGNOFF PASS. r19 to r21 ran on a
+new machine from an empty build/, on the slice rebuilt there from the
+commit and settings of r12 (its sign-off run gave r12's figures and SIGNOFF
+PASS): r19 at 8 threads, r20 with one more delay cell at each group root of
+the top's clock at 7 threads, and r21 as r20 with long clock leaves split
+at the tree stage. The three are recorded together in r19_top_closure, and
+their slack is that of the sign-off command where a sign-off run read the
+layout, else of the flow's extraction before the ECO.
 
 =====  ===========  ==========  ========  ========  ========  ========  =====  ==========  ========
 Run    Level        Stage       WNS       TNS       Hold      Overflow  DRC    Area (um2)  Commit
@@ -51,4 +58,7 @@ r15    manacor_rfc  clock tree  failed    --        -23.0     --        --     -
 r16    manacor_rfc  global rt.  +1.4      --        +7.6      51        --     --          9d312b3
 r17    manacor_rfc  routed      -28.2     -47.7     -7.2      0         0      --          94492b5
 r18    manacor_rfc  ECO         -35.0     -83.6     +2.4      0         0      2,374       cfdd285
+r19    manacor_rfc  routed      +0.1      0         -5.7      0         0      --          b630340
+r20    manacor_rfc  ECO         +1.1      0         +8.1      0         0      2,365       ee94aea
+r21    manacor_rfc  global rt.  +5.2      0         +10.0     0         --     --          05963f5
 =====  ===========  ==========  ========  ========  ========  ========  =====  ==========  ========

@@ -176,6 +176,14 @@ scheme = "other"
 from   = ["trst_n"]
 reason = "asynchronous TAP reset, released with tap_tms high or tck stopped as the integration notes require, so the controller stays in Test-Logic-Reset whichever edge sees the release"
 
+# With scan_en at 0 no flop samples scan_in, so the SDC drops its setup in
+# these modes and the check would take it for an asynchronous input.
+[[crossing]]
+scheme = "static"
+from   = ["scan_in"]
+modes  = ["func", "capture", "bist"]
+reason = "scan_in reaches only the SI pins of scan flops whose SE the mode holds at 0, so no flop samples it; make scan-in-exception proves the endpoints on the final netlists"
+
 # ============================================================================
 # Faults of the project's own checks
 # ============================================================================
