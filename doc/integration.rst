@@ -259,7 +259,7 @@ Figure                                 Value                          Run    Sou
 =====================================  =============================  =====  ==================  ==========================
 Slice setup slack, SS, every mode      +23.9 ps                       r12    sign-off            estimate, typical SRAM
 Slice hold slack, FF, every mode       +9.1 ps                        r12    sign-off            estimate, typical SRAM
-Top setup slack, SS, every mode       +1.1 ps                        r20    sign-off            estimate, slice abstract
+Top setup slack, SS, every mode        +1.1 ps                        r20    sign-off            estimate, slice abstract
 Top hold slack, FF, every mode         +8.1 ps                        r20    sign-off            estimate, slice abstract
 Top clock insertion, clk, SS/TT/FF     520.8 / 388.9 / 313.2 ps       r20    hand-off latency    top registers only
 Top clock insertion, aclk, SS/TT/FF    529.2 / 382.7 / 296.4 ps       r20    hand-off latency    top registers only

@@ -314,7 +314,9 @@ and nothing above them.
 A slice's registers see the arrival at its clock pin plus the slice's own
 insertion delay. That sum is the latest of all, so every group root is
 delayed to it once, by a chain of delay cells ahead of the root, and the
-group's registers share the chain. aclk, whose 62 registers need no trunk,
+group's registers share the chain. Routing leaves the top's long trees
+faster than the estimate, so each root gets one more delay cell (about
+18 ps at SS) after the balance. aclk, whose 62 registers need no trunk,
 is delayed at its port to clk's mean arrival. The latency and skew budgets
 are derived in the following table, from the slice's abstract and the
 top's tree before routing (run r17), with the routed figures of the own
@@ -330,8 +332,9 @@ slice pin              entry, two trunk stages, the hub and four stages of the
 slice insertion        230 ps at SS and 136 ps at FF (mean of the slice's
                        registers in its abstract)
 register latency       about 540 ps at SS and 324 ps at FF for every group
-                       before routing; after routing the top's registers
-                       average 512 ps at SS, the slices 517 to 530 ps
+                       before routing; after routing (run r20) the top's
+                       registers average 524.4 ps at SS, the slices 515.8
+                       to 530.2 ps
 group means            within 10 ps of the slices at FF and 25 ps at SS,
                        after the delay chains
 skew of port           44.4 ps (5% of the period) at every corner, of which
