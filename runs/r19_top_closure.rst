@@ -165,10 +165,11 @@ global routing with setup +5.2 ps, hold +10.0 ps and no overflow:
    [INFO FLW-0913] cts_post: 22 long leaves split
 
 It was stopped in its second round of detailed routing, when the process
-group of r20's ECO was ended, and there was no time left to route it again
-and sign it off. Its clock slew, port skew and flat hold after routing were
-therefore not measured, the split stays off in flow/backend.mk, and the
-layout carried on is r20's.
+group of r20's ECO was ended. Routed again from its global route, without
+an ECO, its widest leaf of the channel's tree spans 58.2 um (8 registers)
+against r20's 138.7 um. There was no time left for its ECO and sign-off,
+so its clock slew, port skew and flat hold were not measured, the split
+stays off in flow/backend.mk, and the layout carried on is r20's.
 
 6. Recorded sign-off run (r20)
 ==============================

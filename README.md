@@ -105,8 +105,8 @@ Open, and why (each in signoff/pending):
   cluster diameter it was given. Sizing the leaf buffers (r18) and holding
   the clustering to 40 um (r20) did not fix it, splitting the leaves in the
   ECO met the slew but cost 29.7 ps of setup (r18), and splitting them at
-  the tree stage (r21) was stopped in detailed routing before it could be
-  measured
+  the tree stage (r21) brought the widest leaf to 58.2 um, but its slew
+  and skew were not measured before the session ended
 - flat timing (own check): hold -8.3 ps at FF on 42 paths from a slice's
   last scan flop to the top's lockup latch behind it, which is clocked
   93 ps after the slice's flop and 71 ps after the top's mean at FF;
