@@ -128,8 +128,7 @@ set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 # endpoints on the final netlists. The chains exist once the layout
 # stitches them, and the synthesized netlist leaves scan_in unread. The
 # flow's own mode gives it the shift period, as it does scan_en.
-set scan_endpoints [get_fanout -from [get_ports {scan_in[*]}] -endpoints_only -flat]
-if {$mode in {func capture bist} && [llength $scan_endpoints]} {
+if {$mode in {func capture bist} && [llength [get_fanout -from [get_ports {scan_in[*]}] -endpoints_only -flat]]} {
   set_false_path -setup -from [get_ports {scan_in[*]}]
 }
 if {$mode eq "flow"} {
