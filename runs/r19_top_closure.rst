@@ -170,6 +170,7 @@ an ECO, its widest leaf of the channel's tree spans 58.2 um (8 registers)
 against r20's 138.7 um. There was no time left for its ECO and sign-off,
 so its clock slew, port skew and flat hold were not measured, the split
 stays off in flow/backend.mk, and the layout carried on is r20's.
+Its routed layout is in runs/pictures/manacor_rfc_r21_routed.png.
 
 6. Recorded sign-off run (r20)
 ==============================
