@@ -18,13 +18,21 @@ sta::set_path_divider /
 
 # write_timing_model counts a port's driving cell into every arc, so the
 # SDC's driving cells are dropped while it is read. The SoC's own cells
-# drive the pins.
-rename ::set_driving_cell ::handoff_set_driving_cell
-proc ::set_driving_cell {args} {}
+# drive the pins and the SoC applies its own derates, so the SDC's derates
+# are dropped too: write_timing_model keeps the delays of the first timing
+# update after the parasitics, which the SDC's port budgets make, and
+# derates set to 1 after it did not reach the model (the slice's fast view
+# read 247.6 ps for 232.3 ps of clock-to-output that way).
+foreach command {set_driving_cell set_timing_derate} {
+  rename ::$command ::handoff_$command
+  proc ::$command {args} {}
+}
 set ::clock_tree_built 1
 source $::env(HANDOFF_SDC)
-rename ::set_driving_cell {}
-rename ::handoff_set_driving_cell ::set_driving_cell
+foreach command {set_driving_cell set_timing_derate} {
+  rename ::$command {}
+  rename ::handoff_$command ::$command
+}
 set_propagated_clock [all_clocks]
 
 # Mean insertion delay of the top's own registers, slices aside
@@ -41,11 +49,6 @@ foreach clock {clk aclk tck} {
 }
 close $channel
 
-# The SoC applies its own derates
 set_input_transition 0 [all_inputs]
-set_timing_derate -early -cell_delay 1.0
-set_timing_derate -late -cell_delay 1.0
-set_timing_derate -early -net_delay 1.0
-set_timing_derate -late -net_delay 1.0
 
 write_timing_model -library_name manacor_rfc_$corner -cell_name manacor_rfc $::env(HANDOFF_OUT)
