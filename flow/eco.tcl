@@ -68,63 +68,93 @@ source_env_var_if_exists FASTROUTE_TCL
 source_step_tcl PRE GLOBAL_ROUTE
 global_route -start_incremental
 
-# Clock leaves
-# repair_design leaves clock nets alone. A leaf whose registers see more
-# than ECO_CLOCK_SLEW ps of clock slew at the slow corner is split: a
-# BUFx16f on the leaf's own input takes the farther half of its registers.
-# Long leaves of the channel's tree gave up to 102 ps at the typical corner
-# against 60 ps (run r17), and sizing their buffers up alone left 96 ps.
-# Splitting them (run r18 trial) brought their registers' clocks about
-# 30 ps earlier and the word registers of the channel missed setup by that,
-# so the split is off unless ECO_CLOCK_SLEW is above 0.
-set clock_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
-set slow_leaves {}
-set clock_pins {}
-if {$::env(ECO_CLOCK_SLEW) > 0} {
-  set clock_pins [get_pins -of_objects [get_cells -hier *] -filter "name==CLK"]
-}
-foreach pin $clock_pins {
-  if {[get_property $pin slew_max] <= $::env(ECO_CLOCK_SLEW)} continue
-  set net [[[sta::sta_to_db_inst [get_cells -of_objects $pin]] findITerm CLK] getNet]
-  set driver [$net getFirstOutput]
-  if {$driver ne "NULL" && [regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
-    dict set slow_leaves [$net getName] $driver
-  }
-}
+# Port registers clocked early
+# Sign-off holds every register on a port path within 5% of the period
+# (44.4 ps) of the mean register latency, at every corner. The tree builder
+# hung merger_rst_n_q, which resets the merger's outputs, on a short leaf:
+# 53.6 ps before the mean at SS in run r20 and 67.7 ps in run r21, the only
+# register left outside. A port register more than ECO_PORT_EARLY ps before
+# the mean at the slow corner gets delay cells on its own clock pin, one at
+# a time, until it is within ECO_PORT_TARGET ps of the mean (at most
+# ECO_PORT_CELLS cells). Port registers are read in the functional mode:
+# those that a data input reaches, and those that reach an output. A late
+# register is only reported.
 set touched_nets {}
-set split 0
-dict for {net_name driver} $slow_leaves {
-  set net [$block findNet $net_name]
-  lassign [[$driver getInst] getLocation] dx dy
-  set sinks {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    lassign [[$iterm getInst] getLocation] x y
-    lappend sinks [list [expr {abs($x - $dx) + abs($y - $dy)}] $iterm $x $y]
+proc eco_port_registers {} {
+  set_case_analysis 0 [get_ports scan_en]
+  set names {}
+  foreach {option ports} [list -from [all_inputs -no_clocks] -to [all_outputs]] {
+    set paths [find_timing_paths $option $ports -path_delay max -group_path_count 100000 -endpoint_path_count 1]
+    foreach path $paths {
+      set pin [expr {$option eq "-from" ? [get_property $path endpoint] : [get_property $path startpoint]}]
+      set name [get_full_name $pin]
+      if {![regexp {^(.+)/[^/]+$} $name -> cell_name]} continue
+      if {[llength [get_pins -quiet $cell_name/CLK]]} {
+        dict set names $cell_name 1
+      }
+    }
   }
-  set far [lrange [lsort -integer -index 0 $sinks] [expr {[llength $sinks] / 2}] end]
-  set sum_x 0
-  set sum_y 0
-  foreach sink $far {
-    incr sum_x [lindex $sink 2]
-    incr sum_y [lindex $sink 3]
-  }
-  incr split
-  set clone [odb::dbInst_create $block $clock_master eco_clock_split_$split]
-  $clone setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
-  $clone setPlacementStatus PLACED
-  set output [odb::dbNet_create $block eco_clock_split_${split}_net]
-  $output setSigType CLOCK
-  [$clone findITerm A] connect [[[$driver getInst] findITerm A] getNet]
-  [$clone findITerm Y] connect $output
-  foreach sink $far {
-    set iterm [lindex $sink 1]
-    $iterm disconnect
-    $iterm connect $output
-  }
-  lappend touched_nets $net_name
+  unset_case_analysis [get_ports scan_en]
+  return [dict keys $names]
 }
-utl::info FLW 927 "eco: $split clock leaves split"
+
+# Latency of a register's clock pin at the slow corner (ps), rising edge
+proc eco_latency {pin} {
+  sta::worst_slack_cmd max
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  set values {}
+  dict for {clock corners} $times {
+    if {[dict exists $corners slow]} {
+      lappend values [expr {[dict get $corners slow] * 1e12}]
+    }
+  }
+  return [lindex $values 0]
+}
+
+set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set delayed 0
+set port_registers [eco_port_registers]
+dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+  set sum 0.0
+  set count 0
+  dict for {pin corners} $pins {
+    set sum [expr {$sum + [dict get $corners slow] * 1e12}]
+    incr count
+  }
+  set mean [expr {$sum / $count}]
+  dict for {pin corners} $pins {
+    set cell [get_cells -of_objects $pin]
+    if {[get_full_name $cell] ni $port_registers} continue
+    set latency [expr {[dict get $corners slow] * 1e12}]
+    if {$latency > $mean + $::env(ECO_PORT_EARLY)} {
+      utl::info FLW 931 [format "eco: port register %s %.1f ps after the %s mean at SS, left as it is" \
+        [get_full_name $cell] [expr {$latency - $mean}] $clock]
+    }
+    if {$latency >= $mean - $::env(ECO_PORT_EARLY)} continue
+    set first_latency $latency
+    set iterm [[sta::sta_to_db_inst $cell] findITerm [get_name $pin]]
+    set added_cells 0
+    while {$latency < $mean - $::env(ECO_PORT_TARGET) && $added_cells < $::env(ECO_PORT_CELLS)} {
+      incr delayed
+      incr added_cells
+      set net [$iterm getNet]
+      set buffer [odb::dbInst_create $block $delay_master eco_clock_delay_$delayed]
+      $buffer setLocation {*}[[$iterm getInst] getLocation]
+      $buffer setPlacementStatus PLACED
+      set output [odb::dbNet_create $block eco_clock_delay_${delayed}_net]
+      $output setSigType CLOCK
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $output
+      $iterm disconnect
+      $iterm connect $output
+      lappend touched_nets [$net getName]
+      set latency [eco_latency $pin]
+    }
+    utl::info FLW 930 [format "eco: port register %s %.1f ps before the %s mean %.1f ps at SS, %d delay cells, now %+.1f ps" \
+      [get_full_name $cell] [expr {$mean - $first_latency}] $clock $mean $added_cells [expr {$latency - $mean}]]
+  }
+}
+utl::info FLW 932 "eco: $delayed delay cells on early port registers' clocks"
 
 # Slow edges on the extracted wires
 # A buffer that the flow sized on estimated wires can drive a routed wire
