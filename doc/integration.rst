@@ -55,7 +55,18 @@ their net names match the parasitics. The top's timing views are written by
 ``write_timing_model`` from the routed top and its parasitics, in one
 session a corner, from the constraints without their driving cells and
 with derates of 1, as the slice's are. The SoC applies its own drivers and
-on-chip variation to both. The three parasitic files of a level are one
+on-chip variation to both.
+
+Each clock-to-output arc of the slice's views is moved so that at the
+smallest load of its table it gives the slice's own arrival, measured on
+the routed slice at that corner: the late arrival in the slow and typical
+views, the early one in the fast view, which serves hold. A view has one
+arc for each output edge, so setup through the fast view and hold through
+the slow and typical views read the other arrival, up to 52.4 ps and
+101.6 ps away (out_avail); flat timing covers those paths. The top's own
+views are not anchored so: their arcs are the late arrivals, without the
+wire between each output's last cell and its pin, and read hold on the
+top's outputs as estimates. The three parasitic files of a level are one
 extraction, because ASAP7 has one RC rule set, and are named by corner so
 that every corner has its own file.
 

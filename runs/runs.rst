@@ -35,7 +35,10 @@ PASS): r19 at 8 threads, r20 with one more delay cell at each group root of
 the top's clock at 7 threads, and r21 as r20 with long clock leaves split
 at the tree stage. The three are recorded together in r19_top_closure, and
 their slack is that of the sign-off command where a sign-off run read the
-layout, else of the flow's extraction before the ECO.
+layout, else of the flow's extraction before the ECO. Runs r21 to r23
+(views written at the top's conditions, long leaves split, early port
+register delayed) are recorded in r22_slice_views; r22's slack is the
+ECO's own on the flow's extraction.
 
 =====  ===========  ==========  ========  ========  ========  ========  =====  ==========  ========
 Run    Level        Stage       WNS       TNS       Hold      Overflow  DRC    Area (um2)  Commit
@@ -61,4 +64,6 @@ r18    manacor_rfc  ECO         -35.0     -83.6     +2.4      0         0      2
 r19    manacor_rfc  routed      +0.1      0         -5.7      0         0      --          b630340
 r20    manacor_rfc  ECO         +1.1      0         +8.1      0         0      2,365       ee94aea
 r21    manacor_rfc  global rt.  +5.2      0         +10.0     0         --     --          05963f5
+r22    manacor_rfc  ECO         +8.1      0         +10.0     0         0      --          6701bb5
+r23    manacor_rfc  routed      --        --        --        --        --     --          f087bb6
 =====  ===========  ==========  ========  ========  ========  ========  =====  ==========  ========

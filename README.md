@@ -91,26 +91,32 @@ Closed:
   fixed by sizing their drivers, setup by sizing and hold with delay cells,
   on sign-off's parasitics and port budgets
 - hand-off views (make handoff) with a manifest
-- own checks that give their verdicts: flat timing, cross-level skew, IR
+- own checks that give their verdicts: flat timing, the slice's views
+  against the slice (make view-arcs), cross-level skew, IR
   on both rails at 1.25 times the worse of the functional and BIST
   workloads, scan shift, four-state reset, memory BIST through the TAP on
   the whole final netlist, SLVT, floorplan and congestion
 
 Open, and why (each in signoff/pending):
 
-- top clock slew and port register skew (signoff clocks): 128.2 ps at
-  TT against 60 ps on 29 of 2,565 register clock pins, and 53.7 ps at SS
-  against 44.4 ps on 2 of 402 port registers. The tree builder gave leaves
-  of the channel's tree registers spread over up to 138.7 um, whatever the
-  cluster diameter it was given. Sizing the leaf buffers (r18) and holding
-  the clustering to 40 um (r20) did not fix it, splitting the leaves in the
-  ECO met the slew but cost 29.7 ps of setup (r18), and splitting them at
-  the tree stage (r21) brought the widest leaf to 58.2 um, but its slew
-  and skew were not measured before the session ended
-- flat timing (own check): hold -8.3 ps at FF on 42 paths from a slice's
-  last scan flop to the top's lockup latch behind it, which is clocked
-  93 ps after the slice's flop and 71 ps after the top's mean at FF;
-  through the slice's view, sign-off reads these paths at +8.1 ps or more
+- top clock slew and port register skew (signoff clocks): the recorded
+  run r20 gives 128.2 ps at TT against 60 ps on 29 of 2,565 register
+  clock pins, and 53.7 ps at SS against 44.4 ps on 2 of 402 port
+  registers. The flow now splits leaves whose registers span over 60 um
+  at the tree stage, with which the clocks check passes clock slew on
+  run r21 and leaves one port register, merger_rst_n_q, 67.7 ps before
+  the mean; the ECO now delays the clock of a port register over 30 ps
+  early (four delay cells on r22, +2.9 ps after them). No recorded
+  sign-off run has read a layout built with both (runs/r22_slice_views.rst)
+- flat timing (own check): the recorded run r20 gives hold -8.3 ps at FF
+  on 42 paths from a slice's last scan flop to the top's lockup latch,
+  which sign-off read at +8.1 ps through the slice's view. The cause was
+  the view: write_timing_model kept the SDC's 5% derate, left out the
+  pin wire, and gives one late arc for each output. The views are now
+  written at the top's conditions, anchored at the slice's own arrivals,
+  with the fast view on the early ones; make view-arcs holds every arc
+  within 0.0 ps of the slice on sign-off's parasitics. The flat check
+  has not yet read a top built on these views
 - `make signoff` did not run as one piece: its steps ran one at a time
   with the recipe's settings and thread counts, from an empty build/, the
   slice at commit 381fad7, the top and its ECO from the flow files of
