@@ -32,7 +32,11 @@ out.
 The netlist paths default to ``build/signoff-views/{manacor_rfc,rfc_slice}/
 layout/final.v`` and are set by ``BIST_TOP_NETLIST`` and
 ``BIST_SLICE_NETLIST``. At the time of the runs these held the r14 top
-(MD5 7a24ffaf) and the r12 slice (MD5 12fd7472).
+(MD5 7a24ffaf) and the r12 slice (MD5 12fd7472). ``make bist-netlist``
+was run again on the final netlist of top run r23 (MD5 8d7477c2) with the
+same slice: both runs passed from all four starts, with the same cycle
+counts as below (request to done 2,587 clk cycles, March C- over 2,560
+cycles at all 16 macros' pins).
 
 2. Results
 ==========

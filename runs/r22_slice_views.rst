@@ -120,6 +120,81 @@ view now gives at the slice's early arrival.
 ==========
 
 Run r23 is the top rebuilt from the committed flow on the anchored views
-(7 threads). Its tree stage split 25 leaves and its hold repair placed
-1,506 hold buffers, against 1,136 in r20, since the fast view no longer
-hides the early arrivals of slice outputs.
+(flow files of commit f087bb6, ECO of commit 6701bb5, 7 threads). Its
+tree stage split 25 leaves and its hold repair placed 1,506 hold buffers,
+against 1,136 in r20, since the fast view no longer hides the early
+arrivals of slice outputs. The two ECO rounds:
+
+.. code-block:: text
+
+   eco: before, slow setup -2.1 hold 13.9 ps, fast setup 160.8 hold -2.0 ps, 2 setup and 2 hold endpoints, 18 slew and 0 capacitance pins
+   eco: port register merger_rst_n_q$_DFF_P_ 77.3 ps before the clk mean 538.4 ps at SS, 4 delay cells, now -7.1 ps
+   eco: after, slow setup 3.6 hold 19.7 ps, fast setup 160.6 hold 9.0 ps, 0 setup and 0 hold endpoints, 0 slew and 0 capacitance pins
+   eco: after, slow setup 3.9 hold 19.8 ps, fast setup 161.2 hold 10.0 ps, 0 setup and 0 hold endpoints, 0 slew and 0 capacitance pins
+
+Both rounds routed with 0 violations. The placed cells of the top, slices
+aside, counted by scripts/cell_kinds.tcl on the final database:
+
+.. code-block:: text
+
+   logic 8,536   registers 2,423   scan_ports 256   lockup 140
+   clock 380     hold 1,491        repeaters 4,215  placed 17,441
+
+A sign-off run of slack, clocks and electrical alone on the final layout
+passed all three, clocks with 44 of 44 items once the pending row was
+removed (setup_slack_ns=0.00389, hold_slack_ns=0.009892). The own checks
+on the same layout:
+
+.. code-block:: text
+
+   flat_timing func/slow setup: worst slack 2.9 ps, scan_lockup_in_3/Q to u_slice_0/u_ingest/final_word_q$_SDFFE_PN0P_/SI
+   flat_timing func/fast hold: worst slack 4.2 ps, pix_data[148] to u_distributor.capture_data_q[148]$_DFFE_PP_/D
+   flat_timing shift/fast hold: worst slack 9.1 ps, u_slice_0/bist_addr_q[7]$_DFF_P_/QN to u_slice_0/u_row_buffer.u_sram/u_macro/addr_in[7]
+   flat_timing: PASS in func, shift, capture and bist at SS and FF
+   clock_skew: PASS (slices within 10.0 ps of the top's mean, SRAMs within 29.9 ps, SS and FF)
+   ir_drop sum VDD: top bist 18.72 mV + slice bist 1.87 mV = 20.59 mV, 2.94% at 1.25x (limit below 3.0%)
+   ir_drop sum VSS: top bist 18.91 mV + slice bist 1.52 mV = 20.43 mV, 2.92% at 1.25x (limit below 3.0%)
+   slvt_share manacor_rfc: 3259 of 17441 cells SLVT, 18.7% (limit 25%)
+   congestion_map channel overflow: 0 tracks
+   scan_in_exception: PASS in func, capture and bist
+   view_arcs: PASS at SS, FF and TT
+   scan: 128 of 128 chains intact, 372 to 373 flops
+   bist_netlist: PASS (request to done 2,587 clk cycles)
+
+The flat hold at FF is +4.2 ps where sign-off reads +9.9 ps through the
+views. The 42 lockup paths of r20 now pass flat. The flat check's worst
+hold path is an input path of the top's own (pix_data[148] into the
+distributor), which no view enters; why it reads less slack flat was not
+traced. One candidate, not tested: in the flat session the SDC's port
+budgets count from the register nearest the mean arrival of all
+registers, the slices' included, since sta there has no database to name
+the slices as blocks.
+
+5. Whole sign-off run of r23
+============================
+
+The whole run (-j 11, after the pending rows were removed) passed 29
+checks and failed one:
+
+.. code-block:: text
+
+   PASS  slack        72 of 72 items passed
+   PASS  clocks       44 of 44 items passed
+   PASS  electrical   25 of 25 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  mutants      2 of 2 items passed      (96.7% and 90.0%)
+   PASS  faults       4 of 4 items passed
+   FAIL  levels       0 of 1 items passed
+         fail rfc_slice: no run of its own has judged this GDS; see 'signoff help levels'
+   SIGNOFF FAIL manacor_rfc (not signed off): 29 passed; failed: levels; not applicable: frozen, antenna, rebuilt, record
+
+The slice's layout is r12's, but make slice-abstract, run here after the
+slice's sign-off run to write the new views, ran the slice's finish step
+again, and its GDS merge wrote a new file with a new date in its header
+(the database is unchanged, by checksum). No slice run had judged that
+file, so levels failed, and the top's power check counted no power for
+the slices: power_mw 8.93 and an IR figure of 0.39% for the top's own
+cells. These two figures are not taken into the targets, and the
+figures file (runs/signoff.csv) was left at run r20's. A whole run of the
+slice on the current GDS was started after it.

@@ -13,9 +13,9 @@ quantizer steps. The top (`manacor_rfc`) holds the input distributor, the
 output merger, the AXI4-Lite registers, the IEEE 1149.1 TAP and the memory
 BIST sequencer.
 
-![Routed top of run r20: eight slices, the distributor in the west strip, the merger in the east strip](runs/pictures/manacor_rfc_routed.png)
+![Routed top of run r23: eight slices, the distributor in the west strip, the merger in the east strip](runs/pictures/manacor_rfc_routed.png)
 
-The picture shows the routed top of run r20, with the eight slices in two
+The picture shows the routed top of run r23, with the eight slices in two
 rows facing the centre channel, the distributor in the west strip, the
 merger in the east strip and the keep-out on the south edge. The routed
 slice is in runs/pictures/rfc_slice_routed.png.
@@ -23,34 +23,41 @@ slice is in runs/pictures/rfc_slice_routed.png.
 ## Targets and results
 
 The design is not signed off. Both levels were built to GDS on this
-machine from an empty build/ and have run the whole sign-off command, each
-after its pending rows were written. The slice gives SIGNOFF PASS. The top
-gives SIGNOFF OPEN: setup, hold, electrical, DRC, LVS and IR pass, and
-its clock slew and port register skew stand open in signoff/pending with
-their figures and causes, as does the own flat-timing check's hold at FF.
+machine. The slice's whole sign-off run gives SIGNOFF PASS (run r12's
+layout, rebuilt). The top of run r23, built from the committed flow on
+the slice's new views, passed 29 of the sign-off command's checks in its
+whole run, setup, hold, clocks, electrical, DRC, LVS and IR among them,
+with no pending row, and failed one: levels, since the slice's GDS had
+been merged again (same layout, a new date in its header) after the
+slice's own run, so that no slice run had judged that file. The same run
+therefore counted no power for the slices (8.9 mW for the top alone), and
+its IR figure rests on that. A new whole run of the slice on the current
+GDS was started; the top's levels, power and IR checks are to be run again
+after it. Every own check passes on r23.
 The following table gives each target of the requirements against the
 latest measured figure, with the run or check that measured it.
 
 | Target                        | Limit                        | Measured                                                                         | Source                         |
 |-------------------------------|------------------------------|----------------------------------------------------------------------------------|--------------------------------|
-| Core clock at SS              | 888.8 ps, slack >= 0         | slice +23.9 ps every mode; top +1.1 ps every mode                                | signoff                        |
-| Hold at FF                    | >= 0                         | slice +9.1 ps, top +8.1 ps, every mode                                           | signoff                        |
+| Core clock at SS              | 888.8 ps, slack >= 0         | slice +23.9 ps every mode; top +3.9 ps every mode                                | signoff                        |
+| Hold at FF                    | >= 0                         | slice +9.1 ps, top +9.9 ps, every mode                                           | signoff                        |
 | Throughput                    | <= 16 cycles a block         | 16.0 cycles a block (bench workload)                                             | bench                          |
 | Latency, idle design          | fixed                        | 958 clk cycles, checked on every slice                                           | bench test=frames              |
 | Cells, slice                  | about 25,000                 | 27,327 synthesized, 29,554 placed with tree and repair                           | signoff size                   |
-| Cells, top                    | about 12,000                 | 11,507 synthesized, 17,061 placed, slices aside                                  | signoff size, cell_kinds       |
+| Cells, top                    | about 12,000                 | 11,507 synthesized, 17,441 placed, slices aside                                  | signoff size, cell_kinds       |
 | NUM_CANDIDATES                | 2 to 4, nearest size         | 2                                                                                | r01                            |
-| SLVT share                    | <= 25% of cells              | slice 20.8%, top 19.1%                                                           | slvt-share                     |
+| SLVT share                    | <= 25% of cells              | slice 20.8%, top 18.7%                                                           | slvt-share                     |
 | Slice utilization             | 54%                          | 51.6% placed, 55.1% final                                                        | floorplan check                |
 | Channels between slices       | <= 12 um                     | 11.99 um and 11.88 um                                                            | floorplan check                |
 | Outline                       | 2:1, freeze outline          | 525.96 x 262.98 um (138,317 um2), slice 10,422 um2                               | floorplan check, signoff goals |
 | Scan chains                   | <= 400 flops, within 5%      | slice 16 x 354-355, top 128 x 372-373                                            | scan-sim                       |
-| Static IR drop (sign-off)     | slice 0.3%, top 2.1%         | slice 0.21%, top 1.94% on the worse rail (13.5 mV)                               | signoff ir                     |
+| Static IR drop (sign-off)     | slice 0.3%, top 2.1%         | slice 0.21%, top 1.94% on the worse rail (13.5 mV), run r20                      | signoff ir                     |
 | Static IR at 1.25 x workload  | <= 3% a rail, levels added   | top+slice 2.94% VDD, 2.92% VSS (BIST, the worse workload)                        | ir-drop                        |
-| Port register skew            | 44.4 ps (5% of period)       | slice 23.3 ps, top 53.7 ps, 2 of 402 over (open)                                 | signoff clocks                 |
-| Clock slew at TT              | 60 ps                        | top 128.2 ps on 29 of 2,565 clock pins (open)                                    | signoff clocks                 |
-| Cross-level clock skew        | 44.4 ps                      | slices within 9.5 ps of the top at SS and FF, SRAMs within 33.3 ps               | clock-skew                     |
-| Flat timing across the levels | slack >= 0                   | setup +0.3 ps at SS; hold -8.3 ps at FF on 42 scan paths (open)                  | flat-timing                    |
+| Port register skew            | 44.4 ps (5% of period)       | within the limit at both levels, every corner (slice 23.3 ps)                    | signoff clocks                 |
+| Clock slew at TT              | 60 ps                        | within the limit on every register clock pin at both levels                      | signoff clocks                 |
+| Cross-level clock skew        | 44.4 ps                      | slices within 10.0 ps of the top at SS and FF, SRAMs within 29.9 ps              | clock-skew                     |
+| Flat timing across the levels | slack >= 0                   | setup +2.9 ps at SS, hold +4.2 ps at FF, every mode                              | flat-timing                    |
+| Slice views against the slice | within 3 ps                  | every clock-to-output arc within 0.0 ps at SS, FF and TT                         | view-arcs                      |
 | scan_in setup exception       | proved where it applies      | func, capture, bist: 128 ports reach 128 SI pins, SE held at 0; fails in shift   | scan-in-exception              |
 | Centre channel congestion     | no overflow                  | 0 overflow in the channel's global route                                         | congestion-map                 |
 | Reset, four-state             | no unknown control out       | pass at both levels                                                              | reset-sim                      |
@@ -58,14 +65,16 @@ latest measured figure, with the run or check that measured it.
 | DRC and LVS                   | clean                        | clean at both levels                                                             | signoff drc, lvs               |
 | Coverage                      | 90% lines and branches       | 100% and 100% at both levels                                                     | signoff coverage               |
 | Mutants                       | 85% and 70%                  | slice 87% and 90%, top 97% and 90%                                               | signoff mutants                |
-| Sign-off                      | SIGNOFF PASS both levels     | slice PASS, top OPEN                                                             | signoff                        |
+| Sign-off                      | SIGNOFF PASS both levels     | slice PASS; top r23 FAIL on levels alone (slice GDS re-merged), 29 checks pass   | signoff                        |
 
 Slice figures come from the whole sign-off run on the slice rebuilt from
 an empty build/ at commit 381fad7 (flow of run r12), which gave SIGNOFF
-PASS. Top figures come from the recorded sign-off run of run r20 (flow of
-commit ee94aea) and from the own checks named, on the same layouts. The
-run records are listed in runs/runs.rst; runs r19 to r21 are recorded in
-runs/r19_top_closure.rst.
+PASS. Top figures come from the whole sign-off run of run r23 (flow of
+commit f087bb6, ECO of commit 6701bb5) and from the own checks named, on
+the same layout, except power and IR at sign-off, which are run r20's
+(recorded run, flow of commit ee94aea). The run records are listed in
+runs/runs.rst; runs r19 to r21 are recorded in runs/r19_top_closure.rst,
+runs r21 to r23 in runs/r22_slice_views.rst.
 
 ## Status
 
@@ -97,30 +106,19 @@ Closed:
   workloads, scan shift, four-state reset, memory BIST through the TAP on
   the whole final netlist, SLVT, floorplan and congestion
 
-Open, and why (each in signoff/pending):
+Open, and why (signoff/pending is empty):
 
-- top clock slew and port register skew (signoff clocks): the recorded
-  run r20 gives 128.2 ps at TT against 60 ps on 29 of 2,565 register
-  clock pins, and 53.7 ps at SS against 44.4 ps on 2 of 402 port
-  registers. The flow now splits leaves whose registers span over 60 um
-  at the tree stage, with which the clocks check passes clock slew on
-  run r21 and leaves one port register, merger_rst_n_q, 67.7 ps before
-  the mean; the ECO now delays the clock of a port register over 30 ps
-  early (four delay cells on r22, +2.9 ps after them). No recorded
-  sign-off run has read a layout built with both (runs/r22_slice_views.rst)
-- flat timing (own check): the recorded run r20 gives hold -8.3 ps at FF
-  on 42 paths from a slice's last scan flop to the top's lockup latch,
-  which sign-off read at +8.1 ps through the slice's view. The cause was
-  the view: write_timing_model kept the SDC's 5% derate, left out the
-  pin wire, and gives one late arc for each output. The views are now
-  written at the top's conditions, anchored at the slice's own arrivals,
-  with the fast view on the early ones; make view-arcs holds every arc
-  within 0.0 ps of the slice on sign-off's parasitics. The flat check
-  has not yet read a top built on these views
+- sign-off of the top (levels): run r23's whole run failed levels alone,
+  because the slice's GDS was re-merged after its own sign-off run (make
+  slice-abstract runs the slice's finish step, whose merge writes the date
+  into the GDS header). Until the slice's run judges the current file and
+  the top's levels, power and IR checks run again, the top's power and IR
+  figures from r23's run leave the slices out; the power and IR figures in
+  the table are those of run r20, whose run counted them
 - `make signoff` did not run as one piece: its steps ran one at a time
-  with the recipe's settings and thread counts, from an empty build/, the
-  slice at commit 381fad7, the top and its ECO from the flow files of
-  commit ee94aea
+  with the recipe's settings and thread counts, the slice from an empty
+  build/ at commit 381fad7, the top of r23 from the flow of commit f087bb6
+  and its ECO from commit 6701bb5
 - release 1.0 is not recorded, since the top is not signed off
 
 ## Use
