@@ -138,8 +138,8 @@ F9     scan_in is timed at speed in func, capture   high      setup from scan_in
        and bist, where scan_en holds every flop               three modes, hold kept; shift times it    netlists (fails in shift); signoff slack
        on D, and missed by 35.0 ps into slice 3               at 100 MHz                                at the top, run r20
        behind the ECO's pin buffers (r18)
-F10    Two long leaves of the channel's tree        medium    leaves whose registers span over 60 um    signoff clocks at the top, run r21 (clock
-       reach 102.1 ps of clock slew at TT                     are split at the tree stage (clustering   slew passes); r19 record
+F10    Two long leaves of the channel's tree        medium    leaves whose registers span over 60 um    signoff clocks at the top, runs r21 and
+       reach 102.1 ps of clock slew at TT                     are split at the tree stage (clustering   r23 (clock slew passes)
        against 60 ps (r17)                                    held to 40 um was not honoured by the
                                                               tree builder, r20: 128.2 ps)
 F11    After routing the top's registers arrive     medium    one more delay cell at each group root    own clock-skew check, runs r19 and r20
@@ -152,13 +152,13 @@ F12    A buffer added at a slice pin over 120 ps    medium    the ECO sizes up t
 F13    The slice's views read slice outputs later   high      the view's conditions are set before the  make view-arcs at SS, FF and TT (every
        than the slice gives them: the fast view's             first timing update, hold and setup       arc within 0.0 ps; the old views fail,
        clock-to-scan_out 247.6 ps against 232.3 ps,           models in sessions of their own, each     15.4 ps off at FF); own flat-timing
-       since write_timing_model kept the SDC's 5%             clock-to-output table anchored at the     check on the top built on these views
-       derate, and up to 52 ps after the early                slice's arrival at its smallest load,
+       since write_timing_model kept the SDC's 5%             clock-to-output table anchored at the     check on run r23, built on these views
+       derate, and up to 52 ps after the early                slice's arrival at its smallest load,     (passes every mode, hold +4.2 ps at FF)
        arrival, since the view has one late arc;              the fast view on early arrivals
        hold at the lockup latches read +8.1 ps
        through the view and -8.3 ps flat (r20)
-F14    merger_rst_n_q, a port register, is          medium    the ECO puts delay cells on the clock     signoff clocks at the top; ECO log of run
-       clocked 53.6 ps (r20) and 67.7 ps (r21)                pin of a port register over 30 ps before  r22 (four cells, +2.9 ps after them)
+F14    merger_rst_n_q, a port register, is          medium    the ECO puts delay cells on the clock     signoff clocks at the top, run r23 (44 of
+       clocked 53.6 ps (r20) and 67.7 ps (r21)                pin of a port register over 30 ps before  44 items); ECO logs of runs r22 and r23
        before the mean at SS against 44.4 ps                  the mean at SS until it is within 10 ps
 =====  ===========================================  ========  ========================================  ==========================================
 

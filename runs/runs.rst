@@ -65,5 +65,5 @@ r19    manacor_rfc  routed      +0.1      0         -5.7      0         0      -
 r20    manacor_rfc  ECO         +1.1      0         +8.1      0         0      2,365       ee94aea
 r21    manacor_rfc  global rt.  +5.2      0         +10.0     0         --     --          05963f5
 r22    manacor_rfc  ECO         +8.1      0         +10.0     0         0      --          6701bb5
-r23    manacor_rfc  routed      --        --        --        --        --     --          f087bb6
+r23    manacor_rfc  ECO         +3.9      0         +9.9      --        0      2,402       6701bb5
 =====  ===========  ==========  ========  ========  ========  ========  =====  ==========  ========
