@@ -270,24 +270,25 @@ Figure                                 Value                          Run    Sou
 =====================================  =============================  =====  ==================  ==========================
 Slice setup slack, SS, every mode      +23.9 ps                       r12    sign-off            estimate, typical SRAM
 Slice hold slack, FF, every mode       +9.1 ps                        r12    sign-off            estimate, typical SRAM
-Top setup slack, SS, every mode        +1.1 ps                        r20    sign-off            estimate, slice abstract
-Top hold slack, FF, every mode         +8.1 ps                        r20    sign-off            estimate, slice abstract
+Top setup slack, SS, every mode        +3.9 ps                        r23    sign-off            estimate, slice abstract
+Top hold slack, FF, every mode         +9.9 ps                        r23    sign-off            estimate, slice abstract
 Top clock insertion, clk, SS/TT/FF     520.8 / 388.9 / 313.2 ps       r20    hand-off latency    top registers only
 Top clock insertion, aclk, SS/TT/FF    529.2 / 382.7 / 296.4 ps       r20    hand-off latency    top registers only
 Top clock insertion, tck, SS/TT/FF     62.1 / 46.7 / 37.8 ps          r20    hand-off latency    top registers only
 Slice clock insertion, SS/TT/FF        229.7 / 169.8 / 135.6 ps       r12    slice views         slice registers
-Port register skew, top, SS            53.7 ps (2 of 402 over 44.4)   r20    sign-off            measured
-Power, top with eight slices           195.3 mW                       r20    sign-off            estimate, typical SRAM
+Port register skew, top                within 44.4 ps, every corner   r23    sign-off            measured
+Power, top with eight slices           195.6 mW                       r23    sign-off            estimate, typical SRAM
 Power, one slice                       23.4 mW                        r12    sign-off            estimate, typical SRAM
 IR drop at 1 x, slice (sign-off)       0.21% (1.45 mV)                r12    sign-off            func workload
-IR drop at 1 x, top (sign-off)         1.94% (13.5 mV), worse rail    r20    sign-off            func workload
+IR drop at 1 x, top (sign-off)         1.94% (13.6 mV), worse rail    r23    sign-off            func workload
 IR drop at 1.25 x, slice, VDD          0.27% (1.87 mV), BIST          r12    ir-drop own check   estimate, SRAM power
-IR drop at 1.25 x, top, VDD            2.67% (18.71 mV), BIST         r20    ir-drop own check   estimate, SRAM power
-IR drop at 1.25 x, levels added        2.94% VDD, 2.92% VSS of 3.0%   r20    ir-drop own check   estimate, SRAM power
+IR drop at 1.25 x, top, VDD            2.67% (18.72 mV), BIST         r23    ir-drop own check   estimate, SRAM power
+IR drop at 1.25 x, levels added        2.94% VDD, 2.92% VSS of 3.0%   r23    ir-drop own check   estimate, SRAM power
 =====================================  =============================  =====  ==================  ==========================
 
-The insertion figures are the mean of the early and late arrival at the
-level's own registers, with the constraints' 5% derates, and the top's
+The top's clock insertion figures and the hand-off folder were built from
+run r20 and were not rebuilt for run r23. The insertion figures are the
+mean of the early and late arrival at the level's own registers, with the constraints' 5% derates, and the top's
 leave out the registers inside the slices. The own IR check takes the
 specification's SRAM access powers (2.5 mW per 256x64, 1.5 mW per 256x32)
 on top of their Liberty power, finds the BIST workload the worse of the two

@@ -195,6 +195,18 @@ again, and its GDS merge wrote a new file with a new date in its header
 (the database is unchanged, by checksum). No slice run had judged that
 file, so levels failed, and the top's power check counted no power for
 the slices: power_mw 8.93 and an IR figure of 0.39% for the top's own
-cells. These two figures are not taken into the targets, and the
-figures file (runs/signoff.csv) was left at run r20's. A whole run of the
-slice on the current GDS was started after it.
+cells. These two figures are not taken into the targets.
+
+The slice's whole run on the current GDS then gave SIGNOFF PASS (30
+passed, record 17 of 17), and a run of levels, power and IR at the top,
+with --record, passed all three:
+
+.. code-block:: text
+
+   PASS  power        5 of 5 items passed     (each rfc_slice counts with the 23.33 mW of its own run)
+   PASS  ir           2 of 2 items passed     (VDD 1.9104 %, 13.4 mV at u_slice_2; VSS 1.9364 %, 13.6 mV at u_slice_7; at most 2.1)
+   PASS  levels       1 of 1 items passed
+   figures: power_mw=195.55
+
+runs/signoff.csv holds the whole run's figures of r23 and this power
+figure. The whole top run was not repeated after the slice's run.

@@ -2,19 +2,19 @@ name,figure,value
 manacor_rfc,bench_cycles_per_block,16
 manacor_rfc,bench_steady_end_ns,32021.7
 manacor_rfc,bench_steady_start_ns,2014.4
-manacor_rfc,cell_area_um2,2364.56
+manacor_rfc,cell_area_um2,2402.3
 manacor_rfc,core_area_um2,136618
 manacor_rfc,die_area_um2,138317
 manacor_rfc,excepted_endpoints,880
 manacor_rfc,exceptions,17
-manacor_rfc,hold_slack_ns,0.008144
+manacor_rfc,hold_slack_ns,0.009892
 manacor_rfc,max_delays_ns,40.2216
 manacor_rfc,period_ns,0.8888
-manacor_rfc,power_mw,195.31
-manacor_rfc,setup_slack_ns,0.00113
+manacor_rfc,power_mw,195.552
+manacor_rfc,setup_slack_ns,0.00389
 manacor_rfc,synth_cells,11507
-manacor_rfc,timed_endpoints,26792
-manacor_rfc,wire_length_um,292620
+manacor_rfc,timed_endpoints,26784
+manacor_rfc,wire_length_um,294400
 rfc_slice,bench_cycles_per_block,16
 rfc_slice,bench_steady_end_ns,32021.7
 rfc_slice,bench_steady_start_ns,2014.4

@@ -22,18 +22,19 @@ slice is in runs/pictures/rfc_slice_routed.png.
 
 ## Targets and results
 
-The design is not signed off. Both levels were built to GDS on this
-machine. The slice's whole sign-off run gives SIGNOFF PASS (run r12's
-layout, rebuilt). The top of run r23, built from the committed flow on
-the slice's new views, passed 29 of the sign-off command's checks in its
-whole run, setup, hold, clocks, electrical, DRC, LVS and IR among them,
-with no pending row, and failed one: levels, since the slice's GDS had
-been merged again (same layout, a new date in its header) after the
-slice's own run, so that no slice run had judged that file. The same run
-therefore counted no power for the slices (8.9 mW for the top alone), and
-its IR figure rests on that. A new whole run of the slice on the current
-GDS was started; the top's levels, power and IR checks are to be run again
-after it. Every own check passes on r23.
+The design is not signed off as one whole run at the top. Both levels
+were built to GDS on this machine. The slice's whole sign-off run gives
+SIGNOFF PASS (run r12's layout, rebuilt, judged again on its current
+GDS). The top of run r23, built from the committed flow on the slice's
+new views, passed 29 of the sign-off command's checks in its whole run,
+setup, hold, clocks, electrical, DRC, LVS and IR among them, with no
+pending row, and failed one: levels, since the slice's GDS had been merged
+again (same layout, a new date in its header) after the slice's own run.
+That run also counted no power for the slices. After the slice's new
+whole run (SIGNOFF PASS), a run of levels, power and IR at the top passed
+all three (195.55 mW with each slice at its own 23.33 mW, IR 1.94%), and
+renewed the power figure in runs/signoff.csv. No single whole run of the
+top has yet given SIGNOFF PASS. Every own check passes on r23.
 The following table gives each target of the requirements against the
 latest measured figure, with the run or check that measured it.
 
@@ -51,7 +52,7 @@ latest measured figure, with the run or check that measured it.
 | Channels between slices       | <= 12 um                     | 11.99 um and 11.88 um                                                            | floorplan check                |
 | Outline                       | 2:1, freeze outline          | 525.96 x 262.98 um (138,317 um2), slice 10,422 um2                               | floorplan check, signoff goals |
 | Scan chains                   | <= 400 flops, within 5%      | slice 16 x 354-355, top 128 x 372-373                                            | scan-sim                       |
-| Static IR drop (sign-off)     | slice 0.3%, top 2.1%         | slice 0.21%, top 1.94% on the worse rail (13.5 mV), run r20                      | signoff ir                     |
+| Static IR drop (sign-off)     | slice 0.3%, top 2.1%         | slice 0.21%, top 1.94% on the worse rail (13.6 mV), run r23                      | signoff ir                     |
 | Static IR at 1.25 x workload  | <= 3% a rail, levels added   | top+slice 2.94% VDD, 2.92% VSS (BIST, the worse workload)                        | ir-drop                        |
 | Port register skew            | 44.4 ps (5% of period)       | within the limit at both levels, every corner (slice 23.3 ps)                    | signoff clocks                 |
 | Clock slew at TT              | 60 ps                        | within the limit on every register clock pin at both levels                      | signoff clocks                 |
@@ -65,14 +66,14 @@ latest measured figure, with the run or check that measured it.
 | DRC and LVS                   | clean                        | clean at both levels                                                             | signoff drc, lvs               |
 | Coverage                      | 90% lines and branches       | 100% and 100% at both levels                                                     | signoff coverage               |
 | Mutants                       | 85% and 70%                  | slice 87% and 90%, top 97% and 90%                                               | signoff mutants                |
-| Sign-off                      | SIGNOFF PASS both levels     | slice PASS; top r23 FAIL on levels alone (slice GDS re-merged), 29 checks pass   | signoff                        |
+| Sign-off                      | SIGNOFF PASS both levels     | slice PASS; top r23: 29 checks pass, levels failed, then passed on its own       | signoff                        |
 
 Slice figures come from the whole sign-off run on the slice rebuilt from
 an empty build/ at commit 381fad7 (flow of run r12), which gave SIGNOFF
 PASS. Top figures come from the whole sign-off run of run r23 (flow of
 commit f087bb6, ECO of commit 6701bb5) and from the own checks named, on
-the same layout, except power and IR at sign-off, which are run r20's
-(recorded run, flow of commit ee94aea). The run records are listed in
+the same layout; its power and IR at sign-off come from the run of levels,
+power and IR that followed the slice's new run. The run records are listed in
 runs/runs.rst; runs r19 to r21 are recorded in runs/r19_top_closure.rst,
 runs r21 to r23 in runs/r22_slice_views.rst.
 
@@ -97,8 +98,13 @@ Closed:
 - scan_in setup dropped in the modes where scan_en is 0, with a proof on
   the final netlists (make scan-in-exception), which fails in shift mode
 - post-route ECO stage in two rounds (make top-eco): slow extracted edges
-  fixed by sizing their drivers, setup by sizing and hold with delay cells,
-  on sign-off's parasitics and port budgets
+  fixed by sizing their drivers, an early port register's clock delayed,
+  setup by sizing and hold with delay cells, on sign-off's parasitics and
+  port budgets
+- the slice's timing views written at the top's conditions and anchored
+  at the slice's own arrivals, the fast view on the early ones, held to
+  the slice by make view-arcs; with them the top's clocks check (clock
+  slew and port register skew) and the own flat-timing check pass (r23)
 - hand-off views (make handoff) with a manifest
 - own checks that give their verdicts: flat timing, the slice's views
   against the slice (make view-arcs), cross-level skew, IR
@@ -108,13 +114,12 @@ Closed:
 
 Open, and why (signoff/pending is empty):
 
-- sign-off of the top (levels): run r23's whole run failed levels alone,
-  because the slice's GDS was re-merged after its own sign-off run (make
-  slice-abstract runs the slice's finish step, whose merge writes the date
-  into the GDS header). Until the slice's run judges the current file and
-  the top's levels, power and IR checks run again, the top's power and IR
-  figures from r23's run leave the slices out; the power and IR figures in
-  the table are those of run r20, whose run counted them
+- a whole sign-off run of the top that gives SIGNOFF PASS: run r23's
+  whole run failed levels alone, because the slice's GDS was re-merged
+  after its own sign-off run (make slice-abstract runs the slice's finish
+  step, whose merge writes the date into the GDS header); levels, power
+  and IR then passed in a run of their own, after the slice's whole run
+  on the current GDS; the whole top run was not repeated in this session
 - `make signoff` did not run as one piece: its steps ran one at a time
   with the recipe's settings and thread counts, the slice from an empty
   build/ at commit 381fad7, the top of r23 from the flow of commit f087bb6
