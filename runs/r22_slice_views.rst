@@ -209,4 +209,12 @@ with --record, passed all three:
    figures: power_mw=195.55
 
 runs/signoff.csv holds the whole run's figures of r23 and this power
-figure. The whole top run was not repeated after the slice's run.
+figure. A second whole run of the top (-j 15, --record) on the same layout then
+gave:
+
+.. code-block:: text
+
+   PASS  levels       1 of 1 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  faults       4 of 4 items passed
+   SIGNOFF PASS manacor_rfc: 30 passed; not applicable: frozen, antenna, rebuilt, record

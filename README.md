@@ -22,19 +22,13 @@ slice is in runs/pictures/rfc_slice_routed.png.
 
 ## Targets and results
 
-The design is not signed off as one whole run at the top. Both levels
-were built to GDS on this machine. The slice's whole sign-off run gives
-SIGNOFF PASS (run r12's layout, rebuilt, judged again on its current
-GDS). The top of run r23, built from the committed flow on the slice's
-new views, passed 29 of the sign-off command's checks in its whole run,
-setup, hold, clocks, electrical, DRC, LVS and IR among them, with no
-pending row, and failed one: levels, since the slice's GDS had been merged
-again (same layout, a new date in its header) after the slice's own run.
-That run also counted no power for the slices. After the slice's new
-whole run (SIGNOFF PASS), a run of levels, power and IR at the top passed
-all three (195.55 mW with each slice at its own 23.33 mW, IR 1.94%), and
-renewed the power figure in runs/signoff.csv. No single whole run of the
-top has yet given SIGNOFF PASS. Every own check passes on r23.
+Both levels are signed off by the sign-off command on this machine:
+the slice's whole run gives SIGNOFF PASS (run r12's layout, rebuilt,
+judged on its current GDS), and the top's whole run on run r23 gives
+SIGNOFF PASS, with signoff/pending empty. The top of run r23 was built
+from the committed flow on the slice's new views. Every own check passes
+on r23. `make signoff` has not run as one piece from a clean checkout, and
+release 1.0 is not recorded (see Status).
 The following table gives each target of the requirements against the
 latest measured figure, with the run or check that measured it.
 
@@ -66,14 +60,13 @@ latest measured figure, with the run or check that measured it.
 | DRC and LVS                   | clean                        | clean at both levels                                                             | signoff drc, lvs               |
 | Coverage                      | 90% lines and branches       | 100% and 100% at both levels                                                     | signoff coverage               |
 | Mutants                       | 85% and 70%                  | slice 87% and 90%, top 97% and 90%                                               | signoff mutants                |
-| Sign-off                      | SIGNOFF PASS both levels     | slice PASS; top r23: 29 checks pass, levels failed, then passed on its own       | signoff                        |
+| Sign-off                      | SIGNOFF PASS both levels     | slice PASS, top PASS (run r23)                                                   | signoff                        |
 
 Slice figures come from the whole sign-off run on the slice rebuilt from
 an empty build/ at commit 381fad7 (flow of run r12), which gave SIGNOFF
 PASS. Top figures come from the whole sign-off run of run r23 (flow of
 commit f087bb6, ECO of commit 6701bb5) and from the own checks named, on
-the same layout; its power and IR at sign-off come from the run of levels,
-power and IR that followed the slice's new run. The run records are listed in
+the same layout, from the top's second whole run. The run records are listed in
 runs/runs.rst; runs r19 to r21 are recorded in runs/r19_top_closure.rst,
 runs r21 to r23 in runs/r22_slice_views.rst.
 
@@ -114,12 +107,12 @@ Closed:
 
 Open, and why (signoff/pending is empty):
 
-- a whole sign-off run of the top that gives SIGNOFF PASS: run r23's
-  whole run failed levels alone, because the slice's GDS was re-merged
-  after its own sign-off run (make slice-abstract runs the slice's finish
-  step, whose merge writes the date into the GDS header); levels, power
-  and IR then passed in a run of their own, after the slice's whole run
-  on the current GDS; the whole top run was not repeated in this session
+- the first whole run of r23's top failed levels alone, because the
+  slice's GDS had been re-merged after the slice's own run (make
+  slice-abstract runs the slice's finish step, whose merge writes the date
+  into the GDS header); after the slice's whole run on the current GDS,
+  the top's second whole run gave SIGNOFF PASS. A rebuild that runs make
+  slice-abstract after the slice's sign-off run needs the slice run again
 - `make signoff` did not run as one piece: its steps ran one at a time
   with the recipe's settings and thread counts, the slice from an empty
   build/ at commit 381fad7, the top of r23 from the flow of commit f087bb6
