@@ -117,7 +117,11 @@ Open, and why (signoff/pending is empty):
   with the recipe's settings and thread counts, the slice from an empty
   build/ at commit 381fad7, the top of r23 from the flow of commit f087bb6
   and its ECO from commit 6701bb5
-- release 1.0 is not recorded, since the top is not signed off
+- release 1.0 is not recorded: it needs the clean `make signoff` run
+- the hand-off folder (make handoff) and the top's clock insertion
+  figures in the integration notes are run r20's, not rebuilt for r23
+- flat hold at FF reads +4.2 ps on a top input path (pix_data[148]) where
+  sign-off reads +9.9 ps overall; the difference was not traced
 
 ## Use
 
