@@ -32,41 +32,42 @@ release 1.0 is not recorded (see Status).
 The following table gives each target of the requirements against the
 latest measured figure, with the run or check that measured it.
 
-| Target                        | Limit                        | Measured                                                                         | Source                         |
-|-------------------------------|------------------------------|----------------------------------------------------------------------------------|--------------------------------|
-| Core clock at SS              | 888.8 ps, slack >= 0         | slice +23.9 ps every mode; top +3.9 ps every mode                                | signoff                        |
-| Hold at FF                    | >= 0                         | slice +9.1 ps, top +9.9 ps, every mode                                           | signoff                        |
-| Throughput                    | <= 16 cycles a block         | 16.0 cycles a block (bench workload)                                             | bench                          |
-| Latency, idle design          | fixed                        | 958 clk cycles, checked on every slice                                           | bench test=frames              |
-| Cells, slice                  | about 25,000                 | 27,327 synthesized, 29,554 placed with tree and repair                           | signoff size                   |
-| Cells, top                    | about 12,000                 | 11,507 synthesized, 17,441 placed, slices aside                                  | signoff size, cell_kinds       |
-| NUM_CANDIDATES                | 2 to 4, nearest size         | 2                                                                                | r01                            |
-| SLVT share                    | <= 25% of cells              | slice 20.8%, top 18.7%                                                           | slvt-share                     |
-| Slice utilization             | 54%                          | 51.6% placed, 55.1% final                                                        | floorplan check                |
-| Channels between slices       | <= 12 um                     | 11.99 um and 11.88 um                                                            | floorplan check                |
-| Outline                       | 2:1, freeze outline          | 525.96 x 262.98 um (138,317 um2), slice 10,422 um2                               | floorplan check, signoff goals |
-| Scan chains                   | <= 400 flops, within 5%      | slice 16 x 354-355, top 128 x 372-373                                            | scan-sim                       |
-| Static IR drop (sign-off)     | slice 0.3%, top 2.1%         | slice 0.21%, top 1.94% on the worse rail (13.6 mV), run r23                      | signoff ir                     |
-| Static IR at 1.25 x workload  | <= 3% a rail, levels added   | top+slice 2.94% VDD, 2.92% VSS (BIST, the worse workload)                        | ir-drop                        |
-| Port register skew            | 44.4 ps (5% of period)       | within the limit at both levels, every corner (slice 23.3 ps)                    | signoff clocks                 |
-| Clock slew at TT              | 60 ps                        | within the limit on every register clock pin at both levels                      | signoff clocks                 |
-| Cross-level clock skew        | 44.4 ps                      | slices within 10.0 ps of the top at SS and FF, SRAMs within 29.9 ps              | clock-skew                     |
-| Flat timing across the levels | slack >= 0                   | setup +2.9 ps at SS, hold +4.2 ps at FF, every mode                              | flat-timing                    |
-| Slice views against the slice | within 3 ps                  | every clock-to-output arc within 0.0 ps at SS, FF and TT                         | view-arcs                      |
-| scan_in setup exception       | proved where it applies      | func, capture, bist: 128 ports reach 128 SI pins, SE held at 0; fails in shift   | scan-in-exception              |
-| Centre channel congestion     | no overflow                  | 0 overflow in the channel's global route                                         | congestion-map                 |
-| Reset, four-state             | no unknown control out       | pass at both levels                                                              | reset-sim                      |
-| Memory BIST, whole netlist    | all 16 pass, stuck bit found | pass run 16 of 16; stuck bit read back on its macro alone; March C- 2,560 cycles | bist-netlist                   |
-| DRC and LVS                   | clean                        | clean at both levels                                                             | signoff drc, lvs               |
-| Coverage                      | 90% lines and branches       | 100% and 100% at both levels                                                     | signoff coverage               |
-| Mutants                       | 85% and 70%                  | slice 87% and 90%, top 97% and 90%                                               | signoff mutants                |
-| Sign-off                      | SIGNOFF PASS both levels     | slice PASS, top PASS (run r23)                                                   | signoff                        |
+| Target                        | Limit                        | Measured                                                                         | Source                         | Run, commit                         |
+|-------------------------------|------------------------------|----------------------------------------------------------------------------------|--------------------------------|-------------------------------------|
+| Core clock at SS              | 888.8 ps, slack >= 0         | slice +23.9 ps every mode; top +3.9 ps every mode                                | signoff                        | r12 381fad7; r23 6701bb5            |
+| Hold at FF                    | >= 0                         | slice +9.1 ps, top +9.9 ps, every mode                                           | signoff                        | r12 381fad7; r23 6701bb5            |
+| Throughput                    | <= 16 cycles a block         | 16.0 cycles a block (bench workload)                                             | bench                          | r12 381fad7; r23 6701bb5            |
+| Latency, idle design          | fixed                        | 958 clk cycles, checked on every slice                                           | bench test=frames              | RTL a11cd13                         |
+| Cells, slice                  | about 25,000                 | 27,327 synthesized, 29,554 placed with tree and repair                           | signoff size                   | r12 381fad7                         |
+| Cells, top                    | about 12,000                 | 11,507 synthesized, 17,441 placed, slices aside                                  | signoff size, cell_kinds       | r23 6701bb5                         |
+| NUM_CANDIDATES                | 2 to 4, nearest size         | 2                                                                                | r01                            | r01 4492d14                         |
+| SLVT share                    | <= 25% of cells              | slice 20.8%, top 18.7%                                                           | slvt-share                     | r12 381fad7; r23 6701bb5            |
+| Slice utilization             | 54%                          | 51.6% placed, 55.1% final                                                        | floorplan check                | r12 381fad7                         |
+| Channels between slices       | <= 12 um                     | 11.99 um and 11.88 um                                                            | floorplan check                | r23 6701bb5                         |
+| Outline                       | 2:1, freeze outline          | 525.96 x 262.98 um (138,317 um2), slice 10,422 um2                               | floorplan check, signoff goals | r12 381fad7; r23 6701bb5            |
+| Scan chains                   | <= 400 flops, within 5%      | slice 16 x 354-355, top 128 x 372-373                                            | scan-sim                       | r12 381fad7; r23 6701bb5            |
+| Static IR drop (sign-off)     | slice 0.3%, top 2.1%         | slice 0.21%, top 1.94% on the worse rail (13.6 mV), run r23                      | signoff ir                     | r12 381fad7; r23 6701bb5            |
+| Static IR at 1.25 x workload  | <= 3% a rail, levels added   | top+slice 2.94% VDD, 2.92% VSS (BIST, the worse workload)                        | ir-drop                        | r12 381fad7; r23 6701bb5            |
+| Port register skew            | 44.4 ps (5% of period)       | within the limit at both levels, every corner (slice 23.3 ps)                    | signoff clocks                 | r12 381fad7; r23 6701bb5            |
+| Clock slew at TT              | 60 ps                        | within the limit on every register clock pin at both levels                      | signoff clocks                 | r12 381fad7; r23 6701bb5            |
+| Cross-level clock skew        | 44.4 ps                      | slices within 10.0 ps of the top at SS and FF, SRAMs within 29.9 ps              | clock-skew                     | r12 381fad7; r23 6701bb5            |
+| Flat timing across the levels | slack >= 0                   | setup +2.9 ps at SS, hold +4.2 ps at FF, every mode                              | flat-timing                    | r12 381fad7; r23 6701bb5            |
+| Slice views against the slice | within 3 ps                  | every clock-to-output arc within 0.0 ps at SS, FF and TT                         | view-arcs                      | r12 381fad7 (views f087bb6)         |
+| scan_in setup exception       | proved where it applies      | func, capture, bist: 128 ports reach 128 SI pins, SE held at 0; fails in shift   | scan-in-exception              | r12 381fad7; r23 6701bb5            |
+| Centre channel congestion     | no overflow                  | 0 overflow in the channel's global route                                         | congestion-map                 | r23 6701bb5                         |
+| Reset, four-state             | no unknown control out       | pass at both levels                                                              | reset-sim                      | RTL a11cd13                         |
+| Memory BIST, whole netlist    | all 16 pass, stuck bit found | pass run 16 of 16; stuck bit read back on its macro alone; March C- 2,560 cycles | bist-netlist                   | r12 381fad7; r23 6701bb5            |
+| DRC and LVS                   | clean                        | clean at both levels                                                             | signoff drc, lvs               | r12 381fad7; r23 6701bb5            |
+| Coverage                      | 90% lines and branches       | 100% and 100% at both levels                                                     | signoff coverage               | r12 381fad7; r23 6701bb5            |
+| Mutants                       | 85% and 70%                  | slice 87% and 90%, top 97% and 90%                                               | signoff mutants                | r12 381fad7; r23 6701bb5            |
+| Sign-off                      | SIGNOFF PASS both levels     | slice PASS, top PASS (run r23)                                                   | signoff                        | r12 381fad7; r23 6701bb5            |
 
 Slice figures come from the whole sign-off run on the slice rebuilt from
 an empty build/ at commit 381fad7 (flow of run r12), which gave SIGNOFF
-PASS. Top figures come from the whole sign-off run of run r23 (flow of
-commit f087bb6, ECO of commit 6701bb5) and from the own checks named, on
-the same layout, from the top's second whole run. The run records are listed in
+PASS. Top figures come from the second whole sign-off run of run r23
+(flow of commit f087bb6, ECO of commit 6701bb5) and from the own checks
+named, on the same layout. The top's mutant draws in r23's run are
+96.7% and 90.0%. The run records are listed in
 runs/runs.rst; runs r19 to r21 are recorded in runs/r19_top_closure.rst,
 runs r21 to r23 in runs/r22_slice_views.rst.
 
@@ -138,7 +139,7 @@ scan targets. It prints
 
 Other targets are listed in the following table.
 
-| Target              | Function                                              |
+| Target              | Function                                              | Run, commit                         |
 |---------------------|-------------------------------------------------------|
 | `make model-test`   | reference model tests (pytest)                        |
 | `make vectors`      | regenerate tests/cases from the reference model       |
