@@ -126,6 +126,10 @@ F4     The own IR check gave 1.73% at 1.25 x the    high      SRAM access power 
 F5     A slowed ingest write grant changes only     low       latency of a lone block into an idle      bench test=frames, eight lone blocks,
        latency, and no bench run measured it                  design fixed at 958 clk cycles in the     one a slice; the slowed grant gives 977
                                                               specification (Latency)
+F5     Bit 24 of candidate 0's cost in the          low       open: the test content's winner ties      signoff mutants at the slice, run r24
+       winner compare survives the slice's                    reach costs of 53,441 only, and no block  (survivor 14 stands; the draw passes at
+       mutant draw                                            above 2^24 within 2^24 of the other       86.7%)
+                                                              candidate's cost was written
 F6     The BUFx2 at each scan input drives up to    medium    BUFx4 at each scan input; the post-route  signoff electrical at the top
        130 um to its slice and reaches 0.350 ns               ECO repairs slew on sign-off's
        of slew against 0.32 ns at sign-off (r14)              extraction
@@ -151,12 +155,13 @@ F12    A buffer added at a slice pin over 120 ps    medium    the ECO sizes up t
        (r19 ECO)                                              buffers no pin
 F13    The slice's views read slice outputs later   high      the view's conditions are set before the  make view-arcs at SS, FF and TT (every
        than the slice gives them: the fast view's             first timing update, hold and setup       arc within 0.0 ps; the old views fail,
-       clock-to-scan_out 247.6 ps against 232.3 ps,           models in sessions of their own, each     15.4 ps off at FF); own flat-timing
-       since write_timing_model kept the SDC's 5%             clock-to-output table anchored at the     check on run r23, built on these views
-       derate, and up to 52 ps after the early                slice's arrival at its smallest load,     (passes every mode, hold +4.2 ps at FF)
-       arrival, since the view has one late arc;              the fast view on early arrivals
-       hold at the lockup latches read +8.1 ps
-       through the view and -8.3 ps flat (r20)
+       clock-to-scan_out 247.6 ps against                     models in sessions of their own, each     15.4 ps off at FF); own flat-timing
+       232.3 ps, since write_timing_model kept the            clock-to-output table anchored at the     check on runs r23 and r24, built on
+       SDC's 5% derate, and up to 52 ps after the             slice's arrival at its smallest load,     these views (passes every mode, hold
+       early arrival, since the view has one late             the fast view on early arrivals           +4.2 ps at FF)
+       arc; hold at the lockup latches read
+       +8.1 ps through the view and -8.3 ps flat
+       (r20)
 F14    merger_rst_n_q, a port register, is          medium    the ECO puts delay cells on the clock     signoff clocks at the top, run r23 (44 of
        clocked 53.6 ps (r20) and 67.7 ps (r21)                pin of a port register over 30 ps before  44 items); ECO logs of runs r22 and r23
        before the mean at SS against 44.4 ps                  the mean at SS until it is within 10 ps

@@ -2,9 +2,9 @@
 .. r22_slice_views.rst  Slice views against the slice, runs r21 to r23
 .. ============================================================================
 
-==============================================================
+===============================================================
 Runs r21 to r23: slice views, clock leaves, early port register
-==============================================================
+===============================================================
 
 1. The slice's views against the slice
 ======================================
@@ -164,11 +164,8 @@ on the same layout:
 The flat hold at FF is +4.2 ps where sign-off reads +9.9 ps through the
 views. The 42 lockup paths of r20 now pass flat. The flat check's worst
 hold path is an input path of the top's own (pix_data[148] into the
-distributor), which no view enters; why it reads less slack flat was not
-traced. One candidate, not tested: in the flat session the SDC's port
-budgets count from the register nearest the mean arrival of all
-registers, the slices' included, since sta there has no database to name
-the slices as blocks.
+distributor), which no view enters. Section 6 traces the difference to the
+register that the port budget counts from.
 
 5. Whole sign-off run of r23
 ============================
@@ -218,3 +215,53 @@ gave:
    PASS  drc          3 of 3 items passed
    PASS  faults       4 of 4 items passed
    SIGNOFF PASS manacor_rfc: 30 passed; not applicable: frozen, antenna, rebuilt, record
+
+6. Flat hold at FF against sign-off, traced
+===========================================
+
+A session of the flat check's own design script (func mode, FF, r23's
+sign-off netlists and parasitics) printed the mean clk arrival of each
+kind of register (the first line in seconds), midway between early and late as the sign-off
+command's SDC helper measures it, the register that at_mean_arrival chose,
+and the hold path from pix_data[148]:
+
+.. code-block:: text
+
+   probe: registers 47807, mean all default 3.181797177107768e-10
+   probe: top 2423 mean 324.77 ps
+   probe: slice 45368 mean 317.82 ps
+   probe: sram 16 mean 334.32 ps
+   probe: chosen clk,u_slice_0/u_trellis/input_valid$_SDFF_PN0_/CLK
+
+The same path in the two analyses (ps):
+
+=================================  ===========================  ===========================
+Figure                             sign-off (views)             flat check
+=================================  ===========================  ===========================
+port budget counted from           u_merger/fifo_q[921]/CLK     u_slice_0/u_trellis/
+                                                                input_valid/CLK
+its early arrival                  304.2                        298.5
+data path, port to D               63.1                         63.1
+capture clock, early               343.7                        343.7
+hold slack                         +9.9                         +4.2
+=================================  ===========================  ===========================
+
+The whole difference of 5.7 ps lies in the reference register. In the
+top's database the helper leaves out the blocks (slices and SRAMs) and
+takes the mean over the top's 2,423 registers; in the flat session, which
+has no database, it takes all 47,807, of which the slices' 45,368 arrive
+7.0 ps earlier on average, so it picks a register inside slice 0 and the
+port's hold budget starts 5.7 ps earlier. Data path and capture clock
+agree to 0.1 ps. The flat figure is the more pessimistic one, and both
+pass. The same effect gave the cmp_ready difference of 11.0 ps on run r14
+(record flat_timing, section 6). Neither check was changed.
+
+The session sourced scripts/flat_design.tcl with the flat check's
+settings for func at FF, then ran:
+
+.. code-block:: tcl
+
+   lassign [::clock_arrival::measure clk] name pins means
+   # mean of each kind: registers named u_slice_* (the SRAMs apart) and the rest
+   foreach {k v} [array get ::clock_arrival::chosen] { puts "probe: chosen $k" }
+   report_checks -path_delay min -from [get_ports {pix_data[148]}] -format full_clock_expanded
