@@ -17,9 +17,11 @@ the east edge and the AXI4-Lite, TAP, clock, reset and test pins on the
 north edge. The south edge carries no pin and holds the keep-out for the
 SoC's process monitor and thermal sensor.
 
-The design is not signed off. The views below come from the best routed
-databases, run r12 for the slice and run r20 for the top, and the open
-items that concern integration are listed in section 9.
+Both levels are signed off by the sign-off command with its release bars
+(release 1.0, run r24). The views below come from run r24, which built both
+levels from an empty build/ with one make signoff; its layouts are those of
+runs r12 (slice) and r23 (top), rebuilt file for file. The known weaknesses
+that concern integration are listed in section 9.
 
 2. Hand-off views
 =================
@@ -104,11 +106,12 @@ HANDOFF_SIGNOFF_VIEWS   build/signoff-views       each level's sign-off copy
 HANDOFF_THREADS         3                         threads of each tool session
 ======================  ========================  ==============================
 
-The views of runs r12 and r20 are built with the following command.
+make signoff builds the views after both levels' sign-off runs. On the
+same build they are built again with the following command.
 
 .. code-block:: text
 
-   make handoff RUN=r20 SLICE_RUN=r12
+   make handoff RUN=r24
 
 The manifest is a tab-separated file with one line a view, giving the path,
 kind, level, corner or mode, run, size, SHA-256 and source. Its first lines
@@ -268,26 +271,26 @@ by which the top is timed.
 =====================================  =============================  =====  ==================  ==========================
 Figure                                 Value                          Run    Source              Basis
 =====================================  =============================  =====  ==================  ==========================
-Slice setup slack, SS, every mode      +23.9 ps                       r12    sign-off            estimate, typical SRAM
-Slice hold slack, FF, every mode       +9.1 ps                        r12    sign-off            estimate, typical SRAM
-Top setup slack, SS, every mode        +3.9 ps                        r23    sign-off            estimate, slice abstract
-Top hold slack, FF, every mode         +9.9 ps                        r23    sign-off            estimate, slice abstract
-Top clock insertion, clk, SS/TT/FF     520.8 / 388.9 / 313.2 ps       r20    hand-off latency    top registers only
-Top clock insertion, aclk, SS/TT/FF    529.2 / 382.7 / 296.4 ps       r20    hand-off latency    top registers only
-Top clock insertion, tck, SS/TT/FF     62.1 / 46.7 / 37.8 ps          r20    hand-off latency    top registers only
-Slice clock insertion, SS/TT/FF        229.7 / 169.8 / 135.6 ps       r12    slice views         slice registers
-Port register skew, top                within 44.4 ps, every corner   r23    sign-off            measured
-Power, top with eight slices           195.6 mW                       r23    sign-off            estimate, typical SRAM
-Power, one slice                       23.4 mW                        r12    sign-off            estimate, typical SRAM
-IR drop at 1 x, slice (sign-off)       0.21% (1.45 mV)                r12    sign-off            func workload
-IR drop at 1 x, top (sign-off)         1.94% (13.6 mV), worse rail    r23    sign-off            func workload
-IR drop at 1.25 x, slice, VDD          0.27% (1.87 mV), BIST          r12    ir-drop own check   estimate, SRAM power
-IR drop at 1.25 x, top, VDD            2.67% (18.72 mV), BIST         r23    ir-drop own check   estimate, SRAM power
-IR drop at 1.25 x, levels added        2.94% VDD, 2.92% VSS of 3.0%   r23    ir-drop own check   estimate, SRAM power
+Slice setup slack, SS, every mode      +23.9 ps                       r24    sign-off            estimate, typical SRAM
+Slice hold slack, FF, every mode       +9.1 ps                        r24    sign-off            estimate, typical SRAM
+Top setup slack, SS, every mode        +3.9 ps                        r24    sign-off            estimate, slice abstract
+Top hold slack, FF, every mode         +9.9 ps                        r24    sign-off            estimate, slice abstract
+Top clock insertion, clk, SS/TT/FF     533.3 / 398.9 / 321.5 ps       r24    hand-off latency    top registers only
+Top clock insertion, aclk, SS/TT/FF    526.9 / 380.9 / 294.9 ps       r24    hand-off latency    top registers only
+Top clock insertion, tck, SS/TT/FF     61.1 / 45.9 / 37.1 ps          r24    hand-off latency    top registers only
+Slice clock insertion, SS/TT/FF        229.5 / 169.6 / 135.4 ps       r24    slice views         slice registers
+Port register skew, top                26.9 ps, within 44.4 ps        r24    sign-off            measured
+Power, top with eight slices           195.6 mW                       r24    sign-off            estimate, typical SRAM
+Power, one slice                       23.3 mW                        r24    sign-off            estimate, typical SRAM
+IR drop at 1 x, slice (sign-off)       0.21% (1.45 mV)                r24    sign-off            func workload
+IR drop at 1 x, top (sign-off)         1.94% (13.6 mV), worse rail    r24    sign-off            func workload
+IR drop at 1.25 x, slice, VDD          0.27% (1.87 mV), BIST          r24    ir-drop own check   estimate, SRAM power
+IR drop at 1.25 x, top, VDD            2.67% (18.72 mV), BIST         r24    ir-drop own check   estimate, SRAM power
+IR drop at 1.25 x, levels added        2.94% VDD, 2.92% VSS of 3.0%   r24    ir-drop own check   estimate, SRAM power
 =====================================  =============================  =====  ==================  ==========================
 
-The top's clock insertion figures and the hand-off folder were built from
-run r20 and were not rebuilt for run r23. The insertion figures are the
+Run r24 rebuilt the layouts of runs r12 (slice) and r23 (top) file for
+file, and its hand-off folder gives the insertion figures. They are the
 mean of the early and late arrival at the level's own registers, with the constraints' 5% derates, and the top's
 leave out the registers inside the slices. The own IR check takes the
 specification's SRAM access powers (2.5 mW per 256x64, 1.5 mW per 256x32)
@@ -296,23 +299,29 @@ at both levels, and scales it by 1.25. Its percentages are of 0.7 V. The chain l
 here. They stand in the pin tables (sections 8 and 9), generated from the
 same databases.
 
-9. Open items
-=============
+9. Known weaknesses
+===================
 
-The following misses of run r20 concern integration. Each stands in the
-project's pending list with its figure.
+signoff/pending is empty at both levels, and release 1.0 (run r24) gives
+SIGNOFF PASS at both with the release bars. The following weaknesses
+concern integration.
 
-- 29 of 2,565 register clock pins of the top see up to 128.2 ps of clock
-  slew at TT against 60 ps. They hang on leaves of the centre channel's
-  tree whose registers are spread over up to 138.7 um.
-- Two of 402 port registers are clocked up to 53.7 ps from the mean
-  arrival at SS against 44.4 ps (merger_rst_n_q early, and
-  u_channel.slice_out_req[7] late at TT and FF), so their ports' budgets
-  count from a mean that they miss by that much.
-- Flat timing of both levels together reads hold -8.3 ps at FF on 42
-  paths from a slice's last scan flop to the top's lockup latch behind it.
-  Sign-off through the slice's view reads them at +8.1 ps or more. These
-  paths carry scan data in shift mode only.
+- The top's timing views hold one late clock-to-output arc for each
+  output edge, without the wire between the output's last cell and its
+  pin, so hold on the top's outputs read through them is an estimate. The
+  SoC should time those paths with the top's netlist and parasitics, or
+  add its own margin.
+- The SRAMs have typical views alone, read at every corner with a 10%
+  derate, so every path through an SRAM and every power and IR figure
+  that includes one is an estimate (section 8).
+- The three parasitic files of each level are one extraction (one RC
+  rule set in ASAP7), so SS and FF differ in the cells alone.
+- The port budgets count from the register of the top whose clock arrival
+  lies nearest the mean of the top's own registers. Read flat with the
+  slices, the mean of all registers lies 7.0 ps earlier at FF, and an
+  input's hold reads up to 5.7 ps less (pix_data[148]: +4.2 ps flat,
+  +9.9 ps in sign-off; run record of runs r21 to r23, section 6). Both
+  pass.
 
 10. Test protocol
 =================

@@ -38,7 +38,10 @@ their slack is that of the sign-off command where a sign-off run read the
 layout, else of the flow's extraction before the ECO. Runs r21 to r23
 (views written at the top's conditions, long leaves split, early port
 register delayed) are recorded in r22_slice_views; r22's slack is the
-ECO's own on the flow's extraction.
+ECO's own on the flow's extraction. r24 is release 1.0: one make signoff
+of both levels from a fresh clone with build/ empty, with the release
+bars, which rebuilt the layouts of r12 and r23 file for file; it is
+recorded in r24_release.
 
 =====  ===========  ==========  ========  ========  ========  ========  =====  ==========  ========
 Run    Level        Stage       WNS       TNS       Hold      Overflow  DRC    Area (um2)  Commit
@@ -66,4 +69,6 @@ r20    manacor_rfc  ECO         +1.1      0         +8.1      0         0      2
 r21    manacor_rfc  global rt.  +5.2      0         +10.0     0         --     --          05963f5
 r22    manacor_rfc  ECO         +8.1      0         +10.0     0         0      --          6701bb5
 r23    manacor_rfc  ECO         +3.9      0         +9.9      --        0      2,402       6701bb5
+r24    rfc_slice    routed      +23.9     0         +9.1      --        0      4,416       0c20676
+r24    manacor_rfc  ECO         +3.9      0         +9.9      --        0      2,402       0c20676
 =====  ===========  ==========  ========  ========  ========  ========  =====  ==========  ========

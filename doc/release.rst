@@ -1,0 +1,151 @@
+.. ============================================================================
+.. release.rst  Release 1.0 of Manacor-RFC
+.. ============================================================================
+
+=======================
+Manacor-RFC release 1.0
+=======================
+
+1. The release
+==============
+
+Release 1.0 is commit 0c20676 of this repository. Run r24 built it
+with one ``make signoff RUN=r24 SIGNOFF_FLAGS=--release`` in a fresh clone
+of that commit, with build/ empty, on this machine (15 cores, 47 GB). The
+target took both levels to GDS, ran the sign-off command with its release
+bars at each level, built the hand-off views and ran every own check.
+Commits after 0c20676 change only the records and the documents that
+give its figures. The run is recorded in runs/r24_release.rst.
+
+2. What 1.0 holds
+=================
+
+================================  ==========================================================
+Item                              Where
+================================  ==========================================================
+RTL of both levels                rtl/ (frozen at commit a11cd13)
+Constraints, every mode           constraints/ (func, shift, capture and bist, and the
+                                  flow's own mode)
+Flow to GDS                       flow/ and Makefile.flow (slice, its views, top), Makefile.eco
+                                  (post-route ECO of the top)
+Sign-off configuration            signoff/ (the specification's limits, unchanged;
+                                  signoff/pending empty)
+Hand-off views                    make handoff: GDS, LEF, Liberty at SS, FF and TT, netlist,
+                                  SPEF at SS, FF and TT and the SDC of every mode of each
+                                  level, with a manifest (build/handoff, built, not committed)
+Pin order and scan chains         doc/pins.rst, written by scripts/pin_table.py
+Specification, interface          doc/specification.rst, doc/interface.rst
+Integration notes                 doc/integration.rst (test protocol, what the SoC supplies,
+                                  estimates marked)
+Review table                      doc/design_review.rst
+Reference model and test content  model/, tests/cases/
+Own checks                        scripts/, Makefile.checks, Makefile.signoff-checks,
+                                  Makefile.bist
+================================  ==========================================================
+
+3. Figures of run r24
+=====================
+
+Both levels gave SIGNOFF PASS with the release bars, with signoff/pending
+empty:
+
+.. code-block:: text
+
+   SIGNOFF PASS rfc_slice: 29 passed; not applicable: lock, frozen, antenna, rebuilt, levels
+   SIGNOFF PASS manacor_rfc: 30 passed; not applicable: lock, frozen, antenna, rebuilt
+
+=============================  ===================  ===================
+Figure                         rfc_slice            manacor_rfc
+=============================  ===================  ===================
+setup slack, SS, every mode    +23.9 ps             +3.9 ps
+hold slack, FF, every mode     +9.1 ps              +9.9 ps
+synthesized cells              27,327               11,507
+placed cells                   29,554               17,441
+die area                       10,422 um2           138,317 um2
+power                          23.33 mW             195.55 mW
+static IR drop, worse rail     0.21%                1.94%
+mutants, all and control       86.7% and 90.0%      96.7% and 90.0%
+lines and branches             100% and 100%        100% and 100%
+DRC, LVS                       clean                clean
+=============================  ===================  ===================
+
+The own checks of the same run:
+
+=====================================  ==================================================
+Own check                              Result of run r24
+=====================================  ==================================================
+scan-sim                               PASS: slice 16 chains of 354 to 355, top 128
+                                       chains of 372 to 373, every chain intact
+reset-sim                              PASS at both levels
+bist-netlist                           PASS: 16 of 16 macros pass; the stuck bit in slice
+                                       5's survivor memory reads back as fail 0x0800
+                                       alone; request to done 2,587 clk cycles
+flat-timing                            PASS every mode: setup +2.9 ps at SS, hold +4.2 ps
+                                       at FF (func, capture, bist), +9.1 ps in shift
+clock-skew                             PASS: slices within 10.0 ps of the top's mean,
+                                       SRAMs within 29.9 ps, SS and FF
+view-arcs                              PASS at SS, FF and TT (within 0.0 ps)
+scan-in-exception                      PASS in func, capture and bist
+slvt-share                             PASS: slice 20.8%, top 18.7%
+ir-drop                                PASS: 2.94% VDD, 2.92% VSS at 1.25 x BIST,
+                                       levels added
+congestion-map                         PASS: 0 overflow in the centre channel
+floorplan-final                        PASS: slice 32 checks, top 25 checks
+=====================================  ==================================================
+
+The README's targets table gives every target of the requirements with
+these figures, and runs/r24_release.rst the tools' lines.
+
+4. What stands open
+===================
+
+signoff/pending is empty: no target is open at either level. The
+following weaknesses are known and stand in this release.
+
+- Surviving mutants: six in the slice's draw and three in the top's
+  (runs/r24_release.rst, section 3). No better test was written for them.
+  One of them, bit 24 of a candidate's cost in the winner compare, can be
+  shown by a block whose candidate 0 cost lies above 2^24 and within 2^24
+  of the other candidate's; the test content's winner ties reach costs of
+  53,441 only. Both draws pass their limits.
+- The top's timing views hold one late clock-to-output arc for each
+  output edge, without the output's pin wire, so hold on the top's outputs
+  read through them is an estimate (integration notes, section 9).
+- The SRAMs have typical views alone, read at every corner with a 10%
+  derate: every path, power and IR figure through them is an estimate.
+- make slice-abstract runs the slice's finish step again, and its GDS
+  merge writes a new date into the header. A slice sign-off run taken
+  before it no longer matches the GDS, and the top's levels check then
+  fails. make signoff orders the steps so that this cannot happen; a run
+  made by hand must repeat the slice's sign-off.
+- The post-route ECO finds port registers with a list search and averages
+  clock latencies with its own code beside the sign-off helper's. Both
+  work as built and were left as they are.
+- The lock check had nothing to compare in the release run's clone, which
+  has no locked specification beside it. ``signoff lock`` in the working
+  copy, on the same signoff/ files, gives LOCK PASS.
+- Flat and sign-off hold on the top's input pix_data[148] read +4.2 and
+  +9.9 ps. The difference lies in the register the port budget counts
+  from (flat, the mean includes the slices' registers, 7.0 ps earlier at
+  FF; record of runs r21 to r23, section 6). Both pass.
+
+5. How to rebuild
+=================
+
+The rebuild needs the installed ``signoff`` command, OpenROAD-flow-scripts
+with the ASAP7 platform, Yosys with read_slang, OpenROAD, Verilator,
+Icarus Verilog, Python 3 with pytest and KLayout.
+
+.. code-block:: sh
+
+   git clone <repository> manacor && cd manacor
+   git checkout 0c20676
+   mkdir -p /var/cache/manacor-build && ln -s /var/cache/manacor-build build
+   make signoff RUN=r24 SIGNOFF_FLAGS=--release
+
+Layouts repeat exactly only at the thread counts that built them: the
+slice at 8 threads (SLICE_CORES), the top and its ECO at 7 (TOP_CORES),
+which are the target's defaults. The run took 5 hours 6 minutes on this machine.
+The target's last lines give each level's verdict, and it exits with 1 if
+any step failed. The hand-off folder is build/handoff, with its manifest
+in build/handoff/manifest.tsv.

@@ -13,63 +13,74 @@ quantizer steps. The top (`manacor_rfc`) holds the input distributor, the
 output merger, the AXI4-Lite registers, the IEEE 1149.1 TAP and the memory
 BIST sequencer.
 
-![Routed top of run r23: eight slices, the distributor in the west strip, the merger in the east strip](runs/pictures/manacor_rfc_routed.png)
+![Routed top at release 1.0: eight slices, the distributor in the west strip, the merger in the east strip](runs/pictures/manacor_rfc_routed.png)
 
-The picture shows the routed top of run r23, with the eight slices in two
+The picture shows the routed top at release 1.0 (run r24, whose top is
+run r23's layout rebuilt file for file), with the eight slices in two
 rows facing the centre channel, the distributor in the west strip, the
 merger in the east strip and the keep-out on the south edge. The routed
 slice is in runs/pictures/rfc_slice_routed.png.
 
 ## Targets and results
 
-Both levels are signed off by the sign-off command on this machine:
-the slice's whole run gives SIGNOFF PASS (run r12's layout, rebuilt,
-judged on its current GDS), and the top's whole run on run r23 gives
-SIGNOFF PASS, with signoff/pending empty. The top of run r23 was built
-from the committed flow on the slice's new views. Every own check passes
-on r23. `make signoff` has not run as one piece from a clean checkout, and
-release 1.0 is not recorded (see Status).
-The following table gives each target of the requirements against the
-latest measured figure, with the run or check that measured it.
+Release 1.0 is commit 0c20676 (doc/release.rst). One `make signoff` from
+a fresh clone of it with build/ empty (run r24) took both levels to GDS
+and gave SIGNOFF PASS at rfc_slice and at manacor_rfc with the release
+bars (`--release`), with signoff/pending empty, then built the hand-off
+views and ran every own check, which all passed. Its layouts are those of
+runs r12 (slice) and r23 (top), rebuilt file for file. The following
+table gives each target of the requirements against run r24's figure,
+with the check that measured it.
 
 | Target                        | Limit                        | Measured                                                                         | Source                         | Run, commit                         |
 |-------------------------------|------------------------------|----------------------------------------------------------------------------------|--------------------------------|-------------------------------------|
-| Core clock at SS              | 888.8 ps, slack >= 0         | slice +23.9 ps every mode; top +3.9 ps every mode                                | signoff                        | r12 381fad7; r23 6701bb5            |
-| Hold at FF                    | >= 0                         | slice +9.1 ps, top +9.9 ps, every mode                                           | signoff                        | r12 381fad7; r23 6701bb5            |
-| Throughput                    | <= 16 cycles a block         | 16.0 cycles a block (bench workload)                                             | bench                          | r12 381fad7; r23 6701bb5            |
-| Latency, idle design          | fixed                        | 958 clk cycles, checked on every slice                                           | bench test=frames              | RTL a11cd13                         |
-| Cells, slice                  | about 25,000                 | 27,327 synthesized, 29,554 placed with tree and repair                           | signoff size                   | r12 381fad7                         |
-| Cells, top                    | about 12,000                 | 11,507 synthesized, 17,441 placed, slices aside                                  | signoff size, cell_kinds       | r23 6701bb5                         |
+| Core clock at SS              | 888.8 ps, slack >= 0         | slice +23.9 ps every mode; top +3.9 ps every mode                                | signoff                        | r24 0c20676                         |
+| Hold at FF                    | >= 0                         | slice +9.1 ps, top +9.9 ps, every mode                                           | signoff                        | r24 0c20676                         |
+| Throughput                    | <= 16 cycles a block         | 16.0 cycles a block (bench workload)                                             | bench                          | r24 0c20676                         |
+| Latency, idle design          | fixed                        | 958 clk cycles, checked on every slice                                           | bench test=frames              | r24 0c20676                         |
+| Cells, slice                  | about 25,000                 | 27,327 synthesized, 29,554 placed with tree and repair                           | signoff size                   | r24 0c20676                         |
+| Cells, top                    | about 12,000                 | 11,507 synthesized, 17,441 placed, slices aside                                  | signoff size                   | r24 0c20676                         |
 | NUM_CANDIDATES                | 2 to 4, nearest size         | 2                                                                                | r01                            | r01 4492d14                         |
-| SLVT share                    | <= 25% of cells              | slice 20.8%, top 18.7%                                                           | slvt-share                     | r12 381fad7; r23 6701bb5            |
-| Slice utilization             | 54%                          | 51.6% placed, 55.1% final                                                        | floorplan check                | r12 381fad7                         |
-| Channels between slices       | <= 12 um                     | 11.99 um and 11.88 um                                                            | floorplan check                | r23 6701bb5                         |
-| Outline                       | 2:1, freeze outline          | 525.96 x 262.98 um (138,317 um2), slice 10,422 um2                               | floorplan check, signoff goals | r12 381fad7; r23 6701bb5            |
-| Scan chains                   | <= 400 flops, within 5%      | slice 16 x 354-355, top 128 x 372-373                                            | scan-sim                       | r12 381fad7; r23 6701bb5            |
-| Static IR drop (sign-off)     | slice 0.3%, top 2.1%         | slice 0.21%, top 1.94% on the worse rail (13.6 mV), run r23                      | signoff ir                     | r12 381fad7; r23 6701bb5            |
-| Static IR at 1.25 x workload  | <= 3% a rail, levels added   | top+slice 2.94% VDD, 2.92% VSS (BIST, the worse workload)                        | ir-drop                        | r12 381fad7; r23 6701bb5            |
-| Port register skew            | 44.4 ps (5% of period)       | within the limit at both levels, every corner (slice 23.3 ps)                    | signoff clocks                 | r12 381fad7; r23 6701bb5            |
-| Clock slew at TT              | 60 ps                        | within the limit on every register clock pin at both levels                      | signoff clocks                 | r12 381fad7; r23 6701bb5            |
-| Cross-level clock skew        | 44.4 ps                      | slices within 10.0 ps of the top at SS and FF, SRAMs within 29.9 ps              | clock-skew                     | r12 381fad7; r23 6701bb5            |
-| Flat timing across the levels | slack >= 0                   | setup +2.9 ps at SS, hold +4.2 ps at FF, every mode                              | flat-timing                    | r12 381fad7; r23 6701bb5            |
-| Slice views against the slice | within 3 ps                  | every clock-to-output arc within 0.0 ps at SS, FF and TT                         | view-arcs                      | r12 381fad7 (views f087bb6)         |
-| scan_in setup exception       | proved where it applies      | func, capture, bist: 128 ports reach 128 SI pins, SE held at 0; fails in shift   | scan-in-exception              | r12 381fad7; r23 6701bb5            |
-| Centre channel congestion     | no overflow                  | 0 overflow in the channel's global route                                         | congestion-map                 | r23 6701bb5                         |
-| Reset, four-state             | no unknown control out       | pass at both levels                                                              | reset-sim                      | RTL a11cd13                         |
-| Memory BIST, whole netlist    | all 16 pass, stuck bit found | pass run 16 of 16; stuck bit read back on its macro alone; March C- 2,560 cycles | bist-netlist                   | r12 381fad7; r23 6701bb5            |
-| DRC and LVS                   | clean                        | clean at both levels                                                             | signoff drc, lvs               | r12 381fad7; r23 6701bb5            |
-| Coverage                      | 90% lines and branches       | 100% and 100% at both levels                                                     | signoff coverage               | r12 381fad7; r23 6701bb5            |
-| Mutants                       | 85% and 70%                  | slice 87% and 90%, top 97% and 90%                                               | signoff mutants                | r12 381fad7; r23 6701bb5            |
-| Sign-off                      | SIGNOFF PASS both levels     | slice PASS, top PASS (run r23)                                                   | signoff                        | r12 381fad7; r23 6701bb5            |
+| SLVT share                    | <= 25% of cells              | slice 20.8%, top 18.7%                                                           | slvt-share                     | r24 0c20676                         |
+| Slice utilization             | 54%                          | 51.6% placed, 55.1% final                                                        | floorplan check                | r24 0c20676                         |
+| Channels between slices       | <= 12 um                     | widest 11.98 um between slices, centre channel 11.88 um                         | floorplan check                | r24 0c20676                         |
+| Outline                       | 2:1, freeze outline          | 525.96 x 262.98 um (138,317 um2), slice 10,422 um2                               | floorplan check, signoff goals | r24 0c20676                         |
+| Scan chains                   | <= 400 flops, within 5%      | slice 16 x 354-355, top 128 x 372-373                                            | scan-sim                       | r24 0c20676                         |
+| Static IR drop (sign-off)     | slice 0.3%, top 2.1%         | slice 0.21%, top 1.94% on the worse rail (13.6 mV)                              | signoff ir                     | r24 0c20676                         |
+| Static IR at 1.25 x workload  | <= 3% a rail, levels added   | top+slice 2.94% VDD, 2.92% VSS (BIST, the worse workload)                        | ir-drop                        | r24 0c20676                         |
+| Port register skew            | 44.4 ps (5% of period)       | within the limit at both levels, every corner (slice 23.3 ps)                    | signoff clocks                 | r24 0c20676                         |
+| Clock slew at TT              | 60 ps                        | within the limit on every register clock pin at both levels                      | signoff clocks                 | r24 0c20676                         |
+| Cross-level clock skew        | 44.4 ps                      | slices within 10.0 ps of the top at SS and FF, SRAMs within 29.9 ps              | clock-skew                     | r24 0c20676                         |
+| Flat timing across the levels | slack >= 0                   | setup +2.9 ps at SS, hold +4.2 ps at FF, every mode                              | flat-timing                    | r24 0c20676                         |
+| Slice views against the slice | within 3 ps                  | every clock-to-output arc within 0.0 ps at SS, FF and TT                         | view-arcs                      | r24 0c20676                         |
+| scan_in setup exception       | proved where it applies      | func, capture, bist: 128 ports reach 128 SI pins, SE held at 0; fails in shift   | scan-in-exception              | r24 0c20676                         |
+| Centre channel congestion     | no overflow                  | 0 overflow in the channel's global route                                         | congestion-map                 | r24 0c20676                         |
+| Reset, four-state             | no unknown control out       | pass at both levels                                                              | reset-sim                      | r24 0c20676                         |
+| Memory BIST, whole netlist    | all 16 pass, stuck bit found | pass run 16 of 16; stuck bit read back on its macro alone; March C- 2,560 cycles | bist-netlist                   | r24 0c20676                         |
+| DRC and LVS                   | clean                        | clean at both levels                                                             | signoff drc, lvs               | r24 0c20676                         |
+| Coverage                      | 90% lines and branches       | 100% and 100% at both levels                                                     | signoff coverage               | r24 0c20676                         |
+| Mutants                       | 85% and 70%                  | slice 87% and 90%, top 97% and 90%                                               | signoff mutants                | r24 0c20676                         |
+| Sign-off                      | SIGNOFF PASS both levels     | slice PASS, top PASS, both with the release bars                                 | signoff                        | r24 0c20676                         |
 
-Slice figures come from the whole sign-off run on the slice rebuilt from
-an empty build/ at commit 381fad7 (flow of run r12), which gave SIGNOFF
-PASS. Top figures come from the second whole sign-off run of run r23
-(flow of commit f087bb6, ECO of commit 6701bb5) and from the own checks
-named, on the same layout. The top's mutant draws in r23's run are
-96.7% and 90.0%. The run records are listed in
-runs/runs.rst; runs r19 to r21 are recorded in runs/r19_top_closure.rst,
-runs r21 to r23 in runs/r22_slice_views.rst.
+Every figure marked r24 comes from the release run (runs/r24_release.rst):
+the sign-off command's reports of both levels and the own checks named,
+on the same layouts; the latency of 958 cycles is from the top's bench
+in that run (test=frames: 8 lone blocks, first output beat 958 cycles
+after the eighth input beat). NUM_CANDIDATES was chosen at the first
+synthesis (r01). The run records are listed in
+runs/runs.rst.
+
+## Release 1.0
+
+Release 1.0 is commit 0c20676. doc/release.rst lists what it holds, what
+stands open and how to rebuild it; runs/r24_release.rst records the run
+that built and signed it off:
+
+    ln -s /var/cache/manacor-build build     # an empty folder outside the clone
+    make signoff RUN=r24 SIGNOFF_FLAGS=--release
+
+The run took 5 hours 6 minutes on 15 cores (slice 8 threads,
+top 7, sign-off 8).
 
 ## Status
 
@@ -84,8 +95,10 @@ Closed:
   last commit that changed rtl/
 - testbench with a latency check of 958 cycles on every slice; coverage
   100% at both levels; slice mutant draws 87% and 90%
-- slice signed off (SIGNOFF PASS), rebuilt from an empty build/ with the
-  same figures as run r12
+- both levels signed off: one `make signoff` from a fresh clone of commit
+  0c20676 with build/ empty (run r24) gave SIGNOFF PASS at rfc_slice and
+  at manacor_rfc with the release bars, and every own check passed;
+  release 1.0 (doc/release.rst, runs/r24_release.rst)
 - top clock structure: trunk to the hub, a symmetric spine to the eight
   slice pins, one delayed root per group of top registers with one more
   delay cell after the balance, and long leaves split at the tree stage
@@ -99,30 +112,43 @@ Closed:
   at the slice's own arrivals, the fast view on the early ones, held to
   the slice by make view-arcs; with them the top's clocks check (clock
   slew and port register skew) and the own flat-timing check pass (r23)
-- hand-off views (make handoff) with a manifest
+- hand-off views (make handoff) with a manifest, built by run r24, and the
+  pin table of doc/pins.rst from the same run
 - own checks that give their verdicts: flat timing, the slice's views
   against the slice (make view-arcs), cross-level skew, IR
   on both rails at 1.25 times the worse of the functional and BIST
   workloads, scan shift, four-state reset, memory BIST through the TAP on
   the whole final netlist, SLVT, floorplan and congestion
 
-Open, and why (signoff/pending is empty):
+Open, and why (signoff/pending is empty, so no target is open; the
+following weaknesses stand in release 1.0):
 
-- the first whole run of r23's top failed levels alone, because the
-  slice's GDS had been re-merged after the slice's own run (make
-  slice-abstract runs the slice's finish step, whose merge writes the date
-  into the GDS header); after the slice's whole run on the current GDS,
-  the top's second whole run gave SIGNOFF PASS. A rebuild that runs make
-  slice-abstract after the slice's sign-off run needs the slice run again
-- `make signoff` did not run as one piece: its steps ran one at a time
-  with the recipe's settings and thread counts, the slice from an empty
-  build/ at commit 381fad7, the top of r23 from the flow of commit f087bb6
-  and its ECO from commit 6701bb5
-- release 1.0 is not recorded: it needs the clean `make signoff` run
-- the hand-off folder (make handoff) and the top's clock insertion
-  figures in the integration notes are run r20's, not rebuilt for r23
-- flat hold at FF reads +4.2 ps on a top input path (pix_data[148]) where
-  sign-off reads +9.9 ps overall; the difference was not traced
+- surviving mutants of the release run: six in the slice's draw (among
+  them bit 24 of a candidate's cost in the winner compare, which a block
+  whose candidate 0 cost lies above 2^24 would show; the test content's
+  winner ties reach costs of 53,441 only) and three in the top's; no
+  better test was written for them, and both draws pass their limits
+  (86.7% and 90.0%, 96.7% and 90.0%)
+- make slice-abstract runs the slice's finish step again, whose GDS merge
+  writes a new date into the header, so a slice sign-off run taken before
+  it no longer matches its GDS and the top's levels check fails; make
+  signoff runs the slice's sign-off after it, and the flow does not guard
+  a run made by hand
+- the top's timing views hold late clock-to-output arcs alone, without
+  the output's pin wire (integration notes, section 9)
+- the SRAM views exist at the typical corner alone, so figures through the
+  SRAMs are estimates
+- the post-route ECO finds port registers with a list search and averages
+  clock latencies with its own code beside the sign-off helper's; both
+  work as built and were left as they are
+- the lock check is not applicable in a clone with no locked
+  specification beside it, as the release run's was; `signoff lock` in the
+  working copy gives LOCK PASS on the same signoff/ files
+
+The flat and sign-off hold figures on the top's input path pix_data[148]
+(+4.2 and +9.9 ps) differ by the register that the port budget counts
+from: flat, the mean of all registers includes the slices', 7.0 ps earlier
+at FF (record of runs r21 to r23, section 6).
 
 ## Use
 
@@ -139,7 +165,7 @@ scan targets. It prints
 
 Other targets are listed in the following table.
 
-| Target              | Function                                              | Run, commit                         |
+| Target              | Function                                              |
 |---------------------|-------------------------------------------------------|
 | `make model-test`   | reference model tests (pytest)                        |
 | `make vectors`      | regenerate tests/cases from the reference model       |
@@ -174,6 +200,7 @@ OpenROAD, Verilator, Icarus Verilog, Python 3 with pytest, and KLayout.
 | tb/            | top-level testbench and SRAM simulation models           |
 | model/         | Python reference model and test content generator       |
 | tests/cases/   | generated test content and expected codes                |
+| tests/faults/  | fault inputs of the sign-off command's faults check      |
 | constraints/   | SDC by level and mode                                    |
 | flow/          | ORFS configuration and the project's Tcl hooks           |
 | scripts/       | the project's own checks                                 |
