@@ -88,7 +88,7 @@ Closed:
 
 - specification, interface specification, integration notes with the
   test protocol and the pin order, and the review table with the cases C1
-  to C7 of the clock structure and F3 to F12 of the routed runs' review
+  to C7 of the clock structure and F3 to F14 of the routed runs' review
 - reference model, test content (280 blocks) and the step table (0, 6 at
   two candidates)
 - full-size RTL of both levels; RTL freeze stands at commit a11cd13, the
@@ -111,7 +111,7 @@ Closed:
 - the slice's timing views written at the top's conditions and anchored
   at the slice's own arrivals, the fast view on the early ones, held to
   the slice by make view-arcs; with them the top's clocks check (clock
-  slew and port register skew) and the own flat-timing check pass (r23)
+  slew and port register skew) and the own flat-timing check pass (r23, r24)
 - hand-off views (make handoff) with a manifest, built by run r24, and the
   pin table of doc/pins.rst from the same run
 - own checks that give their verdicts: flat timing, the slice's views
