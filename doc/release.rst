@@ -121,6 +121,8 @@ following weaknesses are known and stand in this release.
 - The post-route ECO finds port registers with a list search and averages
   clock latencies with its own code beside the sign-off helper's. Both
   work as built and were left as they are.
+- make signoff's congestion check writes its picture over the committed
+  one in runs/pictures, so a clone's tree is not clean after the run.
 - The lock check had nothing to compare in the release run's clone, which
   has no locked specification beside it. ``signoff lock`` in the working
   copy, on the same signoff/ files, gives LOCK PASS.

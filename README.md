@@ -141,6 +141,9 @@ following weaknesses stand in release 1.0):
 - the post-route ECO finds port registers with a list search and averages
   clock latencies with its own code beside the sign-off helper's; both
   work as built and were left as they are
+- make signoff's congestion check writes its picture over the committed
+  runs/pictures/manacor_rfc_channel_congestion.png (the comment names
+  the run), so a clone's tree is not clean after the run
 - the lock check is not applicable in a clone with no locked
   specification beside it, as the release run's was; `signoff lock` in the
   working copy gives LOCK PASS on the same signoff/ files
