@@ -318,10 +318,10 @@ concern integration.
   rule set in ASAP7), so SS and FF differ in the cells alone.
 - The port budgets count from the register of the top whose clock arrival
   lies nearest the mean of the top's own registers. Read flat with the
-  slices, the mean of all registers lies 7.0 ps earlier at FF, and an
-  input's hold reads up to 5.7 ps less (pix_data[148]: +4.2 ps flat,
-  +9.9 ps in sign-off; run record of runs r21 to r23, section 6). Both
-  pass.
+  slices, the mean of all registers lies 7.0 ps earlier at FF, and the
+  flat check counts the clk ports' budgets from a register 5.7 ps earlier
+  (pix_data[148] hold: +4.2 ps flat, +9.9 ps in sign-off; run record of
+  runs r21 to r23, section 6). Both pass.
 
 10. Test protocol
 =================

@@ -221,8 +221,8 @@ gave:
 
 A session of the flat check's own design script (func mode, FF, r23's
 sign-off netlists and parasitics) printed the mean clk arrival of each
-kind of register (the first line in seconds), midway between early and late as the sign-off
-command's SDC helper measures it, the register that at_mean_arrival chose,
+kind of register (the first line in seconds), midway between early and
+late as the sign-off command's SDC helper measures it, the register that at_mean_arrival chose,
 and the hold path from pix_data[148]:
 
 .. code-block:: text
@@ -253,11 +253,13 @@ has no database, it takes all 47,807, of which the slices' 45,368 arrive
 7.0 ps earlier on average, so it picks a register inside slice 0 and the
 port's hold budget starts 5.7 ps earlier. Data path and capture clock
 agree to 0.1 ps. The flat figure is the more pessimistic one, and both
-pass. The same effect gave the cmp_ready difference of 11.0 ps on run r14
-(record flat_timing, section 6). Neither check was changed.
+pass. Run r14's cmp_ready difference of 11.0 ps (record flat_timing,
+section 6) also lay in the reference register; whether the same mean
+caused it was not traced on r14. Neither check was changed.
 
 The session sourced scripts/flat_design.tcl with the flat check's
-settings for func at FF, then ran:
+settings for func at FF, then ran the following (abridged: the loop that
+sorts the registers by name and prints each kind's mean is left out):
 
 .. code-block:: tcl
 

@@ -42,11 +42,11 @@ with the check that measured it.
 | Cells, top                    | about 12,000                 | 11,507 synthesized, 17,441 placed, slices aside                                  | signoff size                   | r24 0c20676                         |
 | NUM_CANDIDATES                | 2 to 4, nearest size         | 2                                                                                | r01                            | r01 4492d14                         |
 | SLVT share                    | <= 25% of cells              | slice 20.8%, top 18.7%                                                           | slvt-share                     | r24 0c20676                         |
-| Slice utilization             | 54%                          | 51.6% placed, 55.1% final                                                        | floorplan check                | r24 0c20676                         |
-| Channels between slices       | <= 12 um                     | widest 11.98 um between slices, centre channel 11.88 um                         | floorplan check                | r24 0c20676                         |
+| Slice utilization             | 54%                          | 55.1% final (r24); 51.6% placed (make test's placed slice)                       | floorplan check                | r24 0c20676; CI 9b82349             |
+| Channels between slices       | <= 12 um                     | widest 11.98 um between slices, centre channel 11.88 um                          | floorplan check                | r24 0c20676                         |
 | Outline                       | 2:1, freeze outline          | 525.96 x 262.98 um (138,317 um2), slice 10,422 um2                               | floorplan check, signoff goals | r24 0c20676                         |
 | Scan chains                   | <= 400 flops, within 5%      | slice 16 x 354-355, top 128 x 372-373                                            | scan-sim                       | r24 0c20676                         |
-| Static IR drop (sign-off)     | slice 0.3%, top 2.1%         | slice 0.21%, top 1.94% on the worse rail (13.6 mV)                              | signoff ir                     | r24 0c20676                         |
+| Static IR drop (sign-off)     | slice 0.3%, top 2.1%         | slice 0.21%, top 1.94% on the worse rail (13.6 mV)                               | signoff ir                     | r24 0c20676                         |
 | Static IR at 1.25 x workload  | <= 3% a rail, levels added   | top+slice 2.94% VDD, 2.92% VSS (BIST, the worse workload)                        | ir-drop                        | r24 0c20676                         |
 | Port register skew            | 44.4 ps (5% of period)       | within the limit at both levels, every corner (slice 23.3 ps)                    | signoff clocks                 | r24 0c20676                         |
 | Clock slew at TT              | 60 ps                        | within the limit on every register clock pin at both levels                      | signoff clocks                 | r24 0c20676                         |
