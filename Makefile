@@ -50,27 +50,45 @@ mutants:
 
 # Both levels to GDS, the hand-off views, the sign-off command at each level
 # and the project's own checks. Every step runs; the target fails at the end
-# if any did.
+# if any did. The slice's sign-off runs beside the top's layout, and the
+# hand-off beside the own checks, since neither reads what the other writes.
 # Layouts repeat exactly only at the thread count that built them: the
 # slice was built at 8 threads, the top of run r20 and its ECO at 7.
 SIGNOFF_CORES ?= 8
 SLICE_CORES   ?= 8
 TOP_CORES     ?= 7
+CHECK_JOBS    ?= 6
+
+.PHONY: signoff-top-layout signoff-after
 
 signoff:
+	$(MAKE) slice-final FLOW_CORES=$(SLICE_CORES)
 	$(MAKE) slice-abstract FLOW_CORES=$(SLICE_CORES)
+	rm -f build/signoff/*.failed
+	$(MAKE) -j 2 signoff-top-layout signoff-level-rfc_slice
+	$(MAKE) signoff-level-manacor_rfc
+	status=0; \
+	$(MAKE) -k -j $(CHECK_JOBS) signoff-after || status=1; \
+	for level in $(LEVELS); do \
+	  if [ -e build/signoff/$$level.failed ]; then echo "signoff: $$level did not pass"; status=1; fi; \
+	done; \
+	exit $$status
+
+signoff-top-layout:
 	$(MAKE) top-final FLOW_CORES=$(TOP_CORES)
 	$(MAKE) top-eco ECO_CORES=$(TOP_CORES)
-	status=0; \
-	for level in $(LEVELS); do \
-	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_CORES) --only parasitics,power --out build/signoff/$$level.views; \
-	  $(MAKE) signoff-views LEVEL=$$level SIGNOFF_RUN=build/signoff/$$level.views; \
-	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/$$level || status=1; \
-	  $(MAKE) signoff-views LEVEL=$$level; \
-	done; \
-	$(MAKE) handoff RUN=$(RUN) || status=1; \
-	$(MAKE) -k scan-sim reset-sim bist-netlist own-checks || status=1; \
-	exit $$status
+
+# One level's sign-off. A first run of the parasitics and power checks alone
+# gives the copy that the faults of the whole run read. A failed whole run
+# is marked, and make signoff goes on to the other level.
+signoff-level-%:
+	mkdir -p build/signoff
+	-$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_CORES) --only parasitics,power --out build/signoff/$*.views
+	-$(MAKE) signoff-views LEVEL=$* SIGNOFF_RUN=build/signoff/$*.views
+	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/$* || touch build/signoff/$*.failed
+	-$(MAKE) signoff-views LEVEL=$*
+
+signoff-after: handoff scan-sim reset-sim bist-netlist own-checks
 
 # The own checks and their faults read a level's final layout, netlist,
 # parasitics and power from a copy of its last sign-off run, since every run

@@ -76,7 +76,8 @@ global_route -start_incremental
 # register left outside. A port register more than ECO_PORT_EARLY ps before
 # the mean at the slow corner gets delay cells on its own clock pin, one at
 # a time, until it is within ECO_PORT_TARGET ps of the mean (at most
-# ECO_PORT_CELLS cells). Port registers are read in the functional mode:
+# ECO_PORT_CELLS cells). The mean is the sign-off helper's, the same figure
+# that the SDC's port budgets count from. Port registers are read in the functional mode:
 # those that a data input reaches, and those that reach an output. A late
 # register is only reported.
 set touched_nets {}
@@ -115,13 +116,7 @@ set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 set delayed 0
 set port_registers [eco_port_registers]
 dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
-  set sum 0.0
-  set count 0
-  dict for {pin corners} $pins {
-    set sum [expr {$sum + [dict get $corners slow] * 1e12}]
-    incr count
-  }
-  set mean [expr {$sum / $count}]
+  set mean [mean_clock_arrival $clock slow]
   dict for {pin corners} $pins {
     set cell [get_cells -of_objects $pin]
     if {[get_full_name $cell] ni $port_registers} continue

@@ -6,58 +6,105 @@
 set -u
 cd "$(dirname "$0")/.."
 
+# The function checks of both levels run beside the slice's placement and
+# the top's synthesis, each with threads of its own; the three lanes fill
+# about 15 cores at the defaults.
 threads=${CI_THREADS:-8}
+function_threads=${CI_FUNCTION_THREADS:-4}
+logs=build/ci
+mkdir -p "$logs"
+
 passed=0
 failed=0
 failures=()
 
-step() {
-  local name=$1
-  shift
-  echo "=== $name"
-  local start=$SECONDS
-  if "$@"; then
-    passed=$((passed + 1))
-    echo "=== $name: pass ($((SECONDS - start)) s)"
-  else
-    failed=$((failed + 1))
-    failures+=("$name")
-    echo "=== $name: FAIL ($((SECONDS - start)) s)"
-  fi
-}
-
 # Verdict of one signoff run: its last line
 signoff_step() {
   local out=$1
-  shift
+  local jobs=$2
+  shift 2
   mkdir -p "$(dirname "$out")"
-  signoff run "$@" -j "$threads" --out "$out" 2>&1 | tee "$out.log"
-  local status=${PIPESTATUS[0]}
+  signoff run "$@" -j "$jobs" --out "$out" > "$out.log" 2>&1
+  local status=$?
+  cat "$out.log"
   [ "$status" -eq 0 ] || return 1
   tail -n 1 "$out.log" | grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)'
 }
 
-# Model and vectors
-step model-test       make model-test
-step check-vectors    make check-vectors
+# One step into its own log and status file
+run_step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  if "$@" > "$logs/$name.out" 2>&1; then
+    echo "pass $((SECONDS - start))" > "$logs/$name.status"
+  else
+    echo "FAIL $((SECONDS - start))" > "$logs/$name.status"
+  fi
+}
 
-# Function checks at both levels
-step slice-function   signoff_step build/ci/rfc_slice.function   signoff/rfc_slice.toml   --only lock,design,bench,mutants,coverage
-step top-function     signoff_step build/ci/manacor_rfc.function signoff/manacor_rfc.toml --only lock,design,bench,mutants,coverage
+# Steps in order, each stopping at its first failure
+run_lane() {
+  local name=$1
+  shift
+  local step
+  for step in "$@"; do
+    run_step "$step" "step_$step"
+    grep -q '^pass' "$logs/$step.status" || break
+  done
+}
 
-# Slice through global placement
-step slice-place      make slice-place FLOW_CORES="$threads"
-step slice-early      signoff_step build/ci/rfc_slice.early signoff/rfc_slice.toml --early build/flow/results/asap7/rfc_slice/base/3_place.odb
-step slice-floorplan  make slice-check FLOW_CORES="$threads"
+# Log and verdict of one step; a step that never ran fails
+report() {
+  local name=$1
+  echo "=== $name"
+  [ -e "$logs/$name.out" ] && cat "$logs/$name.out"
+  local verdict="FAIL (not run)"
+  if [ -e "$logs/$name.status" ]; then
+    read -r word seconds < "$logs/$name.status"
+    verdict="$word ($seconds s)"
+  fi
+  echo "=== $name: $verdict"
+  if [[ $verdict == pass* ]]; then
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+  fi
+}
 
-# Top on its synthesized netlist, with views of the placed slice
-step slice-views      make slice-abstract ABSTRACT_STAGE=place FLOW_CORES="$threads"
-step top-synth        make top-synth FLOW_CORES="$threads"
-step top-early        signoff_step build/ci/manacor_rfc.early signoff/manacor_rfc.toml --early build/flow/results/asap7/manacor_rfc/base/1_2_yosys.v
+# Steps
+step_model-test()      { make model-test; }
+step_check-vectors()   { make check-vectors; }
+step_slice-function()  { signoff_step $logs/rfc_slice.function "$function_threads" signoff/rfc_slice.toml --only lock,design,bench,mutants,coverage; }
+step_top-function()    { signoff_step $logs/manacor_rfc.function "$function_threads" signoff/manacor_rfc.toml --only lock,design,bench,mutants,coverage; }
+step_slice-place()     { make slice-place FLOW_CORES="$threads"; }
+step_slice-early()     { signoff_step $logs/rfc_slice.early "$threads" signoff/rfc_slice.toml --early build/flow/results/asap7/rfc_slice/base/3_place.odb; }
+step_slice-floorplan() { make slice-check FLOW_CORES="$threads"; }
+step_slice-views()     { make slice-abstract ABSTRACT_STAGE=place FLOW_CORES="$threads"; }
+step_top-synth()       { make top-synth FLOW_CORES="$threads"; }
+step_top-early()       { signoff_step $logs/manacor_rfc.early "$threads" signoff/manacor_rfc.toml --early build/flow/results/asap7/manacor_rfc/base/1_2_yosys.v; }
+
+rm -f "$logs"/*.status "$logs"/*.out
+start=$SECONDS
+
+# Model and vectors, then three lanes side by side: the function checks of
+# each level, and the slice through global placement followed by the top on
+# its synthesized netlist with views of the placed slice
+run_lane model model-test check-vectors
+run_lane slice slice-function &
+run_lane top top-function &
+run_lane flow slice-place slice-early slice-floorplan slice-views top-synth top-early &
+wait
+
+for name in model-test check-vectors slice-function top-function \
+            slice-place slice-early slice-floorplan slice-views top-synth top-early; do
+  report "$name"
+done
 
 echo
 for name in "${failures[@]}"; do
   echo "failed: $name"
 done
-echo "ci: $passed passed, $failed failed"
+echo "ci: $passed passed, $failed failed in $((SECONDS - start)) s (flow $threads threads, function checks $function_threads each)"
 [ "$failed" -eq 0 ]

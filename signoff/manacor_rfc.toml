@@ -189,7 +189,7 @@ reason = "scan_in reaches only the SI pins of scan flops whose SE the mode holds
 # ============================================================================
 
 [[fault]]
-patch   = "tests/faults/merger_valid_unreset.patch"
+patch   = "tests/cases/faults/merger_valid_unreset.patch"
 command = "make reset-sim-top"
 says    = "reset: FAIL cmp_valid"
 
@@ -197,7 +197,7 @@ says    = "reset: FAIL cmp_valid"
 # copy with a bad input, and the check on it must fail.
 [[fault]]
 name    = "spef_gap"
-build   = "tclsh tests/faults/spef_gap.tcl"
+build   = "tclsh tests/cases/faults/spef_gap.tcl"
 command = "make flat-timing-func-slow"
 says    = "drivers without parasitics"
 needs   = ["build/signoff-views/manacor_rfc/layout/final.v", "build/signoff-views/rfc_slice/layout/final.v",
@@ -205,7 +205,7 @@ needs   = ["build/signoff-views/manacor_rfc/layout/final.v", "build/signoff-view
 
 [[fault]]
 name    = "heavy_slice_clock"
-build   = "tclsh tests/faults/heavy_slice_clock.tcl"
+build   = "tclsh tests/cases/faults/heavy_slice_clock.tcl"
 command = "make clock-skew-slow"
 says    = "clock_skew: FAIL func/slow"
 needs   = ["build/signoff-views/manacor_rfc/layout/final.v", "build/signoff-views/rfc_slice/layout/final.v",
@@ -213,7 +213,7 @@ needs   = ["build/signoff-views/manacor_rfc/layout/final.v", "build/signoff-view
 
 [[fault]]
 name    = "channel_overflow"
-build   = "openroad -no_splash -exit tests/faults/channel_overflow.tcl"
+build   = "openroad -no_splash -exit tests/cases/faults/channel_overflow.tcl"
 command = "make congestion-map"
 says    = "congestion_map: FAIL"
 needs   = ["build/flow/results/asap7/manacor_rfc/base/5_1_grt.odb"]

@@ -89,7 +89,7 @@ reason = "the slice has no synchronizer or test-only logic; the port keeps the s
 # ============================================================================
 
 [[fault]]
-patch   = "tests/faults/row_buffer_unmirrored.patch"
+patch   = "tests/cases/faults/row_buffer_unmirrored.patch"
 build   = "make slice-place"
 command = "make slice-check"
 says    = "FAIL macro/fakeram_256x64/pins"
@@ -98,14 +98,14 @@ says    = "FAIL macro/fakeram_256x64/pins"
 # track its hook scripts, so the placement results are removed to run the
 # placement again with the patched stitch.
 [[fault]]
-patch   = "tests/faults/scan_flop_skipped.patch"
+patch   = "tests/cases/faults/scan_flop_skipped.patch"
 build   = "sh -c 'rm -f build/flow/results/asap7/rfc_slice/base/3_* && make slice-place'"
 command = "make scan-sim-slice SCAN_STAGE=place"
 says    = "scan: FAIL scan flops off the chains"
 needs   = ["build/flow/results/asap7/rfc_slice/base/3_place.odb"]
 
 [[fault]]
-patch   = "tests/faults/slice_valid_unreset.patch"
+patch   = "tests/cases/faults/slice_valid_unreset.patch"
 command = "make reset-sim-slice"
 says    = "reset: FAIL out_valid"
 
@@ -113,14 +113,14 @@ says    = "reset: FAIL out_valid"
 # a bad input, and the check on it must fail.
 [[fault]]
 name    = "slvt_everywhere"
-build   = "openroad -no_splash -exit tests/faults/slvt_everywhere.tcl"
+build   = "openroad -no_splash -exit tests/cases/faults/slvt_everywhere.tcl"
 command = "make slvt-share-slice"
 says    = "slvt_share: FAIL rfc_slice"
 needs   = ["build/signoff-views/rfc_slice/layout/final.odb"]
 
 [[fault]]
 name    = "hot_workload"
-build   = "tclsh tests/faults/hot_workload.tcl"
+build   = "tclsh tests/cases/faults/hot_workload.tcl"
 command = "make ir-drop-slice"
 says    = "ir_drop: FAIL rfc_slice func"
 needs   = ["build/signoff-views/rfc_slice/layout/final.odb", "build/signoff-views/rfc_slice/parasitics/TT.spef",
@@ -128,7 +128,7 @@ needs   = ["build/signoff-views/rfc_slice/layout/final.odb", "build/signoff-view
 
 [[fault]]
 name    = "wire_above_top"
-build   = "openroad -no_splash -exit tests/faults/wire_above_top.tcl"
+build   = "openroad -no_splash -exit tests/cases/faults/wire_above_top.tcl"
 command = "make floorplan-final-slice"
 says    = "FAIL layers/wires"
 needs   = ["build/flow/results/asap7/rfc_slice/base/6_final.odb"]

@@ -202,8 +202,7 @@ OpenROAD, Verilator, Icarus Verilog, Python 3 with pytest, and KLayout.
 | rtl/           | SystemVerilog RTL, one module per file                   |
 | tb/            | top-level testbench and SRAM simulation models           |
 | model/         | Python reference model and test content generator       |
-| tests/cases/   | generated test content and expected codes                |
-| tests/faults/  | fault inputs of the sign-off command's faults check      |
+| tests/cases/   | test content, expected codes, fault inputs (faults/)     |
 | constraints/   | SDC by level and mode                                    |
 | flow/          | ORFS configuration and the project's Tcl hooks           |
 | scripts/       | the project's own checks                                 |
