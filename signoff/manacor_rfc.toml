@@ -211,6 +211,18 @@ says    = "clock_skew: FAIL func/slow"
 needs   = ["build/signoff-views/manacor_rfc/layout/final.v", "build/signoff-views/rfc_slice/layout/final.v",
            "build/signoff-views/manacor_rfc/parasitics/SS.spef", "build/signoff-views/rfc_slice/parasitics/SS.spef"]
 
+# The top's views written the old way, one session a corner at sharp input
+# edges: the fast view's clock-to-output arcs are then the late arrivals.
+[[fault]]
+patch   = "tests/faults/top_view_one_session.patch"
+build   = "make handoff-top-views"
+command = "make view-arcs-top-fast"
+says    = "view_arcs: FAIL manacor_rfc fast"
+needs   = ["build/flow/results/asap7/manacor_rfc/eco/6_final.odb", "build/signoff-views/manacor_rfc/layout/final.v",
+           "build/flow/views/rfc_slice_slow.lib", "build/flow/views/rfc_slice_fast.lib", "build/flow/views/rfc_slice_typical.lib",
+           "build/signoff-views/manacor_rfc/parasitics/SS.spef", "build/signoff-views/manacor_rfc/parasitics/FF.spef",
+           "build/signoff-views/manacor_rfc/parasitics/TT.spef"]
+
 [[fault]]
 name    = "channel_overflow"
 build   = "openroad -no_splash -exit tests/faults/channel_overflow.tcl"
