@@ -51,11 +51,13 @@ sta::set_path_divider /
 # parasitics, which the SDC's port budgets make, so every condition of the
 # view is set while the SDC is read. The SoC's own cells drive the pins and
 # the SoC applies its own derates, so the SDC's derates are dropped and its
-# driving cells give way to the view's input edge: 160 ps at every data
-# input for setup, which the view then sets as each input's limit, and a
-# sharp edge for hold. In the setup session each output carries the hold
-# model's smallest load in place of the SDC's, since a load set once the
-# parasitics are in use does not reach the port.
+# driving cells give way to the view's input edge. The view holds one
+# scalar setup and hold for each input, while a slow edge slows the top's
+# first cells: setup is written at a 160 ps edge on every data input, which
+# the view then sets as each input's limit, and hold at a sharp one. In the
+# setup session each output carries the hold model's smallest load in place
+# of the SDC's, since a load set once the parasitics are in use does not
+# reach the port.
 set slew_limit 160
 proc ::handoff_edges {args} {
   set_input_transition 0 [all_inputs]
@@ -197,6 +199,9 @@ while {[gets $setup line] >= 0} {
   if {[regexp {^(\s*)direction : input;} $line -> indent] && $pin ni $clock_ports} {
     puts $merged "${indent}max_transition : $slew_limit;"
   }
+}
+if {[gets $hold hold_line] >= 0} {
+  error "handoff_liberty.tcl: the hold model is longer than the setup model"
 }
 close $hold
 close $setup
