@@ -79,12 +79,14 @@ signoff-top-layout:
 	$(MAKE) top-eco ECO_CORES=$(TOP_CORES)
 
 # One level's sign-off. A first run of the parasitics and power checks alone
-# gives the copy that the faults of the whole run read. A failed whole run
-# is marked, and make signoff goes on to the other level.
+# gives the copy that the faults of the whole run read, and the top's
+# timing views, which a fault of the top checks, are written from it. A
+# failed whole run is marked, and make signoff goes on to the other level.
 signoff-level-%:
 	mkdir -p build/signoff
 	-$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_CORES) --only parasitics,power --out build/signoff/$*.views
 	-$(MAKE) signoff-views LEVEL=$* SIGNOFF_RUN=build/signoff/$*.views
+	$(if $(filter manacor_rfc,$*),$(MAKE) top-timing-views || touch build/signoff/$*.failed)
 	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/$* || touch build/signoff/$*.failed
 	-$(MAKE) signoff-views LEVEL=$*
 
