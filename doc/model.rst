@@ -99,6 +99,42 @@ First  Count  Class          Content
 The classes rail_landings and winner_ties are directed at the RTL and are left out of the step
 table sweep of section 4, which uses the first 256 blocks.
 
+One more directed class, high_costs, stands in files of its own, so that the
+workload run and its power activity stay as they were. Its 12 blocks are
+square and pulse waves of swings from 520 to 1023, periods of 2 to 8 samples
+and both polarities. Step 1 saturates on the swings, which step 64 follows,
+so candidate 1 wins each block. The top bit of candidate 0's cost is bit 24
+in four blocks, bit 25 in four and bit 26 in four, and that cost lies less
+than the bit's weight above candidate 1's cost, so a winner compare that lost
+the bit would pick candidate 0. One block of each group lies within 2^17 of
+its bit. The main content has no cost with bit 26 set, and none with bit 25
+set within 2^25 of the other candidate's cost. The costs of the model are
+given in the following table.
+
+==  =====  ======  ====  =====  =======  ===========  ===========  ==========
+#   Swing  Period  High  Phase  Hangs    Candidate 0  Candidate 1  Above 2^k
+                                from
+                                1023
+==  =====  ======  ====  =====  =======  ===========  ===========  ==========
+0   520    2       1     1      no       16,788,600   506,880      11,384
+1   624    4       1     0      no       16,781,168   774,144      3,952
+2   1008   6       1     5      no       22,018,054   6,204,928    5,240,838
+3   1023   6       1     5      yes      22,681,243   6,485,014    5,904,027
+4   792    8       3     2      no       33,592,536   3,593,216    38,104
+5   816    5       2     4      yes      33,655,221   5,661,696    100,789
+6   1023   6       2     5      no       44,039,803   10,974,379   10,485,371
+7   1023   3       1     2      yes      44,324,125   12,381,739   10,769,693
+8   1023   6       2     0      yes      67,191,881   12,182,060   83,017
+9   1008   5       2     1      yes      67,394,901   12,451,072   286,037
+10  1023   8       3     2      yes      68,501,832   9,838,642    1,392,968
+11  1023   5       2     1      yes      69,566,796   12,965,197   2,457,932
+==  =====  ======  ====  =====  =======  ===========  ===========  ==========
+
+Sample i of a block is the swing when (i + phase) mod period is below the
+number of high samples, and 0 otherwise, and a hanging wave is 1023 less
+that. The frames run of the testbench sends each block to every slice and
+checks every code.
+
 3. Vector files
 ===============
 
@@ -108,19 +144,24 @@ and its generator, which both Icarus Verilog and Verilator accept in
 ``$readmemh``. Line n + 2 of a hex file belongs to block n. The files are
 described in the following table.
 
-==================  ===========================================================
-File                Content of each line after the comment
-==================  ===========================================================
-``blocks.hex``      one block, 320 hex digits (1,280 bits), sample j at bits
-                    10j + 9 to 10j, so the last digit holds bits 3 to 0 of
-                    sample 0
-``codes_all.hex``   the expected 512-bit code with all candidates enabled, 128
-                    hex digits, bit 0 in the last digit
-``codes_c0.hex``    the expected code with only candidate 0 enabled, in the
-                    same format
-``manifest.txt``    the block count, NUM_CANDIDATES, the step table, and one
-                    line per class with its first block, count and name
-==================  ===========================================================
+=========================  ===========================================================
+File                       Content of each line after the comment
+=========================  ===========================================================
+``blocks.hex``             one block, 320 hex digits (1,280 bits), sample j at bits
+                           10j + 9 to 10j, so the last digit holds bits 3 to 0 of
+                           sample 0
+``codes_all.hex``          the expected 512-bit code with all candidates enabled, 128
+                           hex digits, bit 0 in the last digit
+``codes_c0.hex``           the expected code with only candidate 0 enabled, in the
+                           same format
+``manifest.txt``           the block count, NUM_CANDIDATES, the step table, and one
+                           line per class with its first block, count and name, then
+                           one line per separate class with its count, name and files
+``blocks_high_costs.hex``  the blocks of class high_costs, in the format of
+                           ``blocks.hex``
+``codes_high_costs.hex``   the expected codes of class high_costs with all
+                           candidates enabled, in the format of ``codes_all.hex``
+=========================  ===========================================================
 
 The committed vectors are made with the package's NUM_CANDIDATES (2) and step
 table (0, 6) by the following command, which takes about 1 s.
@@ -220,7 +261,7 @@ r01), so the package holds 0, 6.
 5. Verification of the model
 ============================
 
-``model/test_model.py`` runs under pytest in about 8 s. It checks the
+``model/test_model.py`` runs under pytest in about 11 s. It checks the
 following:
 
 - hand-computed branches, including the clamps at 0 and 1023 and both field
@@ -239,3 +280,5 @@ following:
   manifest against the package
 - the cost offsets of the winner_ties class, and that a step-1 candidate never
   costs more in state 1 than in state 0
+- that candidate 0's cost in each high_costs block less its top bit no longer
+  exceeds candidate 1's

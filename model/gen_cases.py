@@ -251,6 +251,26 @@ def winner_ties(random, index):
     return values
 
 
+# High costs: swing, period, samples high per period, phase and whether the
+# wave hangs from 1023. Candidate 0's cost has bit 24, 25 or 26 as its top
+# bit, and lies less than that bit's weight above candidate 1's cost, so
+# the winner compare turns on it. Step 1 saturates on the swings, which
+# step 64 follows.
+HIGH_COSTS = [
+    (520,  2, 1, 1, False), (624,  4, 1, 0, False), (1008, 6, 1, 5, False), (1023, 6, 1, 5, True),
+    (792,  8, 3, 2, False), (816,  5, 2, 4, True),  (1023, 6, 2, 5, False), (1023, 3, 1, 2, True),
+    (1023, 6, 2, 0, True),  (1008, 5, 2, 1, True),  (1023, 8, 3, 2, True),  (1023, 5, 2, 1, True),
+]
+
+
+def high_costs(random, index):
+    swing, period, duty, phase, hanging = HIGH_COSTS[index]
+    values = [swing if (sample + phase) % period < duty else 0 for sample in range(LENGTH)]
+    if hanging:
+        values = [TOP - value for value in values]
+    return values
+
+
 CLASSES = [
     ("flat",          flat,          16),
     ("ramp_slow",     ramp_slow,     16),
@@ -274,6 +294,18 @@ SEED_BASE = 0x52464300
 def class_blocks(number, generator, count):
     random = SplitMix64(SEED_BASE + number)
     return [generator(random, index) for index in range(count)]
+
+
+# Classes in files of their own, read by one bench run alone: name, generator,
+# count, and the files of blocks and of codes with all candidates enabled.
+SEPARATE_CLASSES = [
+    ("high_costs", high_costs, len(HIGH_COSTS), "blocks_high_costs.hex", "codes_high_costs.hex"),
+]
+
+
+def separate_content():
+    return {name: class_blocks(len(CLASSES) + number, generator, count)
+            for number, (name, generator, count, _, _) in enumerate(SEPARATE_CLASSES)}
 
 
 def test_content(directed=True):
@@ -311,12 +343,24 @@ def vector_files(num_candidates, steps):
     for first, count, name in classes:
         manifest.append(f"class  {first:5d}  {count:5d}  {name}\n")
 
-    return {
+    files = {
         "blocks.hex":    banner("blocks.hex", "Test blocks") + "".join(rfc_model.block_hex(samples) + "\n" for samples in blocks),
         "codes_all.hex": banner("codes_all.hex", "Codes, all candidates") + "".join(rfc_model.code_hex(code) + "\n" for code in codes_all),
         "codes_c0.hex":  banner("codes_c0.hex", "Codes, candidate 0 only") + "".join(rfc_model.code_hex(code) + "\n" for code in codes_first),
-        "manifest.txt":  "".join(manifest),
     }
+
+    # Separate classes
+    separate = separate_content()
+    manifest.append("//        count  name  files\n")
+    for name, _, count, blocks_file, codes_file in SEPARATE_CLASSES:
+        manifest.append(f"separate  {count:5d}  {name}  {blocks_file} {codes_file}\n")
+        files[blocks_file] = banner(blocks_file, f"Test blocks of class {name}") + "".join(
+            rfc_model.block_hex(samples) + "\n" for samples in separate[name])
+        files[codes_file] = banner(codes_file, f"Codes of class {name}, all candidates") + "".join(
+            rfc_model.code_hex(rfc_model.encode(samples, num_candidates, steps).code) + "\n" for samples in separate[name])
+
+    files["manifest.txt"] = "".join(manifest)
+    return files
 
 
 def write_files(directory, files):

@@ -510,6 +510,27 @@ def test_unit_step_never_prefers_state_one(content):
         assert trellis.final_state == 0
 
 
+def test_high_costs_turn_on_their_top_bit():
+    # Without its top bit, candidate 0's cost would no longer exceed candidate 1's.
+    blocks = gen_cases.separate_content()["high_costs"]
+    assert len(blocks) == len(gen_cases.HIGH_COSTS)
+    assert len({tuple(samples) for samples in blocks}) == len(blocks)
+
+    num_candidates, table = rfc_model.configuration()
+    margins = {24: [], 25: [], 26: []}
+    for samples in blocks:
+        encoding = rfc_model.encode(samples, num_candidates, table)
+        first, second = (candidate.cost for candidate in encoding.candidates)
+        top = first.bit_length() - 1
+        assert top in margins
+        assert second < first <= second + (1 << top)
+        assert encoding.winner == 1
+        margins[top].append(first - (1 << top))
+    for top, above in margins.items():
+        assert min(above) < 1 << 17, f"no block just above 2^{top}"
+        assert len(above) >= 4
+
+
 def test_committed_vectors_match_fresh_generation():
     num_candidates, table = gen_cases.read_manifest(gen_cases.CASES_DIRECTORY)
     files = gen_cases.vector_files(num_candidates, table)
@@ -529,5 +550,9 @@ def test_check_detects_edited_vector(tmp_path):
     lines[5] = ("1" if lines[5][0] == "0" else "0") + lines[5][1:]
     (tmp_path / "codes_all.hex").write_text("".join(lines))
     assert gen_cases.check_files(tmp_path, files) == 1
-    (tmp_path / "manifest.txt").unlink()
+    lines = (tmp_path / "codes_high_costs.hex").read_text().splitlines(keepends=True)
+    lines[-1] = lines[-1][:-2] + ("1" if lines[-1][-2] == "0" else "0") + "\n"
+    (tmp_path / "codes_high_costs.hex").write_text("".join(lines))
     assert gen_cases.check_files(tmp_path, files) == 2
+    (tmp_path / "manifest.txt").unlink()
+    assert gen_cases.check_files(tmp_path, files) == 3
