@@ -64,6 +64,22 @@ exhaustive search over 300 nine-sample cases with binding clamps, 20 cases
 had a cheaper path, with a median excess of 1.6% in cost. This follows from
 the algorithm as specified, and the model keeps it.
 
+With step 1 (shift 0) the two states of the trellis can stand in two
+configurations only. Either both hold the same reconstruction and cost, or
+state 1 holds one code more at a cost one higher. The reason is that from any
+predecessor the floor is exact while its level is inside the field, and
+otherwise the floor and the ceiling clamp to the same level. So the ceiling
+differs from the floor only where the floor is exact, and then by one code.
+Each case of the next sample, worked from either configuration, leads back to
+one of the two. State 1 takes state 1's path only where state 1 stands one
+code above state 0 and an upward step leaves state 0's clamped level two
+codes or more short of the sample. Both states then take state 1's path and
+come out equal. Two consequences follow. State 0 never costs more than state
+1, so the final state of candidate 0 is always 0 and its cost is that of
+state 0. And where state 1 has just taken state 1's path, a higher cost of
+state 1 would change neither the next decisions nor the final state, because
+the two states tie there and a tie goes to state 0 anyway.
+
 2. Test content
 ===============
 
@@ -282,3 +298,7 @@ following:
   costs more in state 1 than in state 0
 - that candidate 0's cost in each high_costs block less its top bit no longer
   exceeds candidate 1's
+- the two configurations of a step-1 trellis of section 1, on all test
+  blocks and on random blocks, and for every sample value from either
+  configuration with predictions near both rails and mid-scale, in both
+  fields

@@ -531,6 +531,49 @@ def test_high_costs_turn_on_their_top_bit():
         assert len(above) >= 4
 
 
+def unit_step_configuration(trellis, index):
+    # 0: both states equal, 1: state 1 one code above state 0 at one more cost
+    (cost0, cost1), (value0, value1) = trellis.state_cost[index], trellis.state_reconstruction[index]
+    if (cost0, value0) == (cost1, value1):
+        return 0
+    if (cost1 - cost0, value1 - value0) == (1, 1):
+        return 1
+    return None
+
+
+def test_unit_step_states_equal_or_one_apart(content):
+    # State 1 only takes state 1's path where both states come out equal.
+    blocks, _ = content
+    separate = [samples for class_blocks in gen_cases.separate_content().values() for samples in class_blocks]
+    for samples in blocks + separate + random_blocks(12, 40):
+        trellis = rfc_model.run_trellis(samples, 0)
+        for index in range(128):
+            assert unit_step_configuration(trellis, index) is not None
+            if trellis.survivor[index][1] == 1:
+                assert unit_step_configuration(trellis, index) == 0
+
+
+def test_unit_step_transitions():
+    # Each sample value from both configurations, with predictions near both
+    # rails and mid-scale, in both fields. Decisions depend on cost
+    # differences alone, so starting at cost 0 covers every cost. A block
+    # that opens with two equal samples p holds state 0 at p and state 1 at
+    # p + 1 after sample 1.
+    predictions = list(range(0, 17)) + list(range(504, 521)) + list(range(1006, 1023))
+    for bounds in (rfc_model.WIDE_LEVELS, rfc_model.NARROW_LEVELS):
+        for prediction in predictions:
+            for opening in ([prediction], [prediction, prediction]):
+                index = len(opening)
+                before = rfc_model.run_trellis(opening, 0, [bounds] * index)
+                assert unit_step_configuration(before, index - 1) == index - 1
+                for sample in range(1024):
+                    trellis = rfc_model.run_trellis(opening + [sample], 0, [bounds] * (index + 1))
+                    configuration = unit_step_configuration(trellis, index)
+                    assert configuration is not None
+                    if trellis.survivor[index][1] == 1:
+                        assert configuration == 0
+
+
 def test_committed_vectors_match_fresh_generation():
     num_candidates, table = gen_cases.read_manifest(gen_cases.CASES_DIRECTORY)
     files = gen_cases.vector_files(num_candidates, table)
