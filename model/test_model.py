@@ -510,6 +510,70 @@ def test_unit_step_never_prefers_state_one(content):
         assert trellis.final_state == 0
 
 
+def test_high_costs_turn_on_their_top_bit():
+    # Without its top bit, candidate 0's cost would no longer exceed candidate 1's.
+    blocks = gen_cases.separate_content()["high_costs"]
+    assert len(blocks) == len(gen_cases.HIGH_COSTS)
+    assert len({tuple(samples) for samples in blocks}) == len(blocks)
+
+    num_candidates, table = rfc_model.configuration()
+    margins = {24: [], 25: [], 26: []}
+    for samples in blocks:
+        encoding = rfc_model.encode(samples, num_candidates, table)
+        first, second = (candidate.cost for candidate in encoding.candidates)
+        top = first.bit_length() - 1
+        assert top in margins
+        assert second < first <= second + (1 << top)
+        assert encoding.winner == 1
+        margins[top].append(first - (1 << top))
+    for top, above in margins.items():
+        assert min(above) < 1 << 17, f"no block just above 2^{top}"
+        assert len(above) >= 4
+
+
+def unit_step_configuration(trellis, index):
+    # 0: both states equal, 1: state 1 one code above state 0 at one more cost
+    (cost0, cost1), (value0, value1) = trellis.state_cost[index], trellis.state_reconstruction[index]
+    if (cost0, value0) == (cost1, value1):
+        return 0
+    if (cost1 - cost0, value1 - value0) == (1, 1):
+        return 1
+    return None
+
+
+def test_unit_step_states_equal_or_one_apart(content):
+    # State 1 only takes state 1's path where both states come out equal.
+    blocks, _ = content
+    separate = [samples for class_blocks in gen_cases.separate_content().values() for samples in class_blocks]
+    for samples in blocks + separate + random_blocks(12, 40):
+        trellis = rfc_model.run_trellis(samples, 0)
+        for index in range(128):
+            assert unit_step_configuration(trellis, index) is not None
+            if trellis.survivor[index][1] == 1:
+                assert unit_step_configuration(trellis, index) == 0
+
+
+def test_unit_step_transitions():
+    # Each sample value from both configurations, with predictions near both
+    # rails and mid-scale, in both fields. Decisions depend on cost
+    # differences alone, so starting at cost 0 covers every cost. A block
+    # that opens with two equal samples p holds state 0 at p and state 1 at
+    # p + 1 after sample 1.
+    predictions = list(range(0, 17)) + list(range(504, 521)) + list(range(1006, 1023))
+    for bounds in (rfc_model.WIDE_LEVELS, rfc_model.NARROW_LEVELS):
+        for prediction in predictions:
+            for opening in ([prediction], [prediction, prediction]):
+                index = len(opening)
+                before = rfc_model.run_trellis(opening, 0, [bounds] * index)
+                assert unit_step_configuration(before, index - 1) == index - 1
+                for sample in range(1024):
+                    trellis = rfc_model.run_trellis(opening + [sample], 0, [bounds] * (index + 1))
+                    configuration = unit_step_configuration(trellis, index)
+                    assert configuration is not None
+                    if trellis.survivor[index][1] == 1:
+                        assert configuration == 0
+
+
 def test_committed_vectors_match_fresh_generation():
     num_candidates, table = gen_cases.read_manifest(gen_cases.CASES_DIRECTORY)
     files = gen_cases.vector_files(num_candidates, table)
@@ -529,5 +593,9 @@ def test_check_detects_edited_vector(tmp_path):
     lines[5] = ("1" if lines[5][0] == "0" else "0") + lines[5][1:]
     (tmp_path / "codes_all.hex").write_text("".join(lines))
     assert gen_cases.check_files(tmp_path, files) == 1
-    (tmp_path / "manifest.txt").unlink()
+    lines = (tmp_path / "codes_high_costs.hex").read_text().splitlines(keepends=True)
+    lines[-1] = lines[-1][:-2] + ("1" if lines[-1][-2] == "0" else "0") + "\n"
+    (tmp_path / "codes_high_costs.hex").write_text("".join(lines))
     assert gen_cases.check_files(tmp_path, files) == 2
+    (tmp_path / "manifest.txt").unlink()
+    assert gen_cases.check_files(tmp_path, files) == 3
