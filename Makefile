@@ -52,6 +52,8 @@ mutants:
 # and the project's own checks. Every step runs; the target fails at the end
 # if any did. The slice's sign-off runs beside the top's layout, and the
 # hand-off beside the own checks, since neither reads what the other writes.
+# Call it without -j: a parallel make hands its job slots down to the flow,
+# whose stages named together (the ECO's report and GDS) must run in turn.
 # Layouts repeat exactly only at the thread count that built them: the
 # slice was built at 8 threads, the top of run r20 and its ECO at 7.
 SIGNOFF_CORES ?= 8
@@ -65,7 +67,10 @@ signoff:
 	$(MAKE) slice-final FLOW_CORES=$(SLICE_CORES)
 	$(MAKE) slice-abstract FLOW_CORES=$(SLICE_CORES)
 	rm -f build/signoff/*.failed
-	$(MAKE) -j 2 signoff-top-layout signoff-level-rfc_slice
+	$(MAKE) signoff-level-rfc_slice & slice=$$!; \
+	$(MAKE) signoff-top-layout; layout=$$?; \
+	wait $$slice; \
+	exit $$layout
 	$(MAKE) signoff-level-manacor_rfc
 	status=0; \
 	$(MAKE) -k -j $(CHECK_JOBS) signoff-after || status=1; \
