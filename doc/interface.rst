@@ -82,9 +82,14 @@ marker, and a frame end costs no throughput.
 
 pix_ready is 1 when the slice that takes the next block holds a credit, or the
 current block is partly transferred and its slice holds the credit. Block n
-since the last core reset goes to slice n mod 8. pix_ready is 0 during rst_n,
-from the request of a BIST run until the next core reset, and while the slice
-that takes the next block has no free slot.
+since the last core reset goes to slice n mod 8. pix_ready is 0 during rst_n
+and while the slice that takes the next block has no free slot.
+
+A BIST request closes the input at a block boundary. From the fifth rising clk
+edge after the rising tck edge that leaves Update-IR with BIST_START,
+pix_ready is 1 only to complete a block that is already partly transferred.
+It stays 0 from the end of that block until the next core reset, unless
+trst_n drops the request before the run starts.
 
 3. Compressed stream
 ====================
@@ -111,7 +116,10 @@ The registers are read and written over AXI4-Lite on aclk. The write address
 and write data channels are accepted independently, in either order, and the
 write takes effect and its response is offered once both have arrived. One
 write and one read are outstanding at most. Read data is offered on the cycle
-after the read address is accepted. Bits 1:0 of an address are ignored.
+after the read address is accepted. axi_bresp changes only in the cycle in
+which axi_bvalid rises, and axi_rdata and axi_rresp only in the cycle in which
+axi_rvalid rises, so between responses they hold the last one. aresetn sets
+all three to 0. Bits 1:0 of an address are ignored.
 Accesses to a mapped address answer OKAY. Any other address answers SLVERR,
 reads return 0 and writes have no effect. Writes honour axi_wstrb.
 
