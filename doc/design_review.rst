@@ -19,8 +19,13 @@ slice spine and one branch root per group of top registers) and the fix of
 the broadcast bus were reviewed the same way before their runs, which gave
 the cases C1 to C7. A review of the routed runs r12 and r14
 against the specification's limits gave the cases F3 to F6 and F8; its
-cases F1, F2 and F7 are C2, C1 and C4 here. The findings, their fixes and
-the test or run that covers each are given in the following table. Bench runs are named by their plusargs.
+cases F1, F2 and F7 are C2, C1 and C4 here. Release 1.0 (run r24) was read
+as an integration team reads a hand-off, which gave the cases H1 to H7;
+H1.1 to H1.8 answer the surviving mutants of r24 (numbered as its mutant
+lists number them), and H1.1 replaces an earlier row that took bit 24 of
+the winner compare for a test gap. The work on them found H8 and H9. The
+findings, their fixes and the test or run that covers each are given in
+the following table. Bench runs are named by their plusargs.
 
 =====  ===========================================  ========  ========================================  ==========================================
 ID     Failing case                                 Severity  Fix                                       Covered by
@@ -126,10 +131,6 @@ F4     The own IR check gave 1.73% at 1.25 x the    high      SRAM access power 
 F5     A slowed ingest write grant changes only     low       latency of a lone block into an idle      bench test=frames, eight lone blocks,
        latency, and no bench run measured it                  design fixed at 958 clk cycles in the     one a slice; the slowed grant gives 977
                                                               specification (Latency)
-F5     Bit 24 of candidate 0's cost in the          low       open: the test content's winner ties      signoff mutants at the slice, run r24
-       winner compare survives the slice's                    reach costs of 53,441 only, and no block  (survivor 14 stands; the draw passes at
-       mutant draw                                            above 2^24 within 2^24 of the other       86.7%)
-                                                              candidate's cost was written
 F6     The BUFx2 at each scan input drives up to    medium    BUFx4 at each scan input; the post-route  signoff electrical at the top
        130 um to its slice and reaches 0.350 ns               ECO repairs slew on sign-off's
        of slew against 0.32 ns at sign-off (r14)              extraction
@@ -165,6 +166,113 @@ F13    The slice's views read slice outputs later   high      the view's conditi
 F14    merger_rst_n_q, a port register, is          medium    the ECO puts delay cells on the clock     signoff clocks at the top, run r23 (44 of
        clocked 53.6 ps (r20) and 67.7 ps (r21)                pin of a port register over 30 ps before  44 items); ECO logs of runs r22 and r23
        before the mean at SS against 44.4 ps                  the mean at SS until it is within 10 ps
+H1.1   Bit 24 of candidate 0's cost stuck at 0 in   low       none needed: the stuck bit only adds      bench test=frames (class high_costs on
+       its compare with candidate 1 survives the              candidate 0 as a second winner where      every slice); model tests of the step-1
+       slice's draw (survivor 14)                             candidate 1 wins too, the winners merge   trellis; vectors 64 and 256 to 271 already
+                                                              by OR so the index stays 1, and           lie in the window and never showed it
+                                                              candidate 0's final state is always 0 at
+                                                              step 1 (model notes, section 1); the
+                                                              deciding compare, candidate 1 against
+                                                              candidate 0, gets the class high_costs
+                                                              (bits 24 to 26 of a cost set)
+H1.2   Bit 13 stuck at 1 in candidate 0's           low       none needed: that path is taken only      model tests test_unit_step_transitions and
+       state-1-to-state-1 path cost survives the              where both states come out equal, and a   test_unit_step_states_equal_or_one_apart
+       slice's draw (survivor 29)                             raised state-1 cost then changes neither  on every test block, random blocks and
+                                                              the next choice nor the final state,      every sample value
+                                                              since ties go to state 0 (model notes,
+                                                              section 1)
+H1.3   next_valid stuck at 0 in the commit term     low       none needed: next_valid is set only by a  the argument alone; no port can show it
+       '!next_valid' of the pass control survives             commit, which leaves the pass cycle at
+       the slice's draw (survivor 1)                          492 or later, and is cleared at the pass
+                                                              end, so it is 0 at every commit point
+                                                              (pass idle or cycle 491) and the term
+                                                              never decides; the command's proof stops
+                                                              at 8 frames, the invariant spans 20
+                                                              cycles
+H1.4   The survivor memory's write enable stuck at  low       open: each traceback read writes the      bench test=hold and test=random drive the
+       1 survives the slice's draw (survivor 19)              last assembled word over the word just    schedule; a probe outside the bench saw no
+                                                              read, after the read has taken the old    survivor word read twice between two
+                                                              word, and the pass start rule keeps       writes in any run; no slice-level BIST
+                                                              every word read once before the next      test
+                                                              pass into that half rewrites it, so no
+                                                              functional port changes; at the slice's
+                                                              own BIST port a read with a wrong
+                                                              expected value, a clear and a second
+                                                              read would show it, which the top's
+                                                              March C- sequencer never issues and the
+                                                              shared bench cannot drive
+H1.5   tail_to_back and back_started inverted in    low       open: both change the ports only if a     bench test=hold (eight rounds of
+       the pass control survive the slice's                   pass's back end still runs when the next  back-pressure and input gaps at each phase
+       control draw (survivors 98 and 101)                    pass ends or completes its survivors;     of slice 0's pass) and test=random; seeds
+                                                              passes end at least 512 cycles apart and  3 to 200 and slices requested at their
+                                                              the back end takes 436 to 455, which      24-cycle limit, outside the bench
+                                                              leaves 66 cycles at full rate and at
+                                                              least 47 in every traffic tried, but no
+                                                              proof bounds the back end's stalls from
+                                                              output bursts and fetch reads
+H1.6   write_fire stuck at 1 moves axi_bresp while  low       interface: each response field changes    bench test=axi (the mutant fails it: bresp
+       axi_bvalid is low after a write whose                  only in the cycle its valid rises and     changed without a new response)
+       address is taken before its data, and after            holds between responses; the axi run
+       aresetn (top survivor 108)                             drives moving address, data and strobes
+                                                              with the valids low and with one channel
+                                                              taken first
+H1.7   '~bist_mode' stuck at 1 in a slice's         low       none needed: the packer asks for a code   bench test=bist and test=bist_stuck
+       code-write grant survives the top's draw               write only while a block holds its slot,  (pixels offered through the whole run,
+       (survivor 10)                                          BIST starts only when every slot list is  none taken, fail bits unchanged, blocks
+                                                              idle, and no ingest write is granted      correct after rst_n)
+                                                              during BIST; the pixel port's refusal
+                                                              from the BIST request is now stated
+                                                              exactly
+H1.8   The last-beat compare stuck at 1 in a        low       none needed: the frame flag of the        the argument alone; no port can show it
+       slice's ingest survives the top's control              block's own slot is written 0 on beats 1
+       draw (survivor 92)                                     to 7, since the distributor raises
+                                                              beat_last on the eighth alone, and its
+                                                              true value on the eighth, and it is read
+                                                              only when the coded block is requested
+H2     The fault inputs that the project writes     low       moved to tests/cases/faults, both         signoff faults at both levels, run r25
+       stood in tests/faults, outside tests/cases             sign-off configurations updated           (slice 6, top 5 faults caught)
+       where the requirements keep the project's
+       own test inputs
+H3     CI took 35 minutes at 6 threads in r24's     low       the function checks of both levels run    CI of the landing commit, time in the
+       record against an aim of 20, with every                beside the flow lane (slice placement,    README
+       step run one after the other                           early checks, floorplan check, views,
+                                                              top synthesis), each in its own log
+H4     The top's timing views held one late         high      each corner written in a hold and a       make view-arcs at SS, FF and TT on the top
+       clock-to-output arc per output edge,                   setup session as the slice's views are,   (every arc and input constraint within 0.0
+       written at sharp input edges: the fast view            every clock-to-output table anchored at   ps); fault top_view_one_session, which
+       read up to 120.8 ps after the early arrival            the top's own arrival with its pin wire   fails at FF; run r25
+       (axi_awready), which hides hold misses in              by clock and edge, early in the fast
+       the SoC, and setup held no input edge (59.8            view, setup at a 160 ps edge set as each
+       ps short at SS for a 160 ps edge)                      input's limit; written before the top's
+                                                              sign-off run (make top-timing-views)
+H5     make signoff's congestion check wrote its    low       the picture goes into                     git status after run r25 (clean)
+       picture over the committed one, so a                   build/signoff-checks; make
+       release clone's tree was not clean after               congestion-picture copies a recorded
+       the run                                                run's into runs/pictures
+H6     make slice-abstract ran the slice's finish   medium    the abstract reads the routed database    make -n slice-final on a finished build
+       step again, and the GDS merge dated its                and runs no flow step;                    runs the stamp alone; r23's and r24's GDS
+       headers anew, so a slice sign-off taken                scripts/gds_stamp.py sets every library   of both levels identical once stamped;
+       before it no longer matched the GDS and the            and cell header of a final GDS to         levels check at the top, run r25
+       top's levels check failed                              SOURCE_DATE_EPOCH (0 by default) after
+                                                              each finish and the ECO
+H7     The ECO averaged the clock latency with its  low       the ECO takes mean_clock_arrival of the   run r25: both ECO rounds repeat r24's
+       own code beside the sign-off helper that               helper                                    lines and write r24's databases (SHA-256)
+       the SDC's port budgets count from, so the
+       two could drift apart
+H8     A block whose first beat is taken on the     medium    open: the RTL does not change in this     a probe outside the bench; no bench test,
+       second or third clk edge after the BIST                release; the fix is to start BIST only    since the bench would fail at both levels
+       request's tck edge passes the idle check,              once the input has been closed for the
+       which sees the design three registers late:            idle check's depth (the request delayed
+       BIST then runs with the block in its                   four cycles)
+       slice's staging buffer, the block leaves
+       about 520 ns after the TAP reads done, and
+       the core reset that follows BIST can drop a
+       block the encoder saw accepted
+H9     The random run's last phase could set the    medium    the drain keeps its ready rate; seeds 1   bench test=random; seeds 3 to 200 pass
+       output's ready rate after the drain had                and 2, which the bench runs, were not     outside the bench
+       begun, sometimes to 0, so 28 of the seeds 3            affected
+       to 200 ended with blocks missing and no
+       mutant
 =====  ===========================================  ========  ========================================  ==========================================
 
 2. Checked and found to hold

@@ -53,24 +53,28 @@ manifest.tsv            every file above with its source and checksum
 
 The slice's LEF, Liberty and latency files are the views that the top was
 built on, unchanged. The netlists are written from the final databases, so
-their net names match the parasitics. The top's timing views are written by
-``write_timing_model`` from the routed top and its parasitics, in one
-session a corner, from the constraints without their driving cells and
-with derates of 1, as the slice's are. The SoC applies its own drivers and
-on-chip variation to both.
+their net names match the parasitics. Both levels' timing views are written
+by ``write_timing_model`` from the routed level and its parasitics, each
+corner in a hold session and a setup session of its own, from the
+constraints without their driving cells and with derates of 1. The SoC
+applies its own drivers and on-chip variation to both.
 
-Each clock-to-output arc of the slice's views is moved so that at the
-smallest load of its table it gives the slice's own arrival, measured on
-the routed slice at that corner: the late arrival in the slow and typical
-views, the early one in the fast view, which serves hold. A view has one
-arc for each output edge, so setup through the fast view and hold through
-the slow and typical views read the other arrival, up to 52.4 ps and
-101.6 ps away (out_avail); flat timing covers those paths. The top's own
-views are not anchored so: their arcs are the late arrivals, without the
-wire between each output's last cell and its pin, and read hold on the
-top's outputs as estimates. The three parasitic files of a level are one
-extraction, because ASAP7 has one RC rule set, and are named by corner so
-that every corner has its own file.
+Each clock-to-output arc of a view is moved so that at the smallest load
+of its table it gives the level's own arrival, wire to the pin included,
+measured on the routed level at that corner: the late arrival in the slow
+and typical views, the early one in the fast view, which serves hold. A
+view has one arc for each output edge, so setup through the fast view and
+hold through the slow and typical views read the other arrival. On the
+slice that lies up to 52.4 ps and 101.6 ps away (out_avail), and flat
+timing covers those paths. On the top it lies up to 191.9 ps away at SS,
+109.9 ps at FF and 139.1 ps at TT (axi_awready from aclk), so hold at SS
+or TT and setup at FF, read through the top's views, are optimistic by up
+to that much. The top's views take setup at a 160 ps
+input edge, which each data input carries as its limit, and hold at a
+sharp edge. make view-arcs holds every arc and input constraint of both
+levels' views to the routed level within 3 ps (0.0 ps in run r25). The
+three parasitic files of a level are one extraction, because ASAP7 has one
+RC rule set, and are named by corner so that every corner has its own file.
 
 The mode constraints are the project's constraints read in each mode on the
 routed level, with all three corners loaded, and written back as plain SDC
@@ -104,10 +108,15 @@ HANDOFF                 build/handoff             output folder
 HANDOFF_FLOW            build/flow                flow results and slice views
 HANDOFF_SIGNOFF_VIEWS   build/signoff-views       each level's sign-off copy
 HANDOFF_THREADS         3                         threads of each tool session
+TOP_TIMING_VIEWS        build/flow/top-timing-    the top's timing views and
+                        views                     clock insertion
 ======================  ========================  ==============================
 
-make signoff builds the views after both levels' sign-off runs. On the
-same build they are built again with the following command.
+The top's timing views and clock insertion files are written by make
+top-timing-views, which make signoff runs before the top's whole sign-off
+run, and the hand-off copies them as it copies the slice's. make signoff
+builds the hand-off after both levels' sign-off runs. On the same build
+the hand-off is built again with the following command.
 
 .. code-block:: text
 
@@ -303,14 +312,20 @@ same databases.
 ===================
 
 signoff/pending is empty at both levels, and release 1.0 (run r24) gives
-SIGNOFF PASS at both with the release bars. The following weaknesses
-concern integration.
+SIGNOFF PASS at both with the release bars, as does run r25 on the same
+layouts with the views of release 1.0.1. The following weaknesses concern
+integration.
 
-- The top's timing views hold one late clock-to-output arc for each
-  output edge, without the wire between the output's last cell and its
-  pin, so hold on the top's outputs read through them is an estimate. The
-  SoC should time those paths with the top's netlist and parasitics, or
-  add its own margin.
+- A timing view has one clock-to-output arc for each output edge, so the
+  top's fast view gives the early arrival and its slow and typical views
+  the late one; the other arrival lies up to 191.9 ps away (section 2.1).
+  The SoC should time paths that need both with the top's netlist and
+  parasitics.
+- A block that starts on the second or third clk edge after the BIST
+  request's tck edge is not seen by the idle check that starts BIST: it
+  waits in its slice during the run and leaves about 520 ns after the TAP
+  reads done, and the core reset that follows BIST can drop it. The SoC
+  must stop the pixel stream before it requests BIST (review table, H8).
 - The SRAMs have typical views alone, read at every corner with a 10%
   derate, so every path through an SRAM and every power and IR figure
   that includes one is an estimate (section 8).

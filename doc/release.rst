@@ -1,13 +1,57 @@
 .. ============================================================================
-.. release.rst  Release 1.0 of Manacor-RFC
+.. release.rst  Releases of Manacor-RFC
 .. ============================================================================
 
-=======================
-Manacor-RFC release 1.0
-=======================
+========================
+Manacor-RFC releases
+========================
 
-1. The release
+1. Release 1.0.1, in preparation
+================================
+
+Release 1.0.1 keeps the layouts of release 1.0: the RTL, the constraints
+and the flow steps that build the databases are unchanged. It changes
+tests, views, the build's bookkeeping and CI, as follows.
+
+- The top's timing views are written as the slice's are, a hold and a
+  setup session a corner, each clock-to-output table anchored at the
+  top's own arrival with its pin wire, early in the fast view, setup at a
+  160 ps input edge. make view-arcs holds them to the routed top at SS,
+  FF and TT, and the fault top_view_one_session shows the check failing
+  on views written the old way.
+- The bench checks more: the class high_costs of test content (costs
+  above 2^24) in the frames run, back-pressure and input gaps at each
+  phase of a slice's pass in the hold run, moving AXI4-Lite payloads with
+  the valids low and held response fields in the axi run, and pixels
+  offered through a whole BIST run in the bist runs. A fault in the
+  random run's drain, which left blocks missing for some seeds other than
+  the two that the bench runs, is mended. The interface specification
+  states the response fields' hold and the pixel port's refusal during
+  BIST exactly. Each surviving mutant of release 1.0 is killed, argued
+  unobservable or listed open in the review table (H1.1 to H1.8).
+- The fault inputs of the sign-off configurations live in
+  tests/cases/faults.
+- make slice-abstract reads the routed slice without running a flow step,
+  and every final GDS gets fixed header dates, so the same database gives
+  the same file.
+- make signoff leaves the tree clean: the congestion picture is written
+  into build/, and make congestion-picture copies a recorded run's.
+- The post-route ECO takes its mean clock arrival from the sign-off
+  helper that the constraints use. Run r25 rebuilt the ECO's databases
+  with it, the same files as release 1.0's.
+- CI runs the function checks of both levels beside the flow lane, and
+  make signoff runs the slice's sign-off beside the top's layout and the
+  hand-off beside the own checks.
+
+The release run of 1.0.1, one ``make signoff SIGNOFF_FLAGS=--release``
+from a fresh clone beside the locked limits, has not been made yet. Until
+it is, the figures of release 1.0 below stand for the unchanged layouts.
+
+2. Release 1.0
 ==============
+
+2.1 The release
+---------------
 
 Release 1.0 is commit 0c20676 of this repository. Run r24 built it
 with one ``make signoff RUN=r24 SIGNOFF_FLAGS=--release`` in a fresh clone
@@ -17,8 +61,8 @@ bars at each level, built the hand-off views and ran every own check.
 Commits after 0c20676 change only the records and the documents that
 give its figures. The run is recorded in runs/r24_release.rst.
 
-2. What 1.0 holds
-=================
+2.2 What 1.0 holds
+------------------
 
 ================================  ==========================================================
 Item                              Where
@@ -43,8 +87,8 @@ Own checks                        scripts/, Makefile.checks, Makefile.signoff-ch
                                   Makefile.bist
 ================================  ==========================================================
 
-3. Figures of run r24
-=====================
+2.3 Figures of run r24
+----------------------
 
 Both levels gave SIGNOFF PASS with the release bars, with signoff/pending
 empty:
@@ -96,18 +140,19 @@ floorplan-final                        PASS: slice 32 checks, top 25 checks
 The README's targets table gives every target of the requirements with
 these figures, and runs/r24_release.rst the tools' lines.
 
-4. What stands open
-===================
+2.4 What stands open in 1.0
+---------------------------
 
 signoff/pending is empty: no target is open at either level. The
 following weaknesses are known and stand in this release.
 
 - Surviving mutants: six in the slice's draw and three in the top's
   (runs/r24_release.rst, section 3). No better test was written for them.
-  One of them, bit 24 of a candidate's cost in the winner compare, can be
-  shown by a block whose candidate 0 cost lies above 2^24 and within 2^24
-  of the other candidate's; the test content's winner ties reach costs of
-  53,441 only. Both draws pass their limits.
+  Both draws pass their limits. This list said that one of them, bit 24
+  of a candidate's cost in the winner compare, could be shown by a block
+  whose candidate 0 cost lies above 2^24. That was wrong: the test
+  content already held such blocks, and the mutant changes no output
+  (review table, H1.1).
 - The top's timing views hold one late clock-to-output arc for each
   output edge, without the output's pin wire, so hold on the top's outputs
   read through them is an estimate (integration notes, section 9).
@@ -131,8 +176,8 @@ following weaknesses are known and stand in this release.
   from (flat, the mean includes the slices' registers, 7.0 ps earlier at
   FF; record of runs r21 to r23, section 6). Both pass.
 
-5. How to rebuild
-=================
+2.5 How to rebuild 1.0
+----------------------
 
 The rebuild needs the installed ``signoff`` command, OpenROAD-flow-scripts
 with the ASAP7 platform, Yosys with read_slang, OpenROAD, Verilator,

@@ -41,7 +41,9 @@ register delayed) are recorded in r22_slice_views; r22's slack is the
 ECO's own on the flow's extraction. r24 is release 1.0: one make signoff
 of both levels from a fresh clone with build/ empty, with the release
 bars, which rebuilt the layouts of r12 and r23 file for file; it is
-recorded in r24_release.
+recorded in r24_release. r25 ran make signoff's new order (the slice's
+sign-off beside the top's ECO, the own checks side by side) on a copy of
+r24's build, from the ECO on, and is recorded in r25_signoff_order.
 
 =====  ===========  ==========  ========  ========  ========  ========  =====  ==========  ========
 Run    Level        Stage       WNS       TNS       Hold      Overflow  DRC    Area (um2)  Commit
@@ -71,4 +73,6 @@ r22    manacor_rfc  ECO         +8.1      0         +10.0     0         0      -
 r23    manacor_rfc  ECO         +3.9      0         +9.9      --        0      2,402       6701bb5
 r24    rfc_slice    routed      +23.9     0         +9.1      --        0      4,416       0c20676
 r24    manacor_rfc  ECO         +3.9      0         +9.9      --        0      2,402       0c20676
+r25    rfc_slice    routed      +23.9     0         +9.1      --        0      4,416       3b53a50
+r25    manacor_rfc  ECO         +3.9      0         +9.9      --        0      2,402       5cefdfc
 =====  ===========  ==========  ========  ========  ========  ========  =====  ==========  ========

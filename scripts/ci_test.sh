@@ -7,10 +7,11 @@ set -u
 cd "$(dirname "$0")/.."
 
 # The function checks of both levels run beside the slice's placement and
-# the top's synthesis, each with threads of its own; the three lanes fill
-# about 15 cores at the defaults.
+# the top's synthesis, each with threads of its own. The flow lane's steps
+# are mostly single-threaded and end first, after which the two function
+# lanes have the machine's 15 cores to themselves.
 threads=${CI_THREADS:-8}
-function_threads=${CI_FUNCTION_THREADS:-4}
+function_threads=${CI_FUNCTION_THREADS:-6}
 logs=build/ci
 mkdir -p "$logs"
 
