@@ -233,9 +233,9 @@ H2     The fault inputs that the project writes     low       moved to tests/cas
        stood in tests/faults, outside tests/cases             sign-off configurations updated           (slice 6, top 5 faults caught)
        where the requirements keep the project's
        own test inputs
-H3     CI took 35 minutes at 6 threads in r24's     low       the function checks of both levels run    CI of the landing commit, time in the
-       record against an aim of 20, with every                beside the flow lane (slice placement,    README
-       step run one after the other                           early checks, floorplan check, views,
+H3     CI took 35 minutes at 6 threads in r24's     low       the function checks of both levels run    CI of commit c092f34 on a fresh clone: 10
+       record against an aim of 20, with every                beside the flow lane (slice placement,    of 10 steps in 909 s at the defaults (flow
+       step run one after the other                           early checks, floorplan check, views,     8 threads, function checks 6 each)
                                                               top synthesis), each in its own log
 H4     The top's timing views held one late         high      each corner written in a hold and a       make view-arcs at SS, FF and TT on the top
        clock-to-output arc per output edge,                   setup session as the slice's views are,   (every arc and input constraint within 0.0

@@ -39,9 +39,28 @@ tests, views, the build's bookkeeping and CI, as follows.
 - The post-route ECO takes its mean clock arrival from the sign-off
   helper that the constraints use. Run r25 rebuilt the ECO's databases
   with it, the same files as release 1.0's.
-- CI runs the function checks of both levels beside the flow lane, and
-  make signoff runs the slice's sign-off beside the top's layout and the
-  hand-off beside the own checks.
+- CI runs the function checks of both levels beside the flow lane (909 s
+  on a fresh clone of c092f34), and make signoff runs the slice's sign-off
+  beside the top's layout and the hand-off beside the own checks (run
+  r25).
+
+The following stand open in 1.0.1, each with its row in the review table.
+
+- The BIST start race (H8): a block that starts on the second or third
+  clk edge after the BIST request is missed by the idle check that starts
+  BIST, and the core reset that follows BIST can drop it. The RTL does not
+  change in this release, and the integration notes ask the SoC to stop
+  the pixel stream before it requests BIST.
+- Three surviving mutants of the slice's draw are not settled: the
+  survivor memory's write enable stuck at 1 (H1.4), which only the slice's
+  own BIST port could show, and tail_to_back and back_started inverted
+  (H1.5), whose argument rests on measured slack. Three more of the
+  slice's and two of the top's are argued unobservable (H1.1 to H1.3,
+  H1.7, H1.8).
+- The winner compare's cost output has no load and is removed by
+  synthesis.
+- The SRAMs have typical views alone, so figures through them are
+  estimates.
 
 The release run of 1.0.1, one ``make signoff SIGNOFF_FLAGS=--release``
 from a fresh clone beside the locked limits, has not been made yet. Until

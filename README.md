@@ -28,9 +28,13 @@ a fresh clone of it with build/ empty (run r24) took both levels to GDS
 and gave SIGNOFF PASS at rfc_slice and at manacor_rfc with the release
 bars (`--release`), with signoff/pending empty, then built the hand-off
 views and ran every own check, which all passed. Its layouts are those of
-runs r12 (slice) and r23 (top), rebuilt file for file. The following
-table gives each target of the requirements against run r24's figure,
-with the check that measured it.
+runs r12 (slice) and r23 (top), rebuilt file for file. Release 1.0.1 keeps
+these layouts and changes tests, views, bookkeeping and CI; its release
+run has not been made yet (section Releases). Run r25 signed both layouts
+off again with the release bars and the lock check, with the ECO rebuilt
+and the top's new timing views, and gave r24's figures. The following
+table gives each target of the requirements against its figure, with the
+check and the run that measured it.
 
 | Target                        | Limit                        | Measured                                                                         | Source                         | Run, commit                         |
 |-------------------------------|------------------------------|----------------------------------------------------------------------------------|--------------------------------|-------------------------------------|
@@ -53,24 +57,26 @@ with the check that measured it.
 | Cross-level clock skew        | 44.4 ps                      | slices within 10.0 ps of the top at SS and FF, SRAMs within 29.9 ps              | clock-skew                     | r24 0c20676                         |
 | Flat timing across the levels | slack >= 0                   | setup +2.9 ps at SS, hold +4.2 ps at FF, every mode                              | flat-timing                    | r24 0c20676                         |
 | Slice views against the slice | within 3 ps                  | every clock-to-output arc within 0.0 ps at SS, FF and TT                         | view-arcs                      | r24 0c20676                         |
+| Top views against the top     | within 3 ps                  | every clock-to-output arc and input constraint within 0.0 ps at SS, FF and TT    | view-arcs                      | r25 5cefdfc                         |
 | scan_in setup exception       | proved where it applies      | func, capture, bist: 128 ports reach 128 SI pins, SE held at 0; fails in shift   | scan-in-exception              | r24 0c20676                         |
 | Centre channel congestion     | no overflow                  | 0 overflow in the channel's global route                                         | congestion-map                 | r24 0c20676                         |
 | Reset, four-state             | no unknown control out       | pass at both levels                                                              | reset-sim                      | r24 0c20676                         |
 | Memory BIST, whole netlist    | all 16 pass, stuck bit found | pass run 16 of 16; stuck bit read back on its macro alone; March C- 2,560 cycles | bist-netlist                   | r24 0c20676                         |
 | DRC and LVS                   | clean                        | clean at both levels                                                             | signoff drc, lvs               | r24 0c20676                         |
 | Coverage                      | 90% lines and branches       | 100% and 100% at both levels                                                     | signoff coverage               | r24 0c20676                         |
-| Mutants                       | 85% and 70%                  | slice 87% and 90%, top 97% and 90%                                               | signoff mutants                | r24 0c20676                         |
-| Sign-off                      | SIGNOFF PASS both levels     | slice PASS, top PASS, both with the release bars                                 | signoff                        | r24 0c20676                         |
+| Mutants                       | 85% and 70%                  | slice 87% and 90%, top 97% and 95%                                               | signoff mutants                | CI c092f34                          |
+| Sign-off                      | SIGNOFF PASS both levels     | slice PASS, top PASS, both with the release bars; with LOCK PASS in r25          | signoff                        | r24 0c20676; r25 5cefdfc            |
 
 Every figure marked r24 comes from the release run (runs/r24_release.rst):
 the sign-off command's reports of both levels and the own checks named,
 on the same layouts; the latency of 958 cycles is from the top's bench
 in that run (test=frames: 8 lone blocks, first output beat 958 cycles
-after the eighth input beat). NUM_CANDIDATES was chosen at the first
-synthesis (r01). The run records are listed in
-runs/runs.rst.
+after the eighth input beat). Figures marked r25 come from
+runs/r25_signoff_order.rst, and those marked CI from .ci/run on a fresh
+clone of the commit named. NUM_CANDIDATES was chosen at the first
+synthesis (r01). The run records are listed in runs/runs.rst.
 
-## Release 1.0
+## Releases
 
 Release 1.0 is commit 0c20676. doc/release.rst lists what it holds, what
 stands open and how to rebuild it; runs/r24_release.rst records the run
@@ -82,71 +88,82 @@ that built and signed it off:
 The run took 5 hours 6 minutes on 15 cores (slice 8 threads,
 top 7, sign-off 8).
 
+Release 1.0.1 is in preparation on the same layouts (doc/release.rst,
+section 1). Its release run, one `make signoff SIGNOFF_FLAGS=--release`
+from a fresh clone placed beside the locked specification with build/
+empty, has not been made. make signoff now runs the slice's sign-off
+beside the top's layout and the hand-off beside the own checks (r25: 15
+minutes for the hand-off and own checks against 67 in r24).
+
 ## Status
 
 Closed:
 
 - specification, interface specification, integration notes with the
   test protocol and the pin order, and the review table with the cases C1
-  to C7 of the clock structure and F3 to F14 of the routed runs' review
-- reference model, test content (280 blocks) and the step table (0, 6 at
-  two candidates)
+  to C7 of the clock structure, F3 to F14 of the routed runs' review and
+  H1 to H9 of the reading of release 1.0
+- reference model, test content (280 blocks and the 12 high_costs blocks)
+  and the step table (0, 6 at two candidates)
 - full-size RTL of both levels; RTL freeze stands at commit a11cd13, the
   last commit that changed rtl/
-- testbench with a latency check of 958 cycles on every slice; coverage
-  100% at both levels; slice mutant draws 87% and 90%
-- both levels signed off: one `make signoff` from a fresh clone of commit
-  0c20676 with build/ empty (run r24) gave SIGNOFF PASS at rfc_slice and
-  at manacor_rfc with the release bars, and every own check passed;
-  release 1.0 (doc/release.rst, runs/r24_release.rst)
+- testbench with a latency check of 958 cycles on every slice, moving AXI
+  payloads with the valids low, pixels offered through BIST, and pass
+  hand-overs under back-pressure at each phase; coverage 100% at both
+  levels
+- both levels signed off: release 1.0 (run r24, SIGNOFF PASS at both
+  levels with the release bars from a fresh clone); run r25 repeated it
+  on the same layouts with LOCK PASS
 - top clock structure: trunk to the hub, a symmetric spine to the eight
   slice pins, one delayed root per group of top registers with one more
   delay cell after the balance, and long leaves split at the tree stage
 - scan_in setup dropped in the modes where scan_en is 0, with a proof on
   the final netlists (make scan-in-exception), which fails in shift mode
-- post-route ECO stage in two rounds (make top-eco): slow extracted edges
-  fixed by sizing their drivers, an early port register's clock delayed,
-  setup by sizing and hold with delay cells, on sign-off's parasitics and
-  port budgets
-- the slice's timing views written at the top's conditions and anchored
-  at the slice's own arrivals, the fast view on the early ones, held to
-  the slice by make view-arcs; with them the top's clocks check (clock
-  slew and port register skew) and the own flat-timing check pass (r23, r24)
-- hand-off views (make handoff) with a manifest, built by run r24, and the
-  pin table of doc/pins.rst from the same run
-- own checks that give their verdicts: flat timing, the slice's views
-  against the slice (make view-arcs), cross-level skew, IR
-  on both rails at 1.25 times the worse of the functional and BIST
-  workloads, scan shift, four-state reset, memory BIST through the TAP on
-  the whole final netlist, SLVT, floorplan and congestion
+- post-route ECO stage in two rounds (make top-eco) on sign-off's
+  parasitics and the sign-off helper's mean clock arrival
+- timing views of both levels written at the level's conditions, a hold
+  and a setup session a corner, anchored at the level's own arrivals with
+  the pin wire, the fast view on the early ones, held to the routed level
+  by make view-arcs at SS, FF and TT
+- hand-off views (make handoff) with a manifest, and the pin table of
+  doc/pins.rst from run r24
+- a stage is redone only when its inputs change: the slice's views read
+  the routed database without a flow step, and final GDS files carry fixed
+  header dates; make signoff leaves the tree clean
+- own checks that give their verdicts: flat timing, both levels' views
+  against the levels (make view-arcs), cross-level skew, IR on both rails
+  at 1.25 times the worse of the functional and BIST workloads, scan
+  shift, four-state reset, memory BIST through the TAP on the whole final
+  netlist, SLVT, floorplan and congestion
 
 Open, and why (signoff/pending is empty, so no target is open; the
-following weaknesses stand in release 1.0):
+following weaknesses stand):
 
-- surviving mutants of the release run: six in the slice's draw (among
-  them bit 24 of a candidate's cost in the winner compare, which a block
-  whose candidate 0 cost lies above 2^24 would show; the test content's
-  winner ties reach costs of 53,441 only) and three in the top's; no
-  better test was written for them, and both draws pass their limits
-  (86.7% and 90.0%, 96.7% and 90.0%)
-- make slice-abstract runs the slice's finish step again, whose GDS merge
-  writes a new date into the header, so a slice sign-off run taken before
-  it no longer matches its GDS and the top's levels check fails; make
-  signoff runs the slice's sign-off after it, and the flow does not guard
-  a run made by hand
-- the top's timing views hold late clock-to-output arcs alone, without
-  the output's pin wire (integration notes, section 9)
+- the release run of 1.0.1 has not been made; the figures of both levels
+  are those of r24 and r25 on the unchanged layouts, and the bench changes
+  after 5cefdfc have run in CI only, not in a gate-level sign-off run
+- BIST start race (review table, H8): a block that starts on the second
+  or third clk edge after the BIST request is missed by the idle check
+  and can be dropped by the core reset that follows BIST; the RTL is not
+  changed in this release and no bench test shows it, since the bench
+  would then fail at both levels
+- surviving mutants: the slice's draw keeps six survivors (86.7% and
+  90.0%) and the top's two (96.7% and 95.0%). Three of the slice's and
+  both of the top's are argued unobservable in the review table (H1.1 to
+  H1.3, H1.7, H1.8); the survivor memory's write enable stuck at 1 (H1.4)
+  shows only at the slice's own BIST port, which the shared bench cannot
+  drive, and the pass control's tail_to_back and back_started (H1.5) rest
+  on measured slack of 47 cycles or more, not on a proof
+- the winner compare's cost output (winner_cost, dec_cost) has no load
+  and is removed by synthesis
+- the random run checks seeds 1 and 2 only; seeds 3 to 200 were run once
+  outside the bench, and the response-hold watcher runs in the axi run
+  alone
 - the SRAM views exist at the typical corner alone, so figures through the
   SRAMs are estimates
-- the post-route ECO finds port registers with a list search and averages
-  clock latencies with its own code beside the sign-off helper's; both
-  work as built and were left as they are
-- make signoff's congestion check writes its picture over the committed
-  runs/pictures/manacor_rfc_channel_congestion.png (the comment names
-  the run), so a clone's tree is not clean after the run
-- the lock check is not applicable in a clone with no locked
-  specification beside it, as the release run's was; `signoff lock` in the
-  working copy gives LOCK PASS on the same signoff/ files
+- the post-route ECO sizes a driver up along a list of buffer sizes, and
+  a driver whose size is not in the list starts from the list's first
+  size; it works as built and was left as it is
 
 The flat and sign-off hold figures on the top's input path pix_data[148]
 (+4.2 and +9.9 ps) differ by the register that the port budget counts
@@ -163,8 +180,12 @@ It runs the reference model's tests, checks the committed vectors, runs
 `signoff run --only lock,design,bench,mutants,coverage` at both levels, takes
 the slice through global placement, writes its views, runs `signoff run
 --early` at both levels and holds the placed slice to the floorplan and
-scan targets. It prints
-`ci: N passed, N failed` as its last line.
+scan targets. The function checks of the two levels run beside the flow
+steps, each in its own log, and the test prints every step's log and
+verdict at the end, then `ci: N passed, N failed` as its last line. On a
+fresh clone of c092f34 with an empty HOME it took 909 s on this machine
+at the default thread counts (flow 8, function checks 6 each; CI_THREADS
+and CI_FUNCTION_THREADS set them).
 
 Other targets are listed in the following table.
 
@@ -179,14 +200,16 @@ Other targets are listed in the following table.
 | `make slice-abstract` | slice LEF, Liberty and clock latency, one corner a session |
 | `make top-final`    | top to GDS on the slice's views                       |
 | `make top-eco`      | post-route ECO of the routed top (final layout)       |
+| `make top-timing-views` | the top's Liberty and clock insertion, a hold and a setup session a corner |
 | `make handoff RUN=rNN` | GDS, LEF, Liberty, netlist, SPEF and SDC of each level, with a manifest |
 | `make pin-table RUN=rNN` | pin order and scan chains of both levels (doc/pins.rst) |
 | `make bist-netlist` | memory BIST through the TAP on the whole final netlist |
 | `make scan-sim`     | scan shift simulation through every chain             |
 | `make reset-sim`    | four-state reset simulation of both levels            |
-| `make own-checks`   | flat timing, skew, scan_in exception, SLVT, IR, congestion, floorplan |
+| `make own-checks`   | flat timing, skew, both levels' views, scan_in exception, SLVT, IR, congestion, floorplan |
+| `make congestion-picture` | copy the congestion check's picture into runs/pictures |
 | `make overflow-map` | map of the top's global-route overflow report         |
-| `make signoff RUN=rNN` | every level to GDS, sign-off, hand-off and the own checks |
+| `make signoff RUN=rNN` | every level to GDS, sign-off, hand-off and the own checks (without -j) |
 
 ## Tools
 
