@@ -2,9 +2,9 @@
 .. release.rst  Releases of Manacor-RFC
 .. ============================================================================
 
-========================
+====================
 Manacor-RFC releases
-========================
+====================
 
 1. Release 1.0.1, in preparation
 ================================
@@ -77,8 +77,8 @@ with one ``make signoff RUN=r24 SIGNOFF_FLAGS=--release`` in a fresh clone
 of that commit, with build/ empty, on this machine (15 cores, 47 GB). The
 target took both levels to GDS, ran the sign-off command with its release
 bars at each level, built the hand-off views and ran every own check.
-Commits after 0c20676 change only the records and the documents that
-give its figures. The run is recorded in runs/r24_release.rst.
+The commits after 0c20676 up to 2e21ab6 change only the records and the
+documents that give its figures; the later ones belong to release 1.0.1. The run is recorded in runs/r24_release.rst.
 
 2.2 What 1.0 holds
 ------------------
