@@ -108,4 +108,10 @@ hand-off and own checks                         67         15
 The slice's synthesis to GDS, its views and the top's synthesis to
 routing were taken from r24's build. The bench of both sign-off runs was
 that of 3b53a50 (slice) and 5cefdfc (top), before the later bench
-changes of the axi, bist and hold runs.
+changes of the axi, bist, hold and random runs. Those were run afterwards
+on the same netlists by the gate-level check alone, at commit 82d5d6e:
+
+.. code-block:: text
+
+   signoff run signoff/rfc_slice.toml --only gatesim -j 7      PASS  gatesim      24 of 24 items passed, 370 s
+   signoff run signoff/manacor_rfc.toml --only gatesim -j 7    PASS  gatesim      24 of 24 items passed, 290 s
