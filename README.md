@@ -141,7 +141,8 @@ following weaknesses stand):
 
 - the release run of 1.0.1 has not been made; the figures of both levels
   are those of r24 and r25 on the unchanged layouts, and the bench changes
-  after 5cefdfc have run in CI only, not in a gate-level sign-off run
+  after 5cefdfc have run in CI and in the gate-level check on r25's
+  netlists (82d5d6e, both levels pass), not in a whole sign-off run
 - BIST start race (review table, H8): a block that starts on the second
   or third clk edge after the BIST request is missed by the idle check
   and can be dropped by the core reset that follows BIST; the RTL is not
