@@ -102,7 +102,22 @@ top: parasitics and power, views, whole run     58         54
 hand-off and own checks                         67         15
 ==============================================  =========  ==========
 
-4. Not run
+4. The slice from an empty build
+================================
+
+The head of make signoff, which r25 left out, was run afterwards on its
+own: a fresh clone of 08a175f with build/ empty ran ``make slice-final``
+and ``make slice-abstract`` at 8 threads in 39 minutes. The abstract ran
+no flow step, the final database is r24's, the seven views are r24's
+byte for byte, and the GDS, its dates fixed by the stamp, is the same file
+as r23's and r24's with the same stamp:
+
+.. code-block:: text
+
+   gds_stamp: .../rfc_slice/base/6_final.gds: 191 headers dated 1970-01-01 00:00:00 UTC
+   rfc_slice  base/6_final.odb  657a5504d69b3b9a...  same as r24
+
+5. Not run
 ==========
 
 The slice's synthesis to GDS, its views and the top's synthesis to
