@@ -252,9 +252,10 @@ H5     make signoff's congestion check wrote its    low       the picture goes i
 H6     make slice-abstract ran the slice's finish   medium    the abstract reads the routed database    make -n slice-final on a finished build
        step again, and the GDS merge dated its                and runs no flow step;                    runs the stamp alone; r23's and r24's GDS
        headers anew, so a slice sign-off taken                scripts/gds_stamp.py sets every library   of both levels identical once stamped;
-       before it no longer matched the GDS and the            and cell header of a final GDS to         levels check at the top, run r25
-       top's levels check failed                              SOURCE_DATE_EPOCH (0 by default) after
-                                                              each finish and the ECO
+       before it no longer matched the GDS and the            and cell header of a final GDS to         levels check at the top, run r25; the
+       top's levels check failed                              SOURCE_DATE_EPOCH (0 by default) after    slice rebuilt from an empty build gives
+                                                              each finish and the ECO                   the same database, views and stamped GDS
+                                                                                                        (record r25, section 4)
 H7     The ECO averaged the clock latency with its  low       the ECO takes mean_clock_arrival of the   run r25: both ECO rounds repeat r24's
        own code beside the sign-off helper that               helper                                    lines and write r24's databases (SHA-256)
        the SDC's port budgets count from, so the
