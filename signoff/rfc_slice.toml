@@ -132,3 +132,19 @@ build   = "openroad -no_splash -exit tests/cases/faults/wire_above_top.tcl"
 command = "make floorplan-final-slice"
 says    = "FAIL layers/wires"
 needs   = ["build/flow/results/asap7/rfc_slice/base/6_final.odb"]
+
+# ============================================================================
+# Slice bench
+# ============================================================================
+
+# The slice at its own ports, checked against the model's codes: the memory
+# test port with its own data (a read that expects the wrong value, a clear
+# and the same read again), the beat bus at the credit limit, out_req held
+# off until every slot is full and then bursts at the 24-cycle request
+# limit, and passes of four back to back with the bursts placed over the
+# back end of the first (the stretch run). An extra bench counts for the
+# coverage and mutant checks, but not at a release.
+[[extra_bench]]
+top      = "rfc_slice_tb"
+files    = ["tb/models/fakeram_256x64.sv", "tb/models/fakeram7_256x32.sv", "tb/rfc_slice_tb.sv"]
+plusargs = ["+test=bist", "+test=burst +seed=1", "+test=burst +seed=2 +first_only=1", "+test=stretch +seed=4"]
