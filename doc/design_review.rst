@@ -189,27 +189,30 @@ H1.3   next_valid stuck at 0 in the commit term     low       none needed: next_
                                                               never decides; the command's proof stops
                                                               at 8 frames, the invariant spans 20
                                                               cycles
-H1.4   The survivor memory's write enable stuck at  low       open: each traceback read writes the      bench test=hold and test=random drive the
-       1 survives the slice's draw (survivor 19)              last assembled word over the word just    schedule; a probe outside the bench saw no
-                                                              read, after the read has taken the old    survivor word read twice between two
-                                                              word, and the pass start rule keeps       writes in any run; no slice-level BIST
-                                                              every word read once before the next      test
-                                                              pass into that half rewrites it, so no
-                                                              functional port changes; at the slice's
-                                                              own BIST port a read with a wrong
-                                                              expected value, a clear and a second
-                                                              read would show it, which the top's
-                                                              March C- sequencer never issues and the
-                                                              shared bench cannot drive
-H1.5   tail_to_back and back_started inverted in    low       open: both change the ports only if a     bench test=hold (eight rounds of
-       the pass control survive the slice's                   pass's back end still runs when the next  back-pressure and input gaps at each phase
-       control draw (survivors 98 and 101)                    pass ends or completes its survivors;     of slice 0's pass) and test=random; seeds
-                                                              passes end at least 512 cycles apart and  3 to 200 and slices requested at their
-                                                              the back end takes 436 to 455, which      24-cycle limit, outside the bench
-                                                              leaves 66 cycles at full rate and at
-                                                              least 47 in every traffic tried, but no
-                                                              proof bounds the back end's stalls from
-                                                              output bursts and fetch reads
+H1.4   The survivor memory's write enable stuck at  low       no RTL fault: the stuck enable writes     slice extra bench rfc_slice_tb test=bist
+       1 survives the slice's draw (survivor 19)              the expected value on a BIST read, so no  (read expecting 1 over 0, clear, read
+                                                              functional port changes (each traceback   again: the mutant gives bist_fail 01
+                                                              read takes the old word first, and the    against 11); an extra bench does not count
+                                                              pass start rule keeps every word read     at a release
+                                                              once before the next pass into that half
+                                                              rewrites it), but a second read after a
+                                                              clear no longer fails; the test was
+                                                              missing, since the top's March C-
+                                                              sequencer never issues such a read and
+                                                              the shared bench cannot drive the
+                                                              slice's BIST port
+H1.5   tail_to_back and back_started inverted in    low       open: both change the ports only if a     bench test=hold and test=random; slice
+       the pass control survive the slice's                   pass's back end still runs when the next  extra bench rfc_slice_tb test=stretch and
+       control draw (survivors 98 and 101)                    pass ends or completes its survivors;     test=burst; about 30,000 rounds of request
+                                                              passes end at least 512 cycles apart and  timing outside the bench
+                                                              the back end takes 428 to 434 cycles
+                                                              beside a next pass, which leaves 66
+                                                              cycles without output bursts and at
+                                                              least 38 in every traffic tried at the
+                                                              slice's ports, but no proof bounds the
+                                                              back end's stalls from output reads and
+                                                              fetches (a bound of one stall a port
+                                                              cycle gives up to 76)
 H1.6   write_fire stuck at 1 moves axi_bresp while  low       interface: each response field changes    bench test=axi (the mutant fails it: bresp
        axi_bvalid is low after a write whose                  only in the cycle its valid rises and     changed without a new response)
        address is taken before its data, and after            holds between responses; the axi run

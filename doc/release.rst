@@ -27,8 +27,10 @@ tests, views, the build's bookkeeping and CI, as follows.
   random run's drain, which left blocks missing for some seeds other than
   the two that the bench runs, is mended. The interface specification
   states the response fields' hold and the pixel port's refusal during
-  BIST exactly. Each surviving mutant of release 1.0 is killed, argued
-  unobservable or listed open in the review table (H1.1 to H1.8).
+  BIST exactly. A second bench drives the slice's own ports (an extra
+  bench of the slice's configuration). Each surviving mutant of release
+  1.0 is killed, argued unobservable or listed open in the review table
+  (H1.1 to H1.8).
 - The fault inputs of the sign-off configurations live in
   tests/cases/faults.
 - make slice-abstract reads the routed slice without running a flow step,
@@ -51,12 +53,15 @@ The following stand open in 1.0.1, each with its row in the review table.
   BIST, and the core reset that follows BIST can drop it. The RTL does not
   change in this release, and the integration notes ask the SoC to stop
   the pixel stream before it requests BIST.
-- Three surviving mutants of the slice's draw are not settled: the
-  survivor memory's write enable stuck at 1 (H1.4), which only the slice's
-  own BIST port could show, and tail_to_back and back_started inverted
-  (H1.5), whose argument rests on measured slack. Three more of the
-  slice's and two of the top's are argued unobservable (H1.1 to H1.3,
-  H1.7, H1.8).
+- Two surviving mutants of the slice's control draw are not settled:
+  tail_to_back and back_started inverted (H1.5), whose argument rests on
+  measured slack of 38 cycles or more. The survivor memory's write enable
+  stuck at 1 (H1.4) is caught by the slice's extra bench, which the
+  sign-off command does not count at a release. Three more of the slice's
+  and two of the top's are argued unobservable (H1.1 to H1.3, H1.7,
+  H1.8).
+- The slice's own port protocol is not stated in the documents; the
+  slice's extra bench takes it from the RTL.
 - The winner compare's cost output has no load and is removed by
   synthesis.
 - The SRAMs have typical views alone, so figures through them are

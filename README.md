@@ -64,7 +64,7 @@ check and the run that measured it.
 | Memory BIST, whole netlist    | all 16 pass, stuck bit found | pass run 16 of 16; stuck bit read back on its macro alone; March C- 2,560 cycles | bist-netlist                   | r24 0c20676                         |
 | DRC and LVS                   | clean                        | clean at both levels                                                             | signoff drc, lvs               | r24 0c20676                         |
 | Coverage                      | 90% lines and branches       | 100% and 100% at both levels                                                     | signoff coverage               | r24 0c20676                         |
-| Mutants                       | 85% and 70%                  | slice 87% and 90%, top 97% and 95%                                               | signoff mutants                | CI c092f34                          |
+| Mutants                       | 85% and 70%                  | slice 90% and 90% (87% at a release, without its extra bench), top 97% and 95%   | signoff mutants                | CI a6a9e49                          |
 | Sign-off                      | SIGNOFF PASS both levels     | slice PASS, top PASS, both with the release bars; with LOCK PASS in r25          | signoff                        | r24 0c20676; r25 5cefdfc            |
 
 Every figure marked r24 comes from the release run (runs/r24_release.rst):
@@ -148,13 +148,17 @@ following weaknesses stand):
   and can be dropped by the core reset that follows BIST; the RTL is not
   changed in this release and no bench test shows it, since the bench
   would then fail at both levels
-- surviving mutants: the slice's draw keeps six survivors (86.7% and
+- surviving mutants: the slice's draw keeps five survivors (90.0% and
   90.0%) and the top's two (96.7% and 95.0%). Three of the slice's and
   both of the top's are argued unobservable in the review table (H1.1 to
-  H1.3, H1.7, H1.8); the survivor memory's write enable stuck at 1 (H1.4)
-  shows only at the slice's own BIST port, which the shared bench cannot
-  drive, and the pass control's tail_to_back and back_started (H1.5) rest
-  on measured slack of 47 cycles or more, not on a proof
+  H1.3, H1.7, H1.8). The pass control's tail_to_back and back_started
+  (H1.5) rest on measured slack of 38 cycles or more, not on a proof. The
+  survivor memory's write enable stuck at 1 (H1.4) is caught only by the
+  slice's extra bench (tb/rfc_slice_tb.sv), which the sign-off command
+  does not count at a release, so a release run gives the slice 86.7%
+- the slice's own port protocol (credit pulse, request to data in 4
+  cycles, BIST bus timing) is not stated in the documents; the slice's
+  extra bench takes it from the RTL
 - the winner compare's cost output (winner_cost, dec_cost) has no load
   and is removed by synthesis
 - the random run checks seeds 1 and 2 only; seeds 3 to 200 were run once
