@@ -109,8 +109,8 @@ Closed:
   last commit that changed rtl/
 - testbench with a latency check of 958 cycles on every slice, moving AXI
   payloads with the valids low, pixels offered through BIST, and pass
-  hand-overs under back-pressure at each phase; coverage 100% at both
-  levels
+  hand-overs under back-pressure at each phase, and a second bench on the
+  slice's own ports; coverage 100% at both levels
 - both levels signed off: release 1.0 (run r24, SIGNOFF PASS at both
   levels with the release bars from a fresh clone); run r25 repeated it
   on the same layouts with LOCK PASS
@@ -228,7 +228,7 @@ OpenROAD, Verilator, Icarus Verilog, Python 3 with pytest, and KLayout.
 | Folder         | Contents                                                 |
 |----------------|----------------------------------------------------------|
 | rtl/           | SystemVerilog RTL, one module per file                   |
-| tb/            | top-level testbench and SRAM simulation models           |
+| tb/            | testbenches of the top and the slice, SRAM models        |
 | model/         | Python reference model and test content generator       |
 | tests/cases/   | test content, expected codes, fault inputs (faults/)     |
 | constraints/   | SDC by level and mode                                    |
