@@ -236,10 +236,11 @@ H2     The fault inputs that the project writes     low       moved to tests/cas
        stood in tests/faults, outside tests/cases             sign-off configurations updated           (slice 6, top 5 faults caught)
        where the requirements keep the project's
        own test inputs
-H3     CI took 35 minutes at 6 threads in r24's     low       the function checks of both levels run    CI of commit c092f34 on a fresh clone: 10
-       record against an aim of 20, with every                beside the flow lane (slice placement,    of 10 steps in 909 s at the defaults (flow
-       step run one after the other                           early checks, floorplan check, views,     8 threads, function checks 6 each)
-                                                              top synthesis), each in its own log
+H3     CI took 35 minutes at 6 threads in r24's     low       the function checks of both levels run    CI on fresh clones at the defaults (flow 8
+       record against an aim of 20, with every                beside the flow lane (slice placement,    threads, function checks 6 each): c092f34
+       step run one after the other                           early checks, floorplan check, views,     10 of 10 steps in 909 s, the tree of
+                                                              top synthesis), each in its own log       a6a9e49 with the slice's extra bench in
+                                                                                                        955 s
 H4     The top's timing views held one late         high      each corner written in a hold and a       make view-arcs at SS, FF and TT on the top
        clock-to-output arc per output edge,                   setup session as the slice's views are,   (every arc and input constraint within 0.0
        written at sharp input edges: the fast view            every clock-to-output table anchored at   ps); fault top_view_one_session, which

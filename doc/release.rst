@@ -42,9 +42,9 @@ tests, views, the build's bookkeeping and CI, as follows.
   helper that the constraints use. Run r25 rebuilt the ECO's databases
   with it, the same files as release 1.0's.
 - CI runs the function checks of both levels beside the flow lane (909 s
-  on a fresh clone of c092f34), and make signoff runs the slice's sign-off
-  beside the top's layout and the hand-off beside the own checks (run
-  r25).
+  on a fresh clone of c092f34, 955 s with the slice's extra bench), and
+  make signoff runs the slice's sign-off beside the top's layout and the
+  hand-off beside the own checks (run r25).
 
 The following stand open in 1.0.1, each with its row in the review table.
 

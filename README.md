@@ -188,9 +188,9 @@ the slice through global placement, writes its views, runs `signoff run
 scan targets. The function checks of the two levels run beside the flow
 steps, each in its own log, and the test prints every step's log and
 verdict at the end, then `ci: N passed, N failed` as its last line. On a
-fresh clone of c092f34 with an empty HOME it took 909 s on this machine
-at the default thread counts (flow 8, function checks 6 each; CI_THREADS
-and CI_FUNCTION_THREADS set them).
+fresh clone of the tree of a6a9e49 with an empty HOME it took 955 s on
+this machine at the default thread counts (flow 8, function checks 6
+each; CI_THREADS and CI_FUNCTION_THREADS set them).
 
 Other targets are listed in the following table.
 
