@@ -66,7 +66,6 @@ CHECK_JOBS    ?= 6
 signoff:
 	$(MAKE) slice-final FLOW_CORES=$(SLICE_CORES)
 	$(MAKE) slice-abstract FLOW_CORES=$(SLICE_CORES)
-	rm -f build/signoff/*.failed
 	$(MAKE) signoff-level-rfc_slice & slice=$$!; \
 	$(MAKE) signoff-top-layout; layout=$$?; \
 	wait $$slice; \
@@ -89,6 +88,7 @@ signoff-top-layout:
 # failed whole run is marked, and make signoff goes on to the other level.
 signoff-level-%:
 	mkdir -p build/signoff
+	rm -f build/signoff/$*.failed
 	-$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_CORES) --only parasitics,power --out build/signoff/$*.views
 	-$(MAKE) signoff-views LEVEL=$* SIGNOFF_RUN=build/signoff/$*.views
 	$(if $(filter manacor_rfc,$*),$(MAKE) top-timing-views || touch build/signoff/$*.failed)

@@ -77,9 +77,9 @@ global_route -start_incremental
 # the mean at the slow corner gets delay cells on its own clock pin, one at
 # a time, until it is within ECO_PORT_TARGET ps of the mean (at most
 # ECO_PORT_CELLS cells). The mean is the sign-off helper's, the same figure
-# that the SDC's port budgets count from. Port registers are read in the functional mode:
-# those that a data input reaches, and those that reach an output. A late
-# register is only reported.
+# that the SDC's port budgets count from. Port registers are read in the
+# functional mode: those that a data input reaches, and those that reach an
+# output. A late register is only reported.
 set touched_nets {}
 proc eco_port_registers {} {
   set_case_analysis 0 [get_ports scan_en]
