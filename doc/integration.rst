@@ -321,11 +321,12 @@ integration.
   the late one; the other arrival lies up to 191.9 ps away (section 2.1).
   The SoC should time paths that need both with the top's netlist and
   parasitics.
-- The slice's own port protocol (in_credit as a one-cycle pulse, the
-  first word 4 cycles after out_req, the BIST bus's answer about 3 cycles
-  after an access) is given by the RTL and the slice's extra bench
-  (tb/rfc_slice_tb.sv) alone; the slice is meant to be used inside the
-  top, whose ports this document specifies.
+- The slice's own port protocol is stated in the specification (section
+  3.6, Slice ports) and checked by the slice's extra bench
+  (tb/rfc_slice_tb.sv), except the outputs during rst_n, a change of
+  cfg_cand_enable between passes and the length of out_avail's pause
+  after a request; the slice is meant to be used inside the top, whose
+  ports this document specifies.
 - A block that starts on the second or third clk edge after the BIST
   request's tck edge is not seen by the idle check that starts BIST: it
   waits in its slice during the run and leaves about 520 ns after the TAP

@@ -240,6 +240,83 @@ writes one word every cycle and no later step waits for the port. The
 testbench's frames run sends eight such blocks of different content, one to
 each slice, and checks the figure on every one.
 
+3.6 Slice ports
+---------------
+
+The slice (rfc_slice) is used inside the top alone, and its ports keep the
+following protocol, which the top's units follow and the slice's own bench
+(tb/rfc_slice_tb.sv) drives and checks. Every port is timed on clk. Cycle
+k is the clock period that ends at a rising edge of clk, and a signal is 1
+in cycle k when it is 1 at that edge.
+
+=======================  =====================================================
+Ports                    Rule
+=======================  =====================================================
+rst_n                    synchronous, active low. in_credit, out_valid,
+                         out_last, out_data and out_avail are 0, and stat_idle
+                         is 1, from the first rising edge at which rst_n is 0;
+                         they are formed from reset registers alone, so no
+                         gate on rst_n lies on an output path
+in_credit                1 for one cycle when the staging buffer is empty, a
+                         slot is free and no credit is outstanding; the next
+                         credit comes after the eighth beat of the block that
+                         took this one, once the staging buffer has passed
+                         that block's last word on towards the row buffer
+in_valid, in_data,       one block of eight beats follows each credit, one
+in_last                  beat in each cycle in which in_valid is 1, with any
+                         number of idle cycles before and between beats.
+                         in_data and in_last are read in those cycles alone,
+                         and in_last only with the eighth beat, where it marks
+                         the last block of a frame. A beat sent without an
+                         outstanding credit breaks the protocol and is not
+                         detected
+out_avail                1 while a completed block waits and no request was
+                         made in the last 23 cycles
+out_req                  1 for one cycle, only in a cycle in which out_avail
+                         is 1, so requests are at least 24 cycles apart
+out_valid, out_data,     the oldest completed block (blocks leave in the order
+out_last                 in which they came in) answers a request in cycle k
+                         with out_valid 1 in cycles k+4 to k+11 and code words
+                         0 to 7 on out_data, word 0 holding code bits 63 to 0;
+                         out_last is 1 with word 7 if the block's in_last was
+                         1. out_data and out_last are 0 whenever out_valid is
+                         0
+stat_idle                1 when no beat is staged and no slot holds a block (a
+                         slot reserved by an unused credit holds none); it is
+                         registered, so it follows the last change by a cycle
+cfg_cand_enable          read when the first sample of a forward pass enters
+                         the trellis; bit 0 counts as 1. A change takes effect
+                         at the next pass
+bist_mode, bist_valid,   registered at the slice's inputs. While the
+bist_write, bist_addr,   registered bist_mode is 1 both memories belong to the
+bist_data, bist_clear    bus and every functional access is blocked, so the
+                         top stops traffic before it and resets the core after
+                         it. bist_valid 1 in cycle k makes one access to word
+                         bist_addr of both memories: with bist_write 1 it
+                         writes bist_data into every bit of the word, with
+                         bist_write 0 it compares every bit with bist_data.
+                         Without bist_mode the bus is ignored
+bist_fail                bit 0 for the row buffer, bit 1 for the survivor
+                         memory: set from cycle k+3 by a mismatching read in
+                         cycle k and held until bist_clear. bist_clear 1 in
+                         cycle k clears both from cycle k+2, with or without
+                         bist_mode; rst_n clears them too
+scan_en, scan_in,        scan_en 1 shifts the 16 chains one bit a cycle from
+scan_out, test_mode      scan_in to scan_out and holds every clock gate open.
+                         test_mode drives nothing inside the slice
+=======================  =====================================================
+
+In the top the merger requests a slice at most once every 64 cycles and the
+distributor sends beats only against credits, so the top keeps this
+protocol with room to spare. The slice's bench checks the credit rule, the
+answer to a request (its latency, eight words in a row, out_last, zero data
+between bursts and the order of the blocks), stat_idle while blocks are
+held, the fail bits four cycles after an access and across a clear, and a
+BIST bus driven at random without bist_mode. It does not check the outputs
+during rst_n, a change of cfg_cand_enable between passes or the length of
+the pause of out_avail after a request. The scan ports are covered by the
+sign-off command's scan checks and the own scan shift check.
+
 4. Clocks, resets and modes
 ===========================
 
