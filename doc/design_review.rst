@@ -201,18 +201,26 @@ H1.4   The survivor memory's write enable stuck at  low       no RTL fault: the 
                                                               sequencer never issues such a read and
                                                               the shared bench cannot drive the
                                                               slice's BIST port
-H1.5   tail_to_back and back_started inverted in    low       open: both change the ports only if a     bench test=hold and test=random; slice
-       the pass control survive the slice's                   pass's back end still runs when the next  extra bench rfc_slice_tb test=stretch and
-       control draw (survivors 98 and 101)                    pass ends or completes its survivors;     test=burst; about 30,000 rounds of request
-                                                              passes end at least 512 cycles apart and  timing outside the bench
-                                                              the back end takes 428 to 434 cycles
-                                                              beside a next pass, which leaves 66
-                                                              cycles without output bursts and at
-                                                              least 38 in every traffic tried at the
-                                                              slice's ports, but no proof bounds the
-                                                              back end's stalls from output reads and
-                                                              fetches (a bound of one stall a port
-                                                              cycle gives up to 76)
+H1.5   tail_to_back and back_started inverted in    low       open: both change the ports only if a     slice extra bench rfc_slice_tb: every run
+       the pass control survive the slice's                   pass's back end still runs when the next  checks the hand-over from inside the pass
+       control draw (survivors 98 and 101)                    pass ends or completes its survivor       control and reports its smallest margin;
+                                                              words, which it does 6 to 9 cycles after  test=handover replays the worst bursts
+                                                              its end, before its own back end starts.  found (31 and 34 cycles), test=stretch
+                                                              Beside a next pass the back end starts 8  gives 38; fault back_end_slow (re-encode
+                                                              to 11 cycles after its pass ends and      at half speed) makes it fail; a directed
+                                                              takes 169 cycles of traceback (on the     search outside the bench of about 160,000
+                                                              survivor port alone), 256 of re-encode    rounds of request cycles (passes of 4+4,
+                                                              and 8 to 9 of packing, 66 cycles before   4+3, 3+4, 3+3 and 4+2)
+                                                              the next pass ends, less the re-encode's
+                                                              stalls on the row-buffer port, to which
+                                                              output bursts add; at most 12 less the
+                                                              two passes' blocks can be read
+                                                              meanwhile. No proof bounds those stalls:
+                                                              a bounded proof of the back end against
+                                                              any such traffic did not finish, so it
+                                                              does not count. The smallest margin
+                                                              found is 31 cycles (a pass of four
+                                                              followed by one of three, five bursts)
 H1.6   write_fire stuck at 1 moves axi_bresp while  low       interface: each response field changes    bench test=axi (the mutant fails it: bresp
        axi_bvalid is low after a write whose                  only in the cycle its valid rises and     changed without a new response)
        address is taken before its data, and after            holds between responses; the axi run

@@ -109,6 +109,13 @@ patch   = "tests/cases/faults/slice_valid_unreset.patch"
 command = "make reset-sim-slice"
 says    = "reset: FAIL out_valid"
 
+# The slice's extra bench checks the pass hand-over from inside the pass
+# control; a re-encode that advances on every other cycle must fail it.
+[[fault]]
+patch   = "tests/cases/faults/back_end_slow.patch"
+command = "python3 scripts/slice_bench.py --test handover"
+says    = "a pass ended while the back end of the pass before it still ran"
+
 # Own physical checks. Each build overwrites a built file of the copy with
 # a bad input, and the check on it must fail.
 [[fault]]
@@ -141,10 +148,13 @@ needs   = ["build/flow/results/asap7/rfc_slice/base/6_final.odb"]
 # test port with its own data (a read that expects the wrong value, a clear
 # and the same read again), the beat bus at the credit limit, out_req held
 # off until every slot is full and then bursts at the 24-cycle request
-# limit, and passes of four back to back with the bursts placed over the
-# back end of the first (the stretch run). An extra bench counts for the
-# coverage and mutant checks, but not at a release.
+# limit, passes of four back to back with the bursts placed over the back
+# end of the first (the stretch run), and the worst bursts that a directed
+# search found (the handover run). Every run checks the pass hand-over from
+# inside the pass control. An extra bench counts for the coverage and mutant
+# checks, but not at a release.
 [[extra_bench]]
 top      = "rfc_slice_tb"
 files    = ["tb/models/fakeram_256x64.sv", "tb/models/fakeram7_256x32.sv", "tb/rfc_slice_tb.sv"]
-plusargs = ["+test=bist", "+test=burst +seed=1", "+test=burst +seed=2 +first_only=1", "+test=stretch +seed=4"]
+plusargs = ["+test=bist", "+test=burst +seed=1", "+test=burst +seed=2 +first_only=1", "+test=stretch +seed=4",
+            "+test=handover"]
