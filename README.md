@@ -213,6 +213,7 @@ Other targets are listed in the following table.
 | `make reset-sim`    | four-state reset simulation of both levels            |
 | `make own-checks`   | flat timing, skew, both levels' views, scan_in exception, SLVT, IR, congestion, floorplan |
 | `make congestion-picture` | copy the congestion check's picture into runs/pictures |
+| `python3 scripts/slice_bench.py --test NAME` | one run of the slice's extra bench on the RTL, outside the sign-off command (its fault back_end_slow uses it) |
 | `make overflow-map` | map of the top's global-route overflow report         |
 | `make signoff RUN=rNN` | every level to GDS, sign-off, hand-off and the own checks (without -j) |
 
