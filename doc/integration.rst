@@ -18,9 +18,10 @@ north edge. The south edge carries no pin and holds the keep-out for the
 SoC's process monitor and thermal sensor.
 
 Both levels are signed off by the sign-off command with its release bars
-(release 1.0, run r24). The views below come from run r24, which built both
-levels from an empty build/ with one make signoff; its layouts are those of
-runs r12 (slice) and r23 (top), rebuilt file for file. The known weaknesses
+(release 1.0.1, run r26). The views below come from run r26, which built
+both levels from an empty build/ with one make signoff; its layouts are
+release 1.0's (run r24), which are runs r12 (slice) and r23 (top),
+rebuilt file for file. The known weaknesses
 that concern integration are listed in section 9.
 
 2. Hand-off views
@@ -72,7 +73,7 @@ or TT and setup at FF, read through the top's views, are optimistic by up
 to that much. The top's views take setup at a 160 ps
 input edge, which each data input carries as its limit, and hold at a
 sharp edge. make view-arcs holds every arc and input constraint of both
-levels' views to the routed level within 3 ps (0.0 ps in run r25). The
+levels' views to the routed level within 3 ps (0.0 ps in run r26). The
 three parasitic files of a level are one extraction, because ASAP7 has one
 RC rule set, and are named by corner so that every corner has its own file.
 
@@ -120,7 +121,7 @@ the hand-off is built again with the following command.
 
 .. code-block:: text
 
-   make handoff RUN=r24
+   make handoff RUN=r26
 
 The manifest is a tab-separated file with one line a view, giving the path,
 kind, level, corner or mode, run, size, SHA-256 and source. Its first lines
@@ -280,26 +281,27 @@ by which the top is timed.
 =====================================  =============================  =====  ==================  ==========================
 Figure                                 Value                          Run    Source              Basis
 =====================================  =============================  =====  ==================  ==========================
-Slice setup slack, SS, every mode      +23.9 ps                       r24    sign-off            estimate, typical SRAM
-Slice hold slack, FF, every mode       +9.1 ps                        r24    sign-off            estimate, typical SRAM
-Top setup slack, SS, every mode        +3.9 ps                        r24    sign-off            estimate, slice abstract
-Top hold slack, FF, every mode         +9.9 ps                        r24    sign-off            estimate, slice abstract
-Top clock insertion, clk, SS/TT/FF     533.3 / 398.9 / 321.5 ps       r24    hand-off latency    top registers only
-Top clock insertion, aclk, SS/TT/FF    526.9 / 380.9 / 294.9 ps       r24    hand-off latency    top registers only
-Top clock insertion, tck, SS/TT/FF     61.1 / 45.9 / 37.1 ps          r24    hand-off latency    top registers only
-Slice clock insertion, SS/TT/FF        229.5 / 169.6 / 135.4 ps       r24    slice views         slice registers
-Port register skew, top                26.9 ps, within 44.4 ps        r24    sign-off            measured
-Power, top with eight slices           195.6 mW                       r24    sign-off            estimate, typical SRAM
-Power, one slice                       23.3 mW                        r24    sign-off            estimate, typical SRAM
-IR drop at 1 x, slice (sign-off)       0.21% (1.45 mV)                r24    sign-off            func workload
-IR drop at 1 x, top (sign-off)         1.94% (13.6 mV), worse rail    r24    sign-off            func workload
-IR drop at 1.25 x, slice, VDD          0.27% (1.87 mV), BIST          r24    ir-drop own check   estimate, SRAM power
-IR drop at 1.25 x, top, VDD            2.67% (18.72 mV), BIST         r24    ir-drop own check   estimate, SRAM power
-IR drop at 1.25 x, levels added        2.94% VDD, 2.92% VSS of 3.0%   r24    ir-drop own check   estimate, SRAM power
+Slice setup slack, SS, every mode      +23.9 ps                       r26    sign-off            estimate, typical SRAM
+Slice hold slack, FF, every mode       +9.1 ps                        r26    sign-off            estimate, typical SRAM
+Top setup slack, SS, every mode        +3.9 ps                        r26    sign-off            estimate, slice abstract
+Top hold slack, FF, every mode         +9.9 ps                        r26    sign-off            estimate, slice abstract
+Top clock insertion, clk, SS/TT/FF     533.3 / 398.9 / 321.5 ps       r26    hand-off latency    top registers only
+Top clock insertion, aclk, SS/TT/FF    526.9 / 380.9 / 294.9 ps       r26    hand-off latency    top registers only
+Top clock insertion, tck, SS/TT/FF     61.1 / 45.9 / 37.1 ps          r26    hand-off latency    top registers only
+Slice clock insertion, SS/TT/FF        229.5 / 169.6 / 135.4 ps       r26    slice views         slice registers
+Port register skew, top                26.9 ps, within 44.4 ps        r26    sign-off            measured
+Power, top with eight slices           195.6 mW                       r26    sign-off            estimate, typical SRAM
+Power, one slice                       23.3 mW                        r26    sign-off            estimate, typical SRAM
+IR drop at 1 x, slice (sign-off)       0.21% (1.45 mV)                r26    sign-off            func workload
+IR drop at 1 x, top (sign-off)         1.94% (13.6 mV), worse rail    r26    sign-off            func workload
+IR drop at 1.25 x, slice, VDD          0.27% (1.87 mV), BIST          r26    ir-drop own check   estimate, SRAM power
+IR drop at 1.25 x, top, VDD            2.67% (18.72 mV), BIST         r26    ir-drop own check   estimate, SRAM power
+IR drop at 1.25 x, levels added        2.94% VDD, 2.92% VSS of 3.0%   r26    ir-drop own check   estimate, SRAM power
 =====================================  =============================  =====  ==================  ==========================
 
-Run r24 rebuilt the layouts of runs r12 (slice) and r23 (top) file for
-file, and its hand-off folder gives the insertion figures. They are the
+Run r26 rebuilt the layouts of runs r12 (slice) and r23 (top) file for
+file, as r24 did with the same figures, and its hand-off folder gives the
+insertion figures. They are the
 mean of the early and late arrival at the level's own registers, with the constraints' 5% derates, and the top's
 leave out the registers inside the slices. The own IR check takes the
 specification's SRAM access powers (2.5 mW per 256x64, 1.5 mW per 256x32)
@@ -311,9 +313,9 @@ same databases.
 9. Known weaknesses
 ===================
 
-signoff/pending is empty at both levels, and release 1.0 (run r24) gives
-SIGNOFF PASS at both with the release bars, as does run r25 on the same
-layouts with the views of release 1.0.1. The following weaknesses concern
+signoff/pending is empty at both levels, and release 1.0.1 (run r26)
+gives SIGNOFF PASS at both with the release bars and LOCK PASS, as
+release 1.0 (run r24) did on the same layouts. The following weaknesses concern
 integration.
 
 - A timing view has one clock-to-output arc for each output edge, so the

@@ -6,8 +6,39 @@
 Manacor-RFC releases
 ====================
 
-1. Release 1.0.1, in preparation
-================================
+1. Release 1.0.1
+================
+
+1.1 The release
+---------------
+
+Release 1.0.1 is commit 1ab8369 of this repository. Run r26 built it with
+one ``make signoff RUN=r26 SIGNOFF_FLAGS=--release`` in a fresh clone of
+that commit placed beside the locked specification, with build/ empty,
+on this machine (15 cores, 47 GB), in 215 minutes. Both levels gave
+SIGNOFF PASS with the release bars and the lock check comparing the
+locked limits (LOCK PASS), every own check passed, the target exited
+with 0 and the clone's tree was clean after it. Every database is the
+same file as release 1.0's (SHA-256), and the GDS files are release 1.0's
+with fixed header dates. The run is recorded in runs/r26_release.rst.
+
+.. code-block:: text
+
+   SIGNOFF PASS rfc_slice: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   SIGNOFF PASS manacor_rfc: 31 passed; not applicable: frozen, antenna, rebuilt
+
+Its figures are release 1.0's (section 2.3), with the top's control
+mutants at 95.0% (survivor 108 is caught by the axi run). The commits
+after 1ab8369 change the documents and records, the slice's extra bench,
+which a release does not count, and the slice's configuration entries
+that go with it: every run of the extra bench checks the pass hand-over
+from inside the pass control, its handover run replays the worst output
+bursts found, and the fault back_end_slow (run by scripts/slice_bench.py)
+shows the check failing (review table, H1.5). CI ran them; the fault runs
+in the next release run.
+
+1.2 What changed since 1.0
+--------------------------
 
 Release 1.0.1 keeps the layouts of release 1.0: the RTL, the constraints
 and the flow steps that build the databases are unchanged. It changes
@@ -39,14 +70,18 @@ tests, views, the build's bookkeeping and CI, as follows.
 - make signoff leaves the tree clean: the congestion picture is written
   into build/, and make congestion-picture copies a recorded run's.
 - The post-route ECO takes its mean clock arrival from the sign-off
-  helper that the constraints use. Run r25 rebuilt the ECO's databases
-  with it, the same files as release 1.0's.
+  helper that the constraints use. Runs r25 and r26 rebuilt the ECO's
+  databases with it, the same files as release 1.0's.
 - CI runs the function checks of both levels beside the flow lane (909 s
   on a fresh clone of c092f34, 955 s with the slice's extra bench), and
   make signoff runs the slice's sign-off beside the top's layout and the
-  hand-off beside the own checks (run r25).
+  hand-off beside the own checks (run r26: 215 minutes against 306 for
+  release 1.0).
 
-The following stand open in 1.0.1, each with its row in the review table.
+1.3 What stands open in 1.0.1
+------------------------------
+
+The following stand open, each with its row in the review table.
 
 - The BIST start race (H8): a block that starts on the second or third
   clk edge after the BIST request is missed by the idle check that starts
@@ -54,22 +89,41 @@ The following stand open in 1.0.1, each with its row in the review table.
   change in this release, and the integration notes ask the SoC to stop
   the pixel stream before it requests BIST.
 - Two surviving mutants of the slice's control draw are not settled:
-  tail_to_back and back_started inverted (H1.5), whose argument rests on
-  measured slack of 38 cycles or more. The survivor memory's write enable
+  tail_to_back and back_started inverted (H1.5). They change no port
+  while the back end of a pass ends before the next pass ends; the
+  smallest margin found is 31 cycles, by a directed search over the
+  output requests, and the slice's extra bench checks the hand-over in
+  every run, but no proof bounds the back end's stalls. The survivor memory's write enable
   stuck at 1 (H1.4) is caught by the slice's extra bench, which the
   sign-off command does not count at a release. Three more of the slice's
   and two of the top's are argued unobservable (H1.1 to H1.3, H1.7,
   H1.8).
-- The slice's own port protocol is not stated in the documents; the
-  slice's extra bench takes it from the RTL.
+- The slice's own port protocol was not stated in the documents at
+  1ab8369; the specification states it since (section 3.6), and the
+  slice's extra bench checks all of it but the outputs during rst_n, a
+  change of cfg_cand_enable between passes and the length of out_avail's
+  pause.
+- The random run checks seeds 1 and 2 only, and the two benches repeat
+  their vector, clock and watchdog code.
 - The winner compare's cost output has no load and is removed by
   synthesis.
 - The SRAMs have typical views alone, so figures through them are
   estimates.
 
-The release run of 1.0.1, one ``make signoff SIGNOFF_FLAGS=--release``
-from a fresh clone beside the locked limits, has not been made yet. Until
-it is, the figures of release 1.0 below stand for the unchanged layouts.
+1.4 How to rebuild 1.0.1
+------------------------
+
+As release 1.0 (section 2.5), at commit 1ab8369 and with RUN=r26:
+
+.. code-block:: sh
+
+   git clone <repository> manacor && cd manacor
+   git checkout 1ab8369
+   mkdir -p /var/cache/manacor-build && ln -s /var/cache/manacor-build build
+   make signoff RUN=r26 SIGNOFF_FLAGS=--release
+
+Call it without -j. For the lock check to compare, the clone must lie
+beside the locked specification; elsewhere the check is not applicable.
 
 2. Release 1.0
 ==============
@@ -83,7 +137,8 @@ of that commit, with build/ empty, on this machine (15 cores, 47 GB). The
 target took both levels to GDS, ran the sign-off command with its release
 bars at each level, built the hand-off views and ran every own check.
 The commits after 0c20676 up to 2e21ab6 change only the records and the
-documents that give its figures; the later ones belong to release 1.0.1. The run is recorded in runs/r24_release.rst.
+documents that give its figures; the later ones belong to release 1.0.1.
+The run is recorded in runs/r24_release.rst.
 
 2.2 What 1.0 holds
 ------------------

@@ -43,7 +43,10 @@ of both levels from a fresh clone with build/ empty, with the release
 bars, which rebuilt the layouts of r12 and r23 file for file; it is
 recorded in r24_release. r25 ran make signoff's new order (the slice's
 sign-off beside the top's ECO, the own checks side by side) on a copy of
-r24's build, from the ECO on, and is recorded in r25_signoff_order.
+r24's build, from the ECO on, and is recorded in r25_signoff_order. r26
+is release 1.0.1: one make signoff from a fresh clone of 1ab8369 beside
+the locked specification with build/ empty, which rebuilt r24's databases
+file for file; it is recorded in r26_release.
 
 =====  ===========  ==========  ========  ========  ========  ========  =====  ==========  ========
 Run    Level        Stage       WNS       TNS       Hold      Overflow  DRC    Area (um2)  Commit
@@ -75,4 +78,6 @@ r24    rfc_slice    routed      +23.9     0         +9.1      --        0      4
 r24    manacor_rfc  ECO         +3.9      0         +9.9      --        0      2,402       0c20676
 r25    rfc_slice    routed      +23.9     0         +9.1      --        0      4,416       3b53a50
 r25    manacor_rfc  ECO         +3.9      0         +9.9      --        0      2,402       5cefdfc
+r26    rfc_slice    routed      +23.9     0         +9.1      --        0      4,416       1ab8369
+r26    manacor_rfc  ECO         +3.9      0         +9.9      --        0      2,402       1ab8369
 =====  ===========  ==========  ========  ========  ========  ========  =====  ==========  ========

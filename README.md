@@ -13,87 +13,87 @@ quantizer steps. The top (`manacor_rfc`) holds the input distributor, the
 output merger, the AXI4-Lite registers, the IEEE 1149.1 TAP and the memory
 BIST sequencer.
 
-![Routed top at release 1.0: eight slices, the distributor in the west strip, the merger in the east strip](runs/pictures/manacor_rfc_routed.png)
+![Routed top at releases 1.0 and 1.0.1: eight slices, the distributor in the west strip, the merger in the east strip](runs/pictures/manacor_rfc_routed.png)
 
-The picture shows the routed top at release 1.0 (run r24, whose top is
-run r23's layout rebuilt file for file), with the eight slices in two
+The picture shows the routed top of releases 1.0 and 1.0.1 (runs r24 and
+r26, whose top is run r23's layout rebuilt file for file), with the eight slices in two
 rows facing the centre channel, the distributor in the west strip, the
 merger in the east strip and the keep-out on the south edge. The routed
 slice is in runs/pictures/rfc_slice_routed.png.
 
 ## Targets and results
 
-Release 1.0 is commit 0c20676 (doc/release.rst). One `make signoff` from
-a fresh clone of it with build/ empty (run r24) took both levels to GDS
-and gave SIGNOFF PASS at rfc_slice and at manacor_rfc with the release
-bars (`--release`), with signoff/pending empty, then built the hand-off
-views and ran every own check, which all passed. Its layouts are those of
-runs r12 (slice) and r23 (top), rebuilt file for file. Release 1.0.1 keeps
-these layouts and changes tests, views, bookkeeping and CI; its release
-run has not been made yet (section Releases). Run r25 signed both layouts
-off again with the release bars and the lock check, with the ECO rebuilt
-and the top's new timing views, and gave r24's figures. The following
+Release 1.0.1 is commit 1ab8369 (doc/release.rst). One `make signoff`
+from a fresh clone of it beside the locked specification, with build/
+empty (run r26), took both levels to GDS and gave SIGNOFF PASS at
+rfc_slice and at manacor_rfc with the release bars (`--release`) and the
+lock check comparing the locked limits (LOCK PASS), with signoff/pending
+empty, then built the hand-off views and ran every own check, which all
+passed; the clone's tree was clean after it. Its layouts are those of
+release 1.0 (commit 0c20676, run r24), which are runs r12 (slice) and r23
+(top): every database of r26 is the same file as r24's. The following
 table gives each target of the requirements against its figure, with the
 check and the run that measured it.
 
 | Target                        | Limit                        | Measured                                                                         | Source                         | Run, commit                         |
 |-------------------------------|------------------------------|----------------------------------------------------------------------------------|--------------------------------|-------------------------------------|
-| Core clock at SS              | 888.8 ps, slack >= 0         | slice +23.9 ps every mode; top +3.9 ps every mode                                | signoff                        | r24 0c20676                         |
-| Hold at FF                    | >= 0                         | slice +9.1 ps, top +9.9 ps, every mode                                           | signoff                        | r24 0c20676                         |
-| Throughput                    | <= 16 cycles a block         | 16.0 cycles a block (bench workload)                                             | bench                          | r24 0c20676                         |
-| Latency, idle design          | fixed                        | 958 clk cycles, checked on every slice                                           | bench test=frames              | r24 0c20676                         |
-| Cells, slice                  | about 25,000                 | 27,327 synthesized, 29,554 placed with tree and repair                           | signoff size                   | r24 0c20676                         |
-| Cells, top                    | about 12,000                 | 11,507 synthesized, 17,441 placed, slices aside                                  | signoff size                   | r24 0c20676                         |
+| Core clock at SS              | 888.8 ps, slack >= 0         | slice +23.9 ps every mode; top +3.9 ps every mode                                | signoff                        | r26 1ab8369                         |
+| Hold at FF                    | >= 0                         | slice +9.1 ps, top +9.9 ps, every mode                                           | signoff                        | r26 1ab8369                         |
+| Throughput                    | <= 16 cycles a block         | 16.0 cycles a block (bench workload)                                             | bench                          | r26 1ab8369                         |
+| Latency, idle design          | fixed                        | 958 clk cycles, checked on every slice                                           | bench test=frames              | r26 1ab8369                         |
+| Cells, slice                  | about 25,000                 | 27,327 synthesized, 29,554 placed with tree and repair                           | signoff size                   | r26 1ab8369                         |
+| Cells, top                    | about 12,000                 | 11,507 synthesized, 17,441 placed, slices aside                                  | signoff size                   | r26 1ab8369                         |
 | NUM_CANDIDATES                | 2 to 4, nearest size         | 2                                                                                | r01                            | r01 4492d14                         |
-| SLVT share                    | <= 25% of cells              | slice 20.8%, top 18.7%                                                           | slvt-share                     | r24 0c20676                         |
-| Slice utilization             | 54%                          | 55.1% final (r24); 51.6% placed (make test's placed slice)                       | floorplan check                | r24 0c20676; CI 9b82349             |
-| Channels between slices       | <= 12 um                     | widest 11.98 um between slices, centre channel 11.88 um                          | floorplan check                | r24 0c20676                         |
-| Outline                       | 2:1, freeze outline          | 525.96 x 262.98 um (138,317 um2), slice 10,422 um2                               | floorplan check, signoff goals | r24 0c20676                         |
-| Scan chains                   | <= 400 flops, within 5%      | slice 16 x 354-355, top 128 x 372-373                                            | scan-sim                       | r24 0c20676                         |
-| Static IR drop (sign-off)     | slice 0.3%, top 2.1%         | slice 0.21%, top 1.94% on the worse rail (13.6 mV)                               | signoff ir                     | r24 0c20676                         |
-| Static IR at 1.25 x workload  | <= 3% a rail, levels added   | top+slice 2.94% VDD, 2.92% VSS (BIST, the worse workload)                        | ir-drop                        | r24 0c20676                         |
-| Port register skew            | 44.4 ps (5% of period)       | within the limit at both levels, every corner (slice 23.3 ps)                    | signoff clocks                 | r24 0c20676                         |
-| Clock slew at TT              | 60 ps                        | within the limit on every register clock pin at both levels                      | signoff clocks                 | r24 0c20676                         |
-| Cross-level clock skew        | 44.4 ps                      | slices within 10.0 ps of the top at SS and FF, SRAMs within 29.9 ps              | clock-skew                     | r24 0c20676                         |
-| Flat timing across the levels | slack >= 0                   | setup +2.9 ps at SS, hold +4.2 ps at FF, every mode                              | flat-timing                    | r24 0c20676                         |
-| Slice views against the slice | within 3 ps                  | every clock-to-output arc within 0.0 ps at SS, FF and TT                         | view-arcs                      | r24 0c20676                         |
-| Top views against the top     | within 3 ps                  | every clock-to-output arc and input constraint within 0.0 ps at SS, FF and TT    | view-arcs                      | r25 5cefdfc                         |
-| scan_in setup exception       | proved where it applies      | func, capture, bist: 128 ports reach 128 SI pins, SE held at 0; fails in shift   | scan-in-exception              | r24 0c20676                         |
-| Centre channel congestion     | no overflow                  | 0 overflow in the channel's global route                                         | congestion-map                 | r24 0c20676                         |
-| Reset, four-state             | no unknown control out       | pass at both levels                                                              | reset-sim                      | r24 0c20676                         |
-| Memory BIST, whole netlist    | all 16 pass, stuck bit found | pass run 16 of 16; stuck bit read back on its macro alone; March C- 2,560 cycles | bist-netlist                   | r24 0c20676                         |
-| DRC and LVS                   | clean                        | clean at both levels                                                             | signoff drc, lvs               | r24 0c20676                         |
-| Coverage                      | 90% lines and branches       | 100% and 100% at both levels                                                     | signoff coverage               | r24 0c20676                         |
-| Mutants                       | 85% and 70%                  | slice 90% and 90% (87% at a release, without its extra bench), top 97% and 95%   | signoff mutants                | CI a6a9e49                          |
-| Sign-off                      | SIGNOFF PASS both levels     | slice PASS, top PASS, both with the release bars; with LOCK PASS in r25          | signoff                        | r24 0c20676; r25 5cefdfc            |
+| SLVT share                    | <= 25% of cells              | slice 20.8%, top 18.7%                                                           | slvt-share                     | r26 1ab8369                         |
+| Slice utilization             | 54%                          | 55.1% final (r26); 51.6% placed (make test's placed slice)                       | floorplan check                | r26 1ab8369; CI 9b82349             |
+| Channels between slices       | <= 12 um                     | widest 11.98 um between slices, centre channel 11.88 um                          | floorplan check                | r26 1ab8369                         |
+| Outline                       | 2:1, freeze outline          | 525.96 x 262.98 um (138,317 um2), slice 10,422 um2                               | floorplan check, signoff goals | r26 1ab8369                         |
+| Scan chains                   | <= 400 flops, within 5%      | slice 16 x 354-355, top 128 x 372-373                                            | scan-sim                       | r26 1ab8369                         |
+| Static IR drop (sign-off)     | slice 0.3%, top 2.1%         | slice 0.21%, top 1.94% on the worse rail (13.6 mV)                               | signoff ir                     | r26 1ab8369                         |
+| Static IR at 1.25 x workload  | <= 3% a rail, levels added   | top+slice 2.94% VDD, 2.92% VSS (BIST, the worse workload)                        | ir-drop                        | r26 1ab8369                         |
+| Port register skew            | 44.4 ps (5% of period)       | within the limit at both levels, every corner (slice 23.3 ps)                    | signoff clocks                 | r26 1ab8369                         |
+| Clock slew at TT              | 60 ps                        | within the limit on every register clock pin at both levels                      | signoff clocks                 | r26 1ab8369                         |
+| Cross-level clock skew        | 44.4 ps                      | slices within 10.0 ps of the top at SS and FF, SRAMs within 29.9 ps              | clock-skew                     | r26 1ab8369                         |
+| Flat timing across the levels | slack >= 0                   | setup +2.9 ps at SS, hold +4.2 ps at FF, every mode                              | flat-timing                    | r26 1ab8369                         |
+| Slice views against the slice | within 3 ps                  | every clock-to-output arc within 0.0 ps at SS, FF and TT                         | view-arcs                      | r26 1ab8369                         |
+| Top views against the top     | within 3 ps                  | every clock-to-output arc and input constraint within 0.0 ps at SS, FF and TT    | view-arcs                      | r26 1ab8369                         |
+| scan_in setup exception       | proved where it applies      | func, capture, bist: 128 ports reach 128 SI pins, SE held at 0; fails in shift   | scan-in-exception              | r26 1ab8369                         |
+| Centre channel congestion     | no overflow                  | 0 overflow in the channel's global route                                         | congestion-map                 | r26 1ab8369                         |
+| Reset, four-state             | no unknown control out       | pass at both levels                                                              | reset-sim                      | r26 1ab8369                         |
+| Memory BIST, whole netlist    | all 16 pass, stuck bit found | pass run 16 of 16; stuck bit read back on its macro alone; March C- 2,560 cycles | bist-netlist                   | r26 1ab8369                         |
+| DRC and LVS                   | clean                        | clean at both levels                                                             | signoff drc, lvs               | r26 1ab8369                         |
+| Coverage                      | 90% lines and branches       | 100% and 100% at both levels                                                     | signoff coverage               | r26 1ab8369                         |
+| Mutants                       | 85% and 70%                  | slice 90% and 90% (87% at a release, without its extra bench), top 97% and 95%   | signoff mutants                | r26 1ab8369; CI 67eb6e2             |
+| Sign-off                      | SIGNOFF PASS both levels     | slice PASS, top PASS, both with the release bars and LOCK PASS                   | signoff                        | r26 1ab8369 (1.0: r24 0c20676)      |
 
-Every figure marked r24 comes from the release run (runs/r24_release.rst):
-the sign-off command's reports of both levels and the own checks named,
-on the same layouts; the latency of 958 cycles is from the top's bench
+Every figure marked r26 comes from the release run of 1.0.1
+(runs/r26_release.rst): the sign-off command's reports of both levels and
+the own checks named; the latency of 958 cycles is from the top's bench
 in that run (test=frames: 8 lone blocks, first output beat 958 cycles
-after the eighth input beat). Figures marked r25 come from
-runs/r25_signoff_order.rst, and those marked CI from .ci/run on a fresh
-clone of the commit named. NUM_CANDIDATES was chosen at the first
-synthesis (r01). The run records are listed in runs/runs.rst.
+after the eighth input beat). Release 1.0's run r24 gave the same figures
+on the same layouts (runs/r24_release.rst), but for the top's control
+mutants (90.0%). Figures marked CI come from .ci/run on a fresh clone of
+the commit named. NUM_CANDIDATES was chosen at the first synthesis (r01).
+The run records are listed in runs/runs.rst.
 
 ## Releases
 
-Release 1.0 is commit 0c20676. doc/release.rst lists what it holds, what
-stands open and how to rebuild it; runs/r24_release.rst records the run
-that built and signed it off:
+Release 1.0.1 is commit 1ab8369, on release 1.0's layouts.
+doc/release.rst lists what changed, what stands open and how to rebuild
+it; runs/r26_release.rst records the run that built and signed it off, in
+a fresh clone placed beside the locked specification:
 
+    git checkout 1ab8369
     ln -s /var/cache/manacor-build build     # an empty folder outside the clone
-    make signoff RUN=r24 SIGNOFF_FLAGS=--release
+    make signoff RUN=r26 SIGNOFF_FLAGS=--release
 
-The run took 5 hours 6 minutes on 15 cores (slice 8 threads,
-top 7, sign-off 8).
+The run took 3 hours 35 minutes on 15 cores (slice 8 threads, top 7,
+sign-off 8), with the slice's sign-off beside the top's layout and the
+hand-off beside the own checks.
 
-Release 1.0.1 is in preparation on the same layouts (doc/release.rst,
-section 1). Its release run, one `make signoff SIGNOFF_FLAGS=--release`
-from a fresh clone placed beside the locked specification with build/
-empty, has not been made. make signoff now runs the slice's sign-off
-beside the top's layout and the hand-off beside the own checks (r25: 15
-minutes for the hand-off and own checks against 67 in r24).
+Release 1.0 is commit 0c20676 (doc/release.rst, section 2), built and
+signed off by run r24 (runs/r24_release.rst) with the same command at
+that commit and RUN=r24, in 5 hours 6 minutes.
 
 ## Status
 
@@ -102,7 +102,8 @@ Closed:
 - specification, interface specification, integration notes with the
   test protocol and the pin order, and the review table with the cases C1
   to C7 of the clock structure, F3 to F14 of the routed runs' review and
-  H1 to H9 of the reading of release 1.0
+  H1 to H9 of the reading of release 1.0, and the slice's port protocol
+  (specification, section 3.6)
 - reference model, test content (280 blocks and the 12 high_costs blocks)
   and the step table (0, 6 at two candidates)
 - full-size RTL of both levels; RTL freeze stands at commit a11cd13, the
@@ -110,10 +111,11 @@ Closed:
 - testbench with a latency check of 958 cycles on every slice, moving AXI
   payloads with the valids low, pixels offered through BIST, and pass
   hand-overs under back-pressure at each phase, and a second bench on the
-  slice's own ports; coverage 100% at both levels
-- both levels signed off: release 1.0 (run r24, SIGNOFF PASS at both
-  levels with the release bars from a fresh clone); run r25 repeated it
-  on the same layouts with LOCK PASS
+  slice's own ports that checks the pass hand-over from inside the pass
+  control in every run; coverage 100% at both levels
+- both levels signed off: release 1.0.1 (run r26, SIGNOFF PASS at both
+  levels with the release bars and LOCK PASS from a fresh clone, the tree
+  clean after it) on the layouts of release 1.0 (run r24)
 - top clock structure: trunk to the hub, a symmetric spine to the eight
   slice pins, one delayed root per group of top registers with one more
   delay cell after the balance, and long leaves split at the tree stage
@@ -126,7 +128,7 @@ Closed:
   the pin wire, the fast view on the early ones, held to the routed level
   by make view-arcs at SS, FF and TT
 - hand-off views (make handoff) with a manifest, and the pin table of
-  doc/pins.rst from run r24
+  doc/pins.rst (run r24; r26's differs in its header alone)
 - a stage is redone only when its inputs change: the slice's views read
   the routed database without a flow step, and final GDS files carry fixed
   header dates; make signoff leaves the tree clean
@@ -139,10 +141,9 @@ Closed:
 Open, and why (signoff/pending is empty, so no target is open; the
 following weaknesses stand):
 
-- the release run of 1.0.1 has not been made; the figures of both levels
-  are those of r24 and r25 on the unchanged layouts, and the bench changes
-  after 5cefdfc have run in CI and in the gate-level check on r25's
-  netlists (82d5d6e, both levels pass), not in a whole sign-off run
+- the commits after 1ab8369 (documents, records and the slice's extra
+  bench with its hand-over check, handover run and fault back_end_slow)
+  have run in CI, not in a release run; the fault runs in the next one
 - BIST start race (review table, H8): a block that starts on the second
   or third clk edge after the BIST request is missed by the idle check
   and can be dropped by the core reset that follows BIST; the RTL is not
@@ -152,13 +153,18 @@ following weaknesses stand):
   90.0%) and the top's two (96.7% and 95.0%). Three of the slice's and
   both of the top's are argued unobservable in the review table (H1.1 to
   H1.3, H1.7, H1.8). The pass control's tail_to_back and back_started
-  (H1.5) rest on measured slack of 38 cycles or more, not on a proof. The
+  (H1.5) change no port while a pass's back end ends before the next
+  pass ends: the smallest margin found is 31 cycles (a directed search
+  over the output requests, replayed by the slice's handover run), and
+  every run of the slice's extra bench checks the hand-over, but no proof
+  bounds the back end's stalls. The
   survivor memory's write enable stuck at 1 (H1.4) is caught only by the
   slice's extra bench (tb/rfc_slice_tb.sv), which the sign-off command
   does not count at a release, so a release run gives the slice 86.7%
-- the slice's own port protocol (credit pulse, request to data in 4
-  cycles, BIST bus timing) is not stated in the documents; the slice's
-  extra bench takes it from the RTL
+- the slice's extra bench does not check the slice's outputs during
+  rst_n, a change of cfg_cand_enable between passes or the length of
+  out_avail's pause after a request (specification, section 3.6), and it
+  repeats the main bench's vector, clock and watchdog code
 - the winner compare's cost output (winner_cost, dec_cost) has no load
   and is removed by synthesis
 - the random run checks seeds 1 and 2 only; seeds 3 to 200 were run once
@@ -188,9 +194,9 @@ the slice through global placement, writes its views, runs `signoff run
 scan targets. The function checks of the two levels run beside the flow
 steps, each in its own log, and the test prints every step's log and
 verdict at the end, then `ci: N passed, N failed` as its last line. On a
-fresh clone of the tree of a6a9e49 with an empty HOME it took 955 s on
-this machine at the default thread counts (flow 8, function checks 6
-each; CI_THREADS and CI_FUNCTION_THREADS set them).
+fresh clone of 67eb6e2 with an empty HOME it took 911 s on this machine
+at the default thread counts (flow 8, function checks 6 each; CI_THREADS
+and CI_FUNCTION_THREADS set them): ci: 10 passed, 0 failed.
 
 Other targets are listed in the following table.
 
