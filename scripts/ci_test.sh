@@ -6,12 +6,14 @@
 set -u
 cd "$(dirname "$0")/.."
 
-# The function checks of both levels run beside the slice's placement and
-# the top's synthesis, each with threads of its own. The flow lane's steps
+# The function checks of both levels run beside the slice's placement, the
+# top's synthesis and the slice's hand-over reachability, each with threads
+# of its own. The flow lane's steps
 # are mostly single-threaded and end first, after which the two function
 # lanes have the machine's 15 cores to themselves.
 threads=${CI_THREADS:-8}
 function_threads=${CI_FUNCTION_THREADS:-6}
+reach_jobs=${CI_REACH_JOBS:-4}
 logs=build/ci
 mkdir -p "$logs"
 
@@ -85,21 +87,24 @@ step_slice-floorplan() { make slice-check FLOW_CORES="$threads"; }
 step_slice-views()     { make slice-abstract ABSTRACT_STAGE=place FLOW_CORES="$threads"; }
 step_top-synth()       { make top-synth FLOW_CORES="$threads"; }
 step_top-early()       { signoff_step $logs/manacor_rfc.early "$threads" signoff/manacor_rfc.toml --early build/flow/results/asap7/manacor_rfc/base/1_2_yosys.v; }
+step_handover-reach()  { make handover-reach REACH_JOBS="$reach_jobs" REACH_OUT=$logs/handover-reach; }
 
 rm -f "$logs"/*.status "$logs"/*.out
 start=$SECONDS
 
-# Model and vectors, then three lanes side by side: the function checks of
-# each level, and the slice through global placement followed by the top on
-# its synthesized netlist with views of the placed slice
+# Model and vectors, then four lanes side by side: the function checks of
+# each level, the slice through global placement followed by the top on
+# its synthesized netlist with views of the placed slice, and the slice's
+# pass hand-over reachability
 run_lane model model-test check-vectors
 run_lane slice slice-function &
 run_lane top top-function &
 run_lane flow slice-place slice-early slice-floorplan slice-views top-synth top-early &
+run_lane reach handover-reach &
 wait
 
 for name in model-test check-vectors slice-function top-function \
-            slice-place slice-early slice-floorplan slice-views top-synth top-early; do
+            slice-place slice-early slice-floorplan slice-views top-synth top-early handover-reach; do
   report "$name"
 done
 
@@ -107,5 +112,5 @@ echo
 for name in "${failures[@]}"; do
   echo "failed: $name"
 done
-echo "ci: $passed passed, $failed failed in $((SECONDS - start)) s (flow $threads threads, function checks $function_threads each)"
+echo "ci: $passed passed, $failed failed in $((SECONDS - start)) s (flow $threads threads, function checks $function_threads each, reachability $reach_jobs searches)"
 [ "$failed" -eq 0 ]

@@ -116,6 +116,14 @@ patch   = "tests/cases/faults/back_end_slow.patch"
 command = "python3 scripts/slice_bench.py --test handover"
 says    = "a pass ended while the back end of the pass before it still ran"
 
+# The hand-over reachability must find the same slow back end: a pass of
+# four followed by one of three, searched over every request timing.
+[[fault]]
+name    = "back_end_slow_reach"
+patch   = "tests/cases/faults/back_end_slow.patch"
+command = "python3 scripts/handover_reach.py --only p43 --out build/checks/handover-reach-fault"
+says    = "handover_reach: FAIL p43"
+
 # Own physical checks. Each build overwrites a built file of the copy with
 # a bad input, and the check on it must fail.
 [[fault]]
