@@ -201,26 +201,35 @@ H1.4   The survivor memory's write enable stuck at  low       no RTL fault: the 
                                                               sequencer never issues such a read and
                                                               the shared bench cannot drive the
                                                               slice's BIST port
-H1.5   tail_to_back and back_started inverted in    low       open: both change the ports only if a     slice extra bench rfc_slice_tb: every run
-       the pass control survive the slice's                   pass's back end still runs when the next  checks the hand-over from inside the pass
-       control draw (survivors 98 and 101)                    pass ends or completes its survivor       control and reports its smallest margin;
-                                                              words, which it does 6 to 9 cycles after  test=handover replays the worst bursts
-                                                              its end, before its own back end starts.  found (31 and 34 cycles), test=stretch
-                                                              Beside a next pass the back end starts 8  gives 38; fault back_end_slow (re-encode
-                                                              to 11 cycles after its pass ends and      at half speed) makes it fail; a directed
-                                                              takes 169 cycles of traceback (on the     search outside the bench of about 160,000
-                                                              survivor port alone), 256 of re-encode    rounds of request cycles (passes of 4+4,
-                                                              and 8 to 9 of packing, 66 cycles before   4+3, 3+4, 3+3 and 4+2)
-                                                              the next pass ends, less the re-encode's
-                                                              stalls on the row-buffer port, to which
-                                                              output bursts add; at most 12 less the
-                                                              two passes' blocks can be read
-                                                              meanwhile. No proof bounds those stalls:
-                                                              a bounded proof of the back end against
-                                                              any such traffic did not finish, so it
-                                                              does not count. The smallest margin
-                                                              found is 31 cycles (a pass of four
-                                                              followed by one of three, five bursts)
+H1.5   tail_to_back and back_started inverted in    low       none needed, both are equivalent in       make handover-reach (run r27, and CI): 48
+       the pass control survive the slice's                   function mode: 98 loads back_base from    searches, every reachable state visited,
+       control draw (survivors 98 and 101)                    tail_base in every cycle but the          smallest margin 31 cycles (four then three
+                                                              hand-over's, so it differs only once      blocks, five requests); it fails with the
+                                                              tail_base takes the next pass's slots at  fault back_end_slow_reach and with
+                                                              that pass's end; 101 lets back_started    --margin 40. The slice extra bench still
+                                                              toggle, so a second traceback could       checks the hand-over in every run
+                                                              start only while a back end is valid and  (test=handover replays the 31-cycle
+                                                              a later pass's survivor words wait.       requests)
+                                                              Neither shows if every back end is over
+                                                              by cycle 491 of the next pass, its
+                                                              traceback starts in the cycle it is
+                                                              loaded with one pass's survivor words
+                                                              waiting, and no pass completes its
+                                                              survivor words while a back end is
+                                                              valid. make handover-reach proves these
+                                                              on the RTL for every pair of pass sizes
+                                                              (1 to 4 each, the other slots holding
+                                                              blocks that the sink may ask for) under
+                                                              every request timing, the second pass on
+                                                              time or starting late, and from zeros
+                                                              and from one pseudo-random start of the
+                                                              registers; the beats' data,
+                                                              cfg_cand_enable, the BIST bus and the
+                                                              scan ports reach none of them, and beats
+                                                              take the row buffer only when no one
+                                                              else asks for it, so beat timing counts
+                                                              only through the pass sizes and starts
+                                                              that the searches cover
 H1.6   write_fire stuck at 1 moves axi_bresp while  low       interface: each response field changes    bench test=axi (the mutant fails it: bresp
        axi_bvalid is low after a write whose                  only in the cycle its valid rises and     changed without a new response)
        address is taken before its data, and after            holds between responses; the axi run

@@ -315,7 +315,11 @@ held, the fail bits four cycles after an access and across a clear, and a
 BIST bus driven at random without bist_mode. It does not check the outputs
 during rst_n, a change of cfg_cand_enable between passes or the length of
 the pause of out_avail after a request. The scan ports are covered by the
-sign-off command's scan checks and the own scan shift check.
+sign-off command's scan checks and the own scan shift check. The pass
+hand-over inside the slice, which the ports do not show, is held by an
+exhaustive reachability check over every request timing for each pair of
+pass sizes (make handover-reach): each back end is over by cycle 491 of
+the next pass.
 
 4. Clocks, resets and modes
 ===========================

@@ -46,7 +46,10 @@ sign-off beside the top's ECO, the own checks side by side) on a copy of
 r24's build, from the ECO on, and is recorded in r25_signoff_order. r26
 is release 1.0.1: one make signoff from a fresh clone of 1ab8369 beside
 the locked specification with build/ empty, which rebuilt r24's databases
-file for file; it is recorded in r26_release.
+file for file; it is recorded in r26_release. r27 is not a layout run and
+has no row: the slice's pass hand-over by exhaustive reachability (make
+handover-reach) as the CI lane of a fresh clone of 5a153bf ran it,
+recorded in r27_handover_reach.
 
 =====  ===========  ==========  ========  ========  ========  ========  =====  ==========  ========
 Run    Level        Stage       WNS       TNS       Hold      Overflow  DRC    Area (um2)  Commit

@@ -45,7 +45,7 @@ check and the run that measured it.
 | Cells, top                    | about 12,000                 | 11,507 synthesized, 17,441 placed, slices aside                                  | signoff size                   | r26 1ab8369                         |
 | NUM_CANDIDATES                | 2 to 4, nearest size         | 2                                                                                | r01                            | r01 4492d14                         |
 | SLVT share                    | <= 25% of cells              | slice 20.8%, top 18.7%                                                           | slvt-share                     | r26 1ab8369                         |
-| Slice utilization             | 54%                          | 55.1% final (r26); 51.6% placed (make test's placed slice)                       | floorplan check                | r26 1ab8369; CI 9b82349             |
+| Slice utilization             | 54%                          | 55.1% final (r26); 51.6% placed (make test's placed slice)                       | floorplan check                | r26 1ab8369; CI 5a153bf             |
 | Channels between slices       | <= 12 um                     | widest 11.98 um between slices, centre channel 11.88 um                          | floorplan check                | r26 1ab8369                         |
 | Outline                       | 2:1, freeze outline          | 525.96 x 262.98 um (138,317 um2), slice 10,422 um2                               | floorplan check, signoff goals | r26 1ab8369                         |
 | Scan chains                   | <= 400 flops, within 5%      | slice 16 x 354-355, top 128 x 372-373                                            | scan-sim                       | r26 1ab8369                         |
@@ -63,7 +63,8 @@ check and the run that measured it.
 | Memory BIST, whole netlist    | all 16 pass, stuck bit found | pass run 16 of 16; stuck bit read back on its macro alone; March C- 2,560 cycles | bist-netlist                   | r26 1ab8369                         |
 | DRC and LVS                   | clean                        | clean at both levels                                                             | signoff drc, lvs               | r26 1ab8369                         |
 | Coverage                      | 90% lines and branches       | 100% and 100% at both levels                                                     | signoff coverage               | r26 1ab8369                         |
-| Mutants                       | 85% and 70%                  | slice 90% and 90% (87% at a release, without its extra bench), top 97% and 95%   | signoff mutants                | r26 1ab8369; CI 67eb6e2             |
+| Pass hand-over (slice)        | back end over before the next pass ends | every reachable state, every request timing, each pair of pass sizes: smallest margin 31 cycles | handover-reach | r27 5a153bf |
+| Mutants                       | 85% and 70%                  | slice 90% and 90% (87% at a release, without its extra bench), top 97% and 95%   | signoff mutants                | r26 1ab8369; CI 5a153bf             |
 | Sign-off                      | SIGNOFF PASS both levels     | slice PASS, top PASS, both with the release bars and LOCK PASS                   | signoff                        | r26 1ab8369 (1.0: r24 0c20676)      |
 
 Every figure marked r26 comes from the release run of 1.0.1
@@ -73,7 +74,8 @@ in that run (test=frames: 8 lone blocks, first output beat 958 cycles
 after the eighth input beat). Release 1.0's run r24 gave the same figures
 on the same layouts (runs/r24_release.rst), but for the top's control
 mutants (90.0%). Figures marked CI come from .ci/run on a fresh clone of
-the commit named. NUM_CANDIDATES was chosen at the first synthesis (r01).
+the commit named; run r27 is the reachability lane of such a run
+(runs/r27_handover_reach.rst). NUM_CANDIDATES was chosen at the first synthesis (r01).
 The run records are listed in runs/runs.rst.
 
 ## Releases
@@ -132,6 +134,13 @@ Closed:
 - a stage is redone only when its inputs change: the slice's views read
   the routed database without a flow step, and final GDS files carry fixed
   header dates; make signoff leaves the tree clean
+- the slice's pass hand-over proved by exhaustive reachability (make
+  handover-reach, run r27, in CI): every state that the slice's RTL
+  reaches under every request timing, for each pair of pass sizes, on time
+  and late, keeps each back end over by cycle 491 of the next pass
+  (smallest margin 31 cycles), which shows the pass control's survivors 98
+  and 101 unobservable (review table, H1.5); the fault back_end_slow_reach
+  makes it fail
 - own checks that give their verdicts: flat timing, both levels' views
   against the levels (make view-arcs), cross-level skew, IR on both rails
   at 1.25 times the worse of the functional and BIST workloads, scan
@@ -141,26 +150,27 @@ Closed:
 Open, and why (signoff/pending is empty, so no target is open; the
 following weaknesses stand):
 
-- the commits after 1ab8369 (documents, records and the slice's extra
-  bench with its hand-over check, handover run and fault back_end_slow)
-  have run in CI, not in a release run; the fault runs in the next one
+- the commits after 1ab8369 (documents, records, the slice's extra bench
+  with its hand-over check, handover run and fault back_end_slow, and the
+  hand-over reachability with its fault back_end_slow_reach) have run in
+  CI, not in a release run; the two faults run in the next one
 - BIST start race (review table, H8): a block that starts on the second
   or third clk edge after the BIST request is missed by the idle check
   and can be dropped by the core reset that follows BIST; the RTL is not
   changed in this release and no bench test shows it, since the bench
   would then fail at both levels
 - surviving mutants: the slice's draw keeps five survivors (90.0% and
-  90.0%) and the top's two (96.7% and 95.0%). Three of the slice's and
-  both of the top's are argued unobservable in the review table (H1.1 to
-  H1.3, H1.7, H1.8). The pass control's tail_to_back and back_started
-  (H1.5) change no port while a pass's back end ends before the next
-  pass ends: the smallest margin found is 31 cycles (a directed search
-  over the output requests, replayed by the slice's handover run), and
-  every run of the slice's extra bench checks the hand-over, but no proof
-  bounds the back end's stalls. The
-  survivor memory's write enable stuck at 1 (H1.4) is caught only by the
-  slice's extra bench (tb/rfc_slice_tb.sv), which the sign-off command
-  does not count at a release, so a release run gives the slice 86.7%
+  90.0%) and the top's two (96.7% and 95.0%), which the sign-off command
+  counts as survivors. Each is shown unobservable in the review table:
+  three of the slice's and both of the top's by argument (H1.1 to H1.3,
+  H1.7, H1.8), the pass control's tail_to_back and back_started (H1.5) by
+  the hand-over reachability with an argument, in function mode and on the
+  RTL; its limits are listed in runs/r27_handover_reach.rst (the netlist,
+  BIST with a pass running, registers without reset from two starts
+  alone). The survivor memory's write enable stuck at 1 (H1.4) is caught
+  only by the slice's extra bench (tb/rfc_slice_tb.sv), which the sign-off
+  command does not count at a release, so a release run gives the slice
+  86.7%
 - the slice's extra bench does not check the slice's outputs during
   rst_n, a change of cfg_cand_enable between passes or the length of
   out_avail's pause after a request (specification, section 3.6), and it
@@ -190,13 +200,16 @@ The test command, which CI runs, is
 It runs the reference model's tests, checks the committed vectors, runs
 `signoff run --only lock,design,bench,mutants,coverage` at both levels, takes
 the slice through global placement, writes its views, runs `signoff run
---early` at both levels and holds the placed slice to the floorplan and
-scan targets. The function checks of the two levels run beside the flow
-steps, each in its own log, and the test prints every step's log and
-verdict at the end, then `ci: N passed, N failed` as its last line. On a
-fresh clone of 67eb6e2 with an empty HOME it took 911 s on this machine
-at the default thread counts (flow 8, function checks 6 each; CI_THREADS
-and CI_FUNCTION_THREADS set them): ci: 10 passed, 0 failed.
+--early` at both levels, holds the placed slice to the floorplan and scan
+targets, and proves the slice's pass hand-over by reachability (make
+handover-reach). The function checks of the two levels and the
+reachability run beside the flow steps, each in its own log, and the test
+prints every step's log and verdict at the end, then `ci: N passed, N
+failed` as its last line. On a fresh clone of 5a153bf with an empty HOME
+it took 1053 s on this machine at the default thread counts (flow 8,
+function checks 6 each, 4 reachability searches at once; CI_THREADS,
+CI_FUNCTION_THREADS and CI_REACH_JOBS set them): ci: 11 passed, 0 failed.
+The reachability lane takes up to 12 GB at 4 searches.
 
 Other targets are listed in the following table.
 
@@ -219,6 +232,7 @@ Other targets are listed in the following table.
 | `make reset-sim`    | four-state reset simulation of both levels            |
 | `make own-checks`   | flat timing, skew, both levels' views, scan_in exception, SLVT, IR, congestion, floorplan |
 | `make congestion-picture` | copy the congestion check's picture into runs/pictures |
+| `make handover-reach` | the slice's pass hand-over by exhaustive reachability (REACH_JOBS searches at once, up to 3 GB each) |
 | `python3 scripts/slice_bench.py --test NAME` | one run of the slice's extra bench on the RTL, outside the sign-off command (its fault back_end_slow uses it) |
 | `make overflow-map` | map of the top's global-route overflow report         |
 | `make signoff RUN=rNN` | every level to GDS, sign-off, hand-off and the own checks (without -j) |
@@ -228,7 +242,8 @@ Other targets are listed in the following table.
 The project needs the installed `signoff` command, which is its sign-off:
 only `SIGNOFF PASS` at every level is signed off. It also uses
 OpenROAD-flow-scripts with the ASAP7 platform, Yosys with read_slang,
-OpenROAD, Verilator, Icarus Verilog, Python 3 with pytest, and KLayout.
+OpenROAD, Verilator, Icarus Verilog, Python 3 with pytest, KLayout and a
+C++17 compiler (g++, for the reachability search).
 
 ## Layout of the repository
 
