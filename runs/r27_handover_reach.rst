@@ -134,6 +134,25 @@ back_end_slow_reach):
 
    handover_reach: FAIL p43: aig_reach: bad reached (end_busy), 1058 cycles from the initial state / aig_reach: cycles with an input at 1: / aig_reach: FAIL after 1058 states
 
+The sign-off command's faults check of the slice, run alone on the
+working checkout at commit 4a46dd6 (``signoff run signoff/rfc_slice.toml
+--only faults -j 4``, with the checkout's own build, not a fresh one),
+passed all 8 faults in 671 s, the two hand-over faults among them:
+
+.. code-block:: text
+
+   back_end_slow_reach  pass  the command exited with 1 and printed 'handover_reach: FAIL p43'
+   back_end_slow        pass  the command exited with 1 and printed 'a pass ended while the back end of the pass before it still ran'
+
+Since commit 4a46dd6 a search also fails (without a verdict) when no back
+end ran beside a next pass or when a scripted pass was not committed with
+its blocks, so that a script that misses its scenario cannot pass. A copy
+whose prefix groups held five blocks showed it once:
+
+.. code-block:: text
+
+   handover_reach: NO VERDICT p11: 784281 states, margin 36, passes 1:1 2:4 3:4 4:2 5:1; scripted passes 2:5 4:1 were not committed
+
 5. What it covers and what it does not
 ======================================
 

@@ -157,6 +157,16 @@ def search(work, binary, name, groups, held, seed, margin, timeout, max_states):
     if result.returncode == 0 and "aig_reach: PASS" in text and states and sizes:
         summary = (f"{states.group(1)} states, margin "
                    f"{margin_found.group(1) if margin_found else 'none'}, passes{sizes.group(1)}")
+        # A search that never had a back end beside a next pass, or whose
+        # passes were not the scripted ones, judged nothing
+        committed = {tuple(int(n) for n in item.split(":")) for item in sizes.group(1).split()}
+        scripted = [(number + 1, size) for number, size in enumerate(groups)
+                    if not held or number < min(held)]
+        missing = [f"{number}:{size}" for number, size in scripted if (number, size) not in committed]
+        if not margin_found:
+            return name, 2, f"{summary}; no back end ran beside a next pass"
+        if missing:
+            return name, 2, f"{summary}; scripted passes {' '.join(missing)} were not committed"
         return name, 0, summary
     if result.returncode == 1 and "aig_reach: FAIL" in text:
         trace = [line for line in text.splitlines() if line.startswith("aig_reach: ")]

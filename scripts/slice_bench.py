@@ -24,6 +24,16 @@ import sys
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 
 
+def run(command, timeout):
+    """Run a command from the project's root; None when it could not finish,
+    with the reason printed."""
+    try:
+        return subprocess.run(command, cwd=ROOT, capture_output=True, text=True, timeout=timeout)
+    except (OSError, subprocess.TimeoutExpired) as error:
+        print(f"slice_bench: {error}")
+        return None
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--test", required=True, help="the bench's +test= value")
@@ -45,21 +55,19 @@ def main():
              "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-UNOPTFLAT", "-Wno-MULTIDRIVEN",
              "-DFUNCTIONAL", "-I" + str(ROOT / "rtl"), "--top-module", "rfc_slice_tb",
              "--Mdir", str(work / "obj"), *sources]
-    try:
-        result = subprocess.run(build, cwd=ROOT, capture_output=True, text=True, timeout=arguments.timeout)
-    except (OSError, subprocess.TimeoutExpired) as error:
-        print(f"slice_bench: FAIL build did not finish: {error}")
+    result = run(build, arguments.timeout)
+    if result is None:
+        print("slice_bench: FAIL build did not finish")
         return 2
     (work / "build.log").write_text(result.stdout + result.stderr)
     if result.returncode != 0:
         print(f"slice_bench: FAIL build exited with {result.returncode}, see {work / 'build.log'}")
         return 2
 
-    run = [str(work / "obj/Vrfc_slice_tb"), f"+test={arguments.test}", *arguments.plusarg]
-    try:
-        result = subprocess.run(run, cwd=ROOT, capture_output=True, text=True, timeout=arguments.timeout)
-    except (OSError, subprocess.TimeoutExpired) as error:
-        print(f"slice_bench: FAIL run did not finish: {error}")
+    result = run([str(work / "obj/Vrfc_slice_tb"), f"+test={arguments.test}", *arguments.plusarg],
+                 arguments.timeout)
+    if result is None:
+        print("slice_bench: FAIL run did not finish")
         return 2
     output = result.stdout + result.stderr
     (work / f"{arguments.test}.log").write_text(output)

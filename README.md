@@ -153,7 +153,9 @@ following weaknesses stand):
 - the commits after 1ab8369 (documents, records, the slice's extra bench
   with its hand-over check, handover run and fault back_end_slow, and the
   hand-over reachability with its fault back_end_slow_reach) have run in
-  CI, not in a release run; the two faults run in the next one
+  CI, not in a release run; the slice's faults check, run alone on the
+  working checkout at 4a46dd6, passed 8 of 8 with both new faults
+  (runs/r27_handover_reach.rst, section 4)
 - BIST start race (review table, H8): a block that starts on the second
   or third clk edge after the BIST request is missed by the idle check
   and can be dropped by the core reset that follows BIST; the RTL is not
