@@ -172,12 +172,11 @@ Model read_model(const char *aig_path, const char *map_path) {
   return m;
 }
 
-// State: latch values packed into 64-bit words
 }  // namespace
 
 int main(int argc, char **argv) {
   if (argc < 3) {
-    fail("usage: aig_reach MODEL.aig MODEL.map [MAX_STATES]");
+    fail("usage: aig_reach MODEL.aig MODEL.map [MAX_STATES [SEED]]");
   }
   Model m = read_model(argv[1], argv[2]);
   size_t max_states = argc > 3 ? std::strtoull(argv[3], nullptr, 10) : 50000000;
@@ -252,6 +251,7 @@ int main(int argc, char **argv) {
   const unsigned combos = 1u << free_inputs.size();
 
   const unsigned words = (m.latches + 63) / 64;
+  // Inputs that nothing reads stay at 0
   std::vector<uint8_t> value(m.maxvar + 1);
 
   auto lit = [&](unsigned literal) -> uint8_t {
@@ -372,11 +372,6 @@ int main(int argc, char **argv) {
     for (size_t i = 0; i < free_inputs.size(); i++) {
       value[1 + free_inputs[i]] = input >> i & 1;
     }
-    for (unsigned i = 0; i < m.inputs; i++) {
-      if (!read[1 + i]) {
-        value[1 + i] = 0;
-      }
-    }
     for (unsigned l = 0; l < m.latches; l++) {
       value[1 + m.inputs + l] = state[l >> 6] >> (l & 63) & 1;
     }
@@ -407,7 +402,9 @@ int main(int argc, char **argv) {
   auto run_batch = [&]() -> int {
     const size_t n = batch.size();
     const uint64_t used = n == 64 ? ~uint64_t(0) : (uint64_t(1) << n) - 1;
-    std::fill(word_value.begin(), word_value.end(), 0);
+    // Only the constant, the inputs and the latches are gathered; every AND
+    // gate is written before it is read
+    std::fill(word_value.begin(), word_value.begin() + 1 + m.inputs + m.latches, 0);
     for (size_t j = 0; j < n; j++) {
       const uint64_t *state = state_at(batch[j].first);
       for (unsigned l = 0; l < m.latches; l++) {

@@ -8,9 +8,9 @@ cd "$(dirname "$0")/.."
 
 # The function checks of both levels run beside the slice's placement, the
 # top's synthesis and the slice's hand-over reachability, each with threads
-# of its own. The flow lane's steps
-# are mostly single-threaded and end first, after which the two function
-# lanes have the machine's 15 cores to themselves.
+# of its own. The flow lane's steps are mostly single-threaded and end
+# first, after which the two function lanes have the machine's 15 cores to
+# themselves.
 threads=${CI_THREADS:-8}
 function_threads=${CI_FUNCTION_THREADS:-6}
 reach_jobs=${CI_REACH_JOBS:-4}

@@ -74,6 +74,8 @@ EXPOSED = ["u_pass_control.commit", "u_pass_control.commit_count", "u_pass_contr
 
 NUM_SLOTS = 12
 
+VERDICTS = ["PASS", "FAIL", "NO VERDICT"]
+
 
 def prefix(waiting):
     """Groups before the scripted passes: one block (the idle pass control
@@ -127,7 +129,8 @@ def parameters(groups, held, margin):
 
 
 def search(work, binary, name, groups, held, seed, margin, timeout, max_states):
-    """Build one script's model and search it; (name, status, summary)."""
+    """Build one script's model and search it; (name, status, summary,
+    smallest margin or None)."""
     folder = work / name
     folder.mkdir(parents=True, exist_ok=True)
     values = parameters(groups, held, margin)
@@ -143,13 +146,13 @@ def search(work, binary, name, groups, held, seed, margin, timeout, max_states):
         "write_aiger -zinit -map model.map model.aig\n")
     result = run(["yosys", "-q", "-l", "yosys.log", "model.ys"], folder, timeout, folder / "yosys.out")
     if result is None or result.returncode != 0:
-        return name, 2, f"yosys did not write the model, see {folder / 'yosys.log'}"
+        return name, 2, f"yosys did not write the model, see {folder / 'yosys.log'}", None
     command = [str(binary), "model.aig", "model.map", str(max_states)]
     if seed is not None:
         command.append(str(seed))
     result = run(command, folder, timeout, folder / "reach.log")
     if result is None:
-        return name, 2, f"the search did not finish within {timeout} s"
+        return name, 2, f"the search did not finish within {timeout} s", None
     text = result.stdout
     states = re.search(r"aig_reach: (\d+) states", text)
     margin_found = re.search(r"smallest hand-over margin (\d+) cycles", text)
@@ -164,14 +167,14 @@ def search(work, binary, name, groups, held, seed, margin, timeout, max_states):
                     if not held or number < min(held)]
         missing = [f"{number}:{size}" for number, size in scripted if (number, size) not in committed]
         if not margin_found:
-            return name, 2, f"{summary}; no back end ran beside a next pass"
+            return name, 2, f"{summary}; no back end ran beside a next pass", None
         if missing:
-            return name, 2, f"{summary}; scripted passes {' '.join(missing)} were not committed"
-        return name, 0, summary
+            return name, 2, f"{summary}; scripted passes {' '.join(missing)} were not committed", None
+        return name, 0, summary, int(margin_found.group(1))
     if result.returncode == 1 and "aig_reach: FAIL" in text:
         trace = [line for line in text.splitlines() if line.startswith("aig_reach: ")]
-        return name, 1, " / ".join(trace[-3:])
-    return name, 2, f"no verdict (exit {result.returncode}), see {folder / 'reach.log'}"
+        return name, 1, " / ".join(trace[-3:]), None
+    return name, 2, f"no verdict (exit {result.returncode}), see {folder / 'reach.log'}", None
 
 
 def main():
@@ -239,14 +242,13 @@ def main():
                                arguments.timeout, arguments.max_states)
                    for name, groups, held, seed in chosen]
         for future in concurrent.futures.as_completed(futures):
-            name, status, summary = future.result()
-            results.append((name, status, summary))
-            print(f"handover_reach: {['PASS', 'FAIL', 'NO VERDICT'][status]} {name}: {summary}", flush=True)
+            name, status, summary, margin = future.result()
+            results.append((name, status, summary, margin))
+            print(f"handover_reach: {VERDICTS[status]} {name}: {summary}", flush=True)
 
     results.sort()
-    margins = [int(m.group(1)) for _, status, summary in results if status == 0
-               for m in [re.search(r"margin (\d+)", summary)] if m]
-    lines = [f"{name}: {['PASS', 'FAIL', 'NO VERDICT'][status]}: {summary}" for name, status, summary in results]
+    margins = [margin for _, _, _, margin in results if margin is not None]
+    lines = [f"{name}: {VERDICTS[status]}: {summary}" for name, status, summary, _ in results]
     (work / "report.txt").write_text("\n".join(lines) + "\n")
     failed = [r for r in results if r[1] == 1]
     open_ = [r for r in results if r[1] == 2]
