@@ -46,10 +46,11 @@ sign-off beside the top's ECO, the own checks side by side) on a copy of
 r24's build, from the ECO on, and is recorded in r25_signoff_order. r26
 is release 1.0.1: one make signoff from a fresh clone of 1ab8369 beside
 the locked specification with build/ empty, which rebuilt r24's databases
-file for file; it is recorded in r26_release. r27 is not a layout run and
-has no row: the slice's pass hand-over by exhaustive reachability (make
-handover-reach) as the CI lane of a fresh clone of 5a153bf ran it,
-recorded in r27_handover_reach.
+file for file; it is recorded in r26_release. r27 is not a layout run, and
+its row has no layout figures: the slice's pass hand-over by exhaustive
+reachability on the RTL (make handover-reach) as the CI lane of a fresh
+clone of 5a153bf ran it (smallest margin 31 cycles), recorded in
+r27_handover_reach.
 
 =====  ===========  ==========  ========  ========  ========  ========  =====  ==========  ========
 Run    Level        Stage       WNS       TNS       Hold      Overflow  DRC    Area (um2)  Commit
@@ -83,4 +84,5 @@ r25    rfc_slice    routed      +23.9     0         +9.1      --        0      4
 r25    manacor_rfc  ECO         +3.9      0         +9.9      --        0      2,402       5cefdfc
 r26    rfc_slice    routed      +23.9     0         +9.1      --        0      4,416       1ab8369
 r26    manacor_rfc  ECO         +3.9      0         +9.9      --        0      2,402       1ab8369
+r27    rfc_slice    RTL reach   --        --        --        --        --     --          5a153bf
 =====  ===========  ==========  ========  ========  ========  ========  =====  ==========  ========
