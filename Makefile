@@ -5,7 +5,9 @@
 SHELL    := /bin/bash
 PYTHON   ?= python3
 SIGNOFF  ?= signoff
-LEVELS   := rfc_slice manacor_rfc
+# Levels signed off: the slice and the ECO'd top. signoff/manacor_rfc.toml
+# judges the top's start layout, release 1.0.1's.
+LEVELS   := rfc_slice manacor_rfc_eco
 
 .PHONY: all test ci model-test vectors check-vectors bench mutants early signoff signoff-views clean
 
@@ -28,14 +30,14 @@ check-vectors:
 # Function checks of the sign-off command
 # ----------------------------------------------------------------------------
 
-bench:
+bench: eco-source
 	for level in $(LEVELS); do \
 	  $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench --out build/signoff/$$level.bench || exit 1; \
 	done
 
-mutants:
+mutants: eco-source
 	$(SIGNOFF) run signoff/rfc_slice.toml --only mutants --out build/signoff/rfc_slice.mutants
-	$(SIGNOFF) run signoff/manacor_rfc.toml --only mutants --out build/signoff/manacor_rfc.mutants
+	$(SIGNOFF) run signoff/manacor_rfc_eco.toml --only mutants --out build/signoff/manacor_rfc_eco.mutants
 
 -include Makefile.flow
 -include Makefile.handoff
@@ -70,7 +72,7 @@ signoff:
 	$(MAKE) signoff-top-layout; layout=$$?; \
 	wait $$slice; \
 	exit $$layout
-	$(MAKE) signoff-level-manacor_rfc
+	$(MAKE) signoff-level-manacor_rfc_eco
 	status=0; \
 	$(MAKE) -k -j $(CHECK_JOBS) signoff-after || status=1; \
 	for level in $(LEVELS); do \
@@ -78,22 +80,29 @@ signoff:
 	done; \
 	exit $$status
 
+# The start layout of release 1.0.1 at its own thread counts, then the
+# functional ECO on it at the count pinned in Makefile.eco
 signoff-top-layout:
 	$(MAKE) top-final FLOW_CORES=$(TOP_CORES)
 	$(MAKE) top-eco ECO_CORES=$(TOP_CORES)
+	$(MAKE) top-resynth FLOW_CORES=$(TOP_CORES)
+	$(MAKE) top-func-eco
 
 # One level's sign-off. A first run of the parasitics and power checks alone
 # gives the copy that the faults of the whole run read, and the top's
 # timing views, which a fault of the top checks, are written from it. A
 # failed whole run is marked, and make signoff goes on to the other level.
+# The own checks read the ECO'd top's views as the top's.
+views_level = $(patsubst %_eco,%,$(1))
+
 signoff-level-%:
 	mkdir -p build/signoff
 	rm -f build/signoff/$*.failed
 	-$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_CORES) --only parasitics,power --out build/signoff/$*.views
-	-$(MAKE) signoff-views LEVEL=$* SIGNOFF_RUN=build/signoff/$*.views
-	$(if $(filter manacor_rfc,$*),$(MAKE) top-timing-views || touch build/signoff/$*.failed)
+	-$(MAKE) signoff-views LEVEL=$(call views_level,$*) SIGNOFF_RUN=build/signoff/$*.views
+	$(if $(filter manacor_rfc%,$*),$(MAKE) top-timing-views || touch build/signoff/$*.failed)
 	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/$* || touch build/signoff/$*.failed
-	-$(MAKE) signoff-views LEVEL=$*
+	-$(MAKE) signoff-views LEVEL=$(call views_level,$*) SIGNOFF_RUN=build/signoff/$*
 
 signoff-after: handoff scan-sim reset-sim bist-netlist own-checks
 

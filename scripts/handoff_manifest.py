@@ -41,11 +41,11 @@ def sha256(path):
 # Expected files
 # ============================================================================
 
-def expected(flow, signoff_views):
+def expected(flow, signoff_views, top_variant):
     rows = [("pins.rst", "pin order and scan chains", "both", "",
              "written from both final databases by scripts/pin_table.py")]
     for level in LEVELS:
-        results = flow / "results/asap7" / level / ("eco" if level == "manacor_rfc" else "base")
+        results = flow / "results/asap7" / level / (top_variant if level == "manacor_rfc" else "base")
         database = results / "6_final.odb"
         rows.append((f"{level}/{level}.gds", "GDS", level, "", results / "6_final.gds"))
         rows.append((f"{level}/{level}.v", "netlist", level, "",
@@ -81,6 +81,7 @@ def main():
     parser.add_argument("--slice-run", required=True)
     parser.add_argument("--flow", type=pathlib.Path, required=True)
     parser.add_argument("--signoff-views", type=pathlib.Path, required=True)
+    parser.add_argument("--top-variant", required=True)
     arguments = parser.parse_args()
 
     if not arguments.run.strip() or not arguments.slice_run.strip():
@@ -91,7 +92,7 @@ def main():
     changed = git("status", "--porcelain", "--untracked-files=no")
     state = "dirty" if changed else "clean"
 
-    rows = expected(arguments.flow.resolve(), arguments.signoff_views.resolve())
+    rows = expected(arguments.flow.resolve(), arguments.signoff_views.resolve(), arguments.top_variant)
     problems = []
     lines = []
     for path, kind, level, view, source in rows:

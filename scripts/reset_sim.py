@@ -46,13 +46,15 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("level", choices=sorted(CONTROL_OUTPUTS))
     parser.add_argument("--out", default="build/checks/reset")
+    parser.add_argument("--design", help="design file, by default designs/LEVEL.json")
     parser.add_argument("--timeout", type=int, default=300)
     arguments = parser.parse_args()
 
     source = ROOT
     work = (ROOT / arguments.out / arguments.level).resolve()
     work.mkdir(parents=True, exist_ok=True)
-    design = json.loads((source / "designs" / f"{arguments.level}.json").read_text())
+    design_file = source / (arguments.design or f"designs/{arguments.level}.json")
+    design = json.loads(design_file.read_text())
 
     # Icarus cannot elaborate the RTL's selects of multi-dimensional packed
     # arrays, so Yosys elaborates it to word-level Verilog first. Its if/else
