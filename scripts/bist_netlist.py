@@ -4,7 +4,9 @@
 # ============================================================================
 
 import argparse
+import concurrent.futures
 import hashlib
+import json
 import pathlib
 import re
 import subprocess
@@ -17,13 +19,17 @@ import scan_shift  # noqa: E402
 
 BENCH = ROOT / "tb/bist_netlist_tb.sv"
 MONITOR = ROOT / "tb/bist_macro_monitor.sv"
-SEQUENCER = ROOT / "rtl/rfc_bist_sequencer.sv"
+DESIGN = ROOT / "designs/manacor_rfc.json"
+RTL_CELLS = [ROOT / "tb/scan_cells.v", ROOT / "tb/models/fakeram_256x64.sv", ROOT / "tb/models/fakeram7_256x32.sv"]
 MEMORIES = ["row_buffer", "survivor"]
 SLICES = 8
+RUNS = ["pass", "stuck", "race"]
+RACE_EDGES = 4
+MAX_JOBS = 4
 
 # The TAP's request passes a two-flop synchronizer, and the sequencer starts
-# on the next edge.
-START_CYCLES = 3
+# on the next edge once the request has been seen for CLOSE_CYCLES cycles.
+SYNC_CYCLES = 3
 
 
 def fail(message):
@@ -47,15 +53,26 @@ def run(command, log, timeout):
     return result.returncode, result.stdout, time.time() - started
 
 
-def sequencer_cycles():
-    text = SEQUENCER.read_text()
+def sequencer_cycles(sequencer):
+    if not sequencer.is_file():
+        fail(f"no sequencer {sequencer}")
+    text = sequencer.read_text()
     cycles = {}
     for name in ["SETUP_TIME", "DRAIN_TIME"]:
         found = re.search(rf"{name}\s*=\s*\d+'d(\d+)", text)
         if not found:
-            fail(f"no {name} in {SEQUENCER.relative_to(ROOT)}")
+            fail(f"no {name} in {sequencer}")
         cycles[name] = int(found.group(1)) + 1
-    return cycles["SETUP_TIME"], cycles["DRAIN_TIME"]
+
+    # A sequencer without CLOSE_CYCLES starts on the first edge that sees the
+    # request
+    close = 0
+    if "CLOSE_CYCLES" in text:
+        found = re.findall(r"\bCLOSE_CYCLES\s*=\s*(?:\d+'d)?(\d+)\s*;", text)
+        if len(found) != 1:
+            fail(f"CLOSE_CYCLES in {sequencer} but {len(found)} values of it read")
+        close = int(found[0])
+    return cycles["SETUP_TIME"], cycles["DRAIN_TIME"], close
 
 
 def fail_bit(name):
@@ -70,9 +87,11 @@ def fail_bit(name):
 # Build
 # ============================================================================
 
-def build(arguments, work):
+def netlist_sources(arguments, work):
     netlists = []
     for name in [arguments.top_netlist, arguments.slice_netlist]:
+        if not name:
+            fail("no netlist given, --top-netlist and --slice-netlist are needed without --rtl")
         path = (ROOT / name).resolve()
         if not path.is_file():
             fail(f"no netlist {name}")
@@ -91,19 +110,49 @@ def build(arguments, work):
     configuration = work / "no_inline.vlt"
     configuration.write_text("`verilator_config\n" + "".join(
         f'no_inline -module "{name}"\n' for name in modules if name != "manacor_rfc"))
+    return [configuration, *netlists, *models], ports["scan_in"], []
+
+
+# The RTL of the design file, with the given sequencer in place of its own
+def rtl_sources(sequencer):
+    try:
+        design = json.loads(DESIGN.read_text())
+    except (OSError, ValueError) as error:
+        fail(f"{DESIGN.relative_to(ROOT)}: {error}")
+    files = [ROOT / name for name in design["files"]]
+    own = [index for index, path in enumerate(files) if path.name == "rfc_bist_sequencer.sv"]
+    if len(own) != 1:
+        fail(f"{len(own)} sequencers in {DESIGN.relative_to(ROOT)}")
+    files[own[0]] = sequencer
+    for path in files + RTL_CELLS:
+        if not path.is_file():
+            fail(f"no source {path}")
+    package = (ROOT / "rtl/rfc_pkg.sv").read_text()
+    found = re.search(r"TOP_SCAN_CHAINS\s*=\s*(\d+)\s*;", package)
+    if not found:
+        fail("no TOP_SCAN_CHAINS in rtl/rfc_pkg.sv")
+    print(f"rtl     {len(files)} files of {DESIGN.relative_to(ROOT)}, sequencer {sequencer}")
+    return [*files, *RTL_CELLS], int(found.group(1)), ["--assert"]
+
+
+def build(arguments, work, sequencer):
+    if arguments.rtl:
+        sources, chains, options = rtl_sources(sequencer)
+    else:
+        sources, chains, options = netlist_sources(arguments, work)
 
     simulator = work / "obj" / "bist_netlist_tb"
     command = ["verilator", "--binary", "-j", "4", "--build-jobs", "4", "-Wno-fatal", "-Wno-lint", "-Wno-style",
                "-Wno-MULTIDRIVEN", "-Wno-UNOPTFLAT", "-fno-dfg", "-Wno-LATCH", "-Wno-COMBDLY",
-               "-Wno-TIMESCALEMOD", "--x-assign", "unique", "--x-initial", "unique",
-               "--top-module", "bist_netlist_tb", f"-GSCAN_CHAINS={ports['scan_in']}",
+               "-Wno-TIMESCALEMOD", "--x-assign", "unique", "--x-initial", "unique", *options,
+               "--top-module", "bist_netlist_tb", f"-GSCAN_CHAINS={chains}",
                "--Mdir", str(work / "obj"), "-o", "bist_netlist_tb",
                "-MAKEFLAGS", "OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O0",
-               str(configuration), *map(str, netlists), *map(str, models), str(MONITOR), str(BENCH)]
+               *map(str, sources), str(MONITOR), str(BENCH)]
 
-    # The simulator is built again only when a netlist, model or bench changed
+    # The simulator is built again only when a source, model or bench changed
     digest = hashlib.sha256(" ".join(command).encode())
-    for path in netlists + models + [MONITOR, BENCH]:
+    for path in sources + [MONITOR, BENCH]:
         digest.update(path.read_bytes())
     stamp = work / "build.stamp"
     if simulator.is_file() and stamp.is_file() and stamp.read_text() == digest.hexdigest():
@@ -123,7 +172,82 @@ def build(arguments, work):
 # Runs
 # ============================================================================
 
-def check_run(name, output, code, want_fail, plant, setup, drain, verbose):
+def check_monitors(name, output, problems, say):
+    monitors = re.findall(r"^macro (\S+)\.u_bist_monitor  depth (\d+)  operations (\d+)  reads (\d+)  "
+                          r"writes (\d+)  first (-?\d+)  last (-?\d+)  errors (\d+)  \((.*)\)$", output, re.M)
+    bits_seen = set()
+    windows = set()
+    off = []
+    depth = 0
+    for macro, depth_text, operations, reads, writes, first, last, errors, first_error in monitors:
+        depth = int(depth_text)
+        bit = fail_bit(macro)
+        if bit is None:
+            problems.append(f"macro {macro} maps to no fail bit")
+            continue
+        bits_seen.add(bit)
+        want = (10 * depth, 5 * depth, 5 * depth, 10 * depth, 0)
+        got = (int(operations), int(reads), int(writes), int(last) - int(first) + 1, int(errors))
+        if got != want:
+            off.append(f"slice {bit // 2} {MEMORIES[bit % 2]} has operations, reads, writes, span and errors "
+                       f"{got}, expected {want} (first error: {first_error})")
+        windows.add((int(first), int(last)))
+    if off:
+        problems.append(f"{len(off)} macros off March C- at their pins, {off[0]}")
+    if len(monitors) != 2 * SLICES or len(bits_seen) != 2 * SLICES:
+        problems.append(f"{len(monitors)} macro monitors for {len(bits_seen)} fail bits, expected {2 * SLICES}")
+    if len(windows) != 1:
+        problems.append(f"the macros ran March C- in {len(windows)} different windows")
+    if monitors and len(windows) == 1:
+        first, last = windows.pop()
+        say(f"{name:6s}  March C- at all {len(monitors)} macros' pins: clk cycles {first} to {last}, "
+            f"{last - first + 1} cycles, 10n with n = {depth}")
+    return depth
+
+
+# A race case must meet its edge, lose no block and leave every code as the
+# model's. Request to done is the idle count when no block was taken after
+# the request, and longer when one was, since the run waits for it.
+def check_race(name, output, problems, say, expected, warm):
+    found = re.findall(r"race  edge (\d)  request (-?\d+)  planned (-?\d+)  offered (-?\d+)  taken (\S+)  "
+                       r"closed (\S+)", output)
+    blocks = re.findall(r"blocks  taken (\d+)  out (\d+)  wrong (\d+)  lost (\d+)  warm-up (\d+)  "
+                        r"race block (taken|refused)", output)
+    cycles = re.findall(r"cycles  request (\d+)  done (\d+)  request to done (\d+)", output)
+    if len(found) != 1 or len(blocks) != 1 or len(cycles) != 1:
+        problems.append(f"{len(found)} race lines, {len(blocks)} block counts, {len(cycles)} request-to-done counts")
+        return
+    edge, request, planned, offered, taken, closed = found[0]
+    taken_count, out, wrong, lost, warm_seen, race_block = blocks[0]
+    edge = int(edge)
+    say(f"{name:6s}  edge {edge}: request on clk edge {request} (planned {planned}), first beat offered on edge "
+        f"{offered} after it, taken on edge {taken}, input closed at a block boundary from edge {closed}")
+    if request != planned or int(offered) != edge:
+        problems.append(f"case missed its edge, request {request} planned {planned}, offered on edge {offered}")
+    if race_block == "taken" and taken != str(edge):
+        problems.append(f"race block taken on edge {taken}, expected {edge}")
+    if race_block == "refused" and edge < RACE_EDGES:
+        problems.append(f"race block refused on edge {edge}")
+    want_taken = warm + (race_block == "taken")
+    say(f"{name:6s}  blocks taken {taken_count}, out before rst_n {out}, wrong {wrong}, lost {lost}, "
+        f"race block {race_block}")
+    if (int(taken_count), int(out), int(wrong), int(lost), int(warm_seen)) != (want_taken, want_taken, 0, 0, warm):
+        problems.append(f"blocks taken {taken_count}, out {out}, wrong {wrong}, lost {lost}, "
+                        f"expected {want_taken} taken and out")
+
+    measured = int(cycles[0][2])
+    if race_block == "refused":
+        say(f"{name:6s}  request to done {measured} clk cycles, expected {expected} with no block taken")
+        if measured != expected:
+            problems.append(f"request to done {measured} cycles, expected {expected}")
+    else:
+        say(f"{name:6s}  request to done {measured} clk cycles, at least {expected} with a block taken")
+        if measured < expected:
+            problems.append(f"request to done {measured} cycles, expected at least {expected}")
+
+
+def check_run(name, output, code, want_fail, plant, cycles, verbose, warm):
+    start, setup, drain = cycles
     problems = []
     say = print if verbose else (lambda text: None)
     if code != 0:
@@ -160,44 +284,19 @@ def check_run(name, output, code, want_fail, plant, setup, drain, verbose):
         problems.append("a stuck bit was planted in a run without one")
 
     # March C- at every macro's pins
-    monitors = re.findall(r"^macro (\S+)\.u_bist_monitor  depth (\d+)  operations (\d+)  reads (\d+)  "
-                          r"writes (\d+)  first (-?\d+)  last (-?\d+)  errors (\d+)  \((.*)\)$", output, re.M)
-    bits_seen = set()
-    windows = set()
-    off = []
-    depth = 0
-    for macro, depth_text, operations, reads, writes, first, last, errors, first_error in monitors:
-        depth = int(depth_text)
-        bit = fail_bit(macro)
-        if bit is None:
-            problems.append(f"macro {macro} maps to no fail bit")
-            continue
-        bits_seen.add(bit)
-        want = (10 * depth, 5 * depth, 5 * depth, 10 * depth, 0)
-        got = (int(operations), int(reads), int(writes), int(last) - int(first) + 1, int(errors))
-        if got != want:
-            off.append(f"slice {bit // 2} {MEMORIES[bit % 2]} has operations, reads, writes, span and errors "
-                       f"{got}, expected {want} (first error: {first_error})")
-        windows.add((int(first), int(last)))
-    if off:
-        problems.append(f"{len(off)} macros off March C- at their pins, {off[0]}")
-    if len(monitors) != 2 * SLICES or len(bits_seen) != 2 * SLICES:
-        problems.append(f"{len(monitors)} macro monitors for {len(bits_seen)} fail bits, expected {2 * SLICES}")
-    if len(windows) != 1:
-        problems.append(f"the macros ran March C- in {len(windows)} different windows")
-    if monitors and len(windows) == 1:
-        first, last = windows.pop()
-        say(f"{name:6s}  March C- at all {len(monitors)} macros' pins: clk cycles {first} to {last}, "
-            f"{last - first + 1} cycles, 10n with n = {depth}")
+    depth = check_monitors(name, output, problems, say)
 
     # Request to done
-    cycles = re.findall(r"cycles  request (\d+)  done (\d+)  request to done (\d+)", output)
-    expected = START_CYCLES + setup + 10 * depth + drain
-    if len(cycles) != 1:
+    expected = start + setup + 10 * depth + drain
+    if name.startswith("race"):
+        check_race(name, output, problems, say, expected, warm)
+        return problems
+    cycles_found = re.findall(r"cycles  request (\d+)  done (\d+)  request to done (\d+)", output)
+    if len(cycles_found) != 1:
         problems.append("no request-to-done count")
     else:
-        measured = int(cycles[0][2])
-        say(f"{name:6s}  request to done {measured} clk cycles, expected {START_CYCLES} + {setup} + "
+        measured = int(cycles_found[0][2])
+        say(f"{name:6s}  request to done {measured} clk cycles, expected {start} + {setup} + "
             f"{10 * depth} + {drain} = {expected}")
         if measured != expected:
             problems.append(f"request to done {measured} cycles, expected {expected}")
@@ -206,8 +305,12 @@ def check_run(name, output, code, want_fail, plant, setup, drain, verbose):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--top-netlist", required=True)
-    parser.add_argument("--slice-netlist", required=True)
+    parser.add_argument("--top-netlist")
+    parser.add_argument("--slice-netlist")
+    parser.add_argument("--rtl", action="store_true",
+                        help="simulate the RTL of designs/manacor_rfc.json with the SRAM models, not the netlists")
+    parser.add_argument("--sequencer", default="rtl/rfc_bist_sequencer.sv",
+                        help="sequencer source whose timing the counts follow, and which --rtl simulates")
     parser.add_argument("--out", default="build/checks/bist")
     parser.add_argument("--runs", default="pass,stuck")
     parser.add_argument("--stuck-slice", type=int, default=5)
@@ -217,31 +320,51 @@ def main():
     parser.add_argument("--stuck-value", type=int, choices=[0, 1], default=1)
     parser.add_argument("--no-plant", action="store_true",
                         help="leave the bit out of the stuck-bit run, a bad input that must fail")
+    parser.add_argument("--race-edges", default="1,2,3,4",
+                        help="clk edges after the request's tck edge that take a race block's first beat")
+    parser.add_argument("--warm-blocks", type=int, default=8, help="blocks compressed before a race case")
+    parser.add_argument("--cases", default="tests/cases")
     parser.add_argument("--starts", default="1,2,3,ones", help="random seeds of the initial state, or ones")
+    parser.add_argument("--jobs", type=int, default=MAX_JOBS, help=f"simulations at once, at most {MAX_JOBS}")
     parser.add_argument("--timeout", type=int, default=3600)
     arguments = parser.parse_args()
     runs = arguments.runs.split(",")
-    if not runs or any(run_name not in ("pass", "stuck") for run_name in runs):
-        fail(f"runs {arguments.runs}, expected pass, stuck or both")
+    if not runs or any(run_name not in RUNS for run_name in runs):
+        fail(f"runs {arguments.runs}, expected some of {', '.join(RUNS)}")
     if not 0 <= arguments.stuck_slice < SLICES:
         fail(f"no slice {arguments.stuck_slice}")
     starts = arguments.starts.split(",")
     if not all(start == "ones" or start.isdigit() for start in starts):
         fail(f"starts {arguments.starts}, expected seeds or ones")
+    edges = arguments.race_edges.split(",")
+    if not all(edge.isdigit() and 1 <= int(edge) <= RACE_EDGES for edge in edges):
+        fail(f"race edges {arguments.race_edges}, expected 1 to {RACE_EDGES}")
+    if not 1 <= arguments.jobs <= MAX_JOBS:
+        fail(f"{arguments.jobs} jobs, expected 1 to {MAX_JOBS}")
+    if arguments.warm_blocks < 1:
+        fail(f"{arguments.warm_blocks} warm-up blocks, expected at least 1")
+    cases = (ROOT / arguments.cases).resolve()
+    if "race" in runs and not all((cases / name).is_file() for name in ["blocks.hex", "codes_all.hex"]):
+        fail(f"no blocks.hex and codes_all.hex in {arguments.cases}")
     started = time.time()
 
     work = (ROOT / arguments.out).resolve()
     work.mkdir(parents=True, exist_ok=True)
-    setup, drain = sequencer_cycles()
-    simulator = build(arguments, work)
+    sequencer = (ROOT / arguments.sequencer).resolve()
+    setup, drain, close = sequencer_cycles(sequencer)
+    start = SYNC_CYCLES + close
+    print(f"sequencer {arguments.sequencer}: request {SYNC_CYCLES} + {close} cycles, setup {setup}, drain {drain}")
+    simulator = build(arguments, work, sequencer)
 
-    problems = []
+    # Every run, and every race case, from several random starts of flops,
+    # memories and outputs, and from all ones
+    jobs = []
     for name in runs:
         plusargs = []
         plant = False
-        if name == "pass":
-            want_fail = 0
-        else:
+        want_fail = 0
+        variants = [(name, [])]
+        if name == "stuck":
             want_fail = 1 << (2 * arguments.stuck_slice + MEMORIES.index(arguments.stuck_memory))
             plant = not arguments.no_plant
             if plant:
@@ -250,28 +373,38 @@ def main():
                              f"+stuck_value={arguments.stuck_value}"]
             else:
                 print(f"{name:6s}  no bit planted")
+        # Each race case takes its blocks from its own part of the test content
+        if name == "race":
+            variants = [(f"race{edge}", [f"+race_edge={edge}", f"+cases={cases}",
+                                         f"+warm_blocks={arguments.warm_blocks}",
+                                         f"+first_vector={70 * (int(edge) - 1)}"])
+                        for edge in edges]
         plusargs.append(f"+expect_fail={want_fail:04x}")
+        for label, extra in variants:
+            for index, start_name in enumerate(starts):
+                if start_name == "ones":
+                    initial = ["+verilator+rand+reset+1"]
+                else:
+                    initial = ["+verilator+rand+reset+2", f"+verilator+seed+{start_name}"]
+                log_name = f"{label}{'_unplanted' if name == 'stuck' and not plant else ''}_{start_name}"
+                jobs.append((label, start_name, index == 0, want_fail, plant, work / f"{log_name}.log",
+                             [str(simulator), *initial, *plusargs, *extra]))
 
-        # Every run from several random starts of flops, memories and
-        # outputs, and from all ones
-        for index, start in enumerate(starts):
-            if start == "ones":
-                initial = ["+verilator+rand+reset+1"]
-            else:
-                initial = ["+verilator+rand+reset+2", f"+verilator+seed+{start}"]
-            label = f"{name}{'_unplanted' if name == 'stuck' and not plant else ''}_{start}"
-            log = work / f"{label}.log"
-            code, output, seconds = run([str(simulator), *initial, *plusargs], log, arguments.timeout)
-            if index == 0:
-                for line in output.splitlines():
-                    if re.search(r" ns  (tap|axi|result|cycles|time|end) ", line):
-                        print(f"{name:6s}  {line.strip()}")
-            found = check_run(name, output, code, want_fail, plant, setup, drain, index == 0)
-            ended = re.findall(r"^\s*([\d.]+) ns  end ", output, re.M)
-            verdict = "FAIL " + "; ".join(found) if found else "PASS"
-            print(f"{name:6s}  start {start:4s}  {seconds:3.0f} s for {ended[-1] if ended else 'unknown'} ns "
-                  f"simulated  {verdict}")
-            problems += [f"{name} from start {start}: {problem}" for problem in found]
+    with concurrent.futures.ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
+        outcomes = list(pool.map(lambda job: run(job[6], job[5], arguments.timeout), jobs))
+
+    problems = []
+    for (label, start_name, first, want_fail, plant, log, command), (code, output, seconds) in zip(jobs, outcomes):
+        if first:
+            for line in output.splitlines():
+                if re.search(r" ns  (tap|axi|result|cycles|time|end|race|blocks|block|stream) ", line):
+                    print(f"{label:6s}  {line.strip()}")
+        found = check_run(label, output, code, want_fail, plant, (start, setup, drain), first, arguments.warm_blocks)
+        ended = re.findall(r"^\s*([\d.]+) ns  end ", output, re.M)
+        verdict = "FAIL " + "; ".join(found) if found else "PASS"
+        print(f"{label:6s}  start {start_name:4s}  {seconds:3.0f} s for {ended[-1] if ended else 'unknown'} ns "
+              f"simulated  {verdict}")
+        problems += [f"{label} from start {start_name}: {problem}" for problem in found]
 
     print(f"time    {time.time() - started:.0f} s")
     if problems:
