@@ -2,8 +2,9 @@
 # layout_picture.py  Small PNG of a placed or routed database
 # ============================================================================
 
+import argparse
+import fnmatch
 import struct
-import sys
 import zlib
 
 import odb
@@ -33,6 +34,7 @@ PHYSICAL_COLOUR = ( 55,  55,  55)
 OTHER_COLOUR    = (200, 200, 200)
 BACKGROUND      = ( 20,  20,  30)
 OUTLINE         = (255, 255, 255)
+HIGHLIGHT       = (255,  40, 255)
 
 
 def colour_of(instance):
@@ -60,11 +62,26 @@ def write_png(path, width, height, pixels):
         handle.write(b"\x89PNG\r\n\x1a\n" + chunk(b"IHDR", header) + chunk(b"IDAT", zlib.compress(rows, 9)) + chunk(b"IEND", b""))
 
 
-def main(database_path, picture_path, width):
+def main():
+    parser = argparse.ArgumentParser(usage="openroad -python scripts/layout_picture.py DATABASE PICTURE WIDTH")
+    parser.add_argument("database")
+    parser.add_argument("picture")
+    parser.add_argument("width", type=int)
+    parser.add_argument("--window", type=float, nargs=4, metavar=("X0", "Y0", "X1", "Y1"),
+                        help="part of the die to draw, in um")
+    parser.add_argument("--highlight", action="append", default=[],
+                        help="instance name pattern drawn in magenta")
+    arguments = parser.parse_args()
+
     database = odb.dbDatabase.create()
-    odb.read_db(database, database_path)
+    odb.read_db(database, arguments.database)
     block = database.getChip().getBlock()
     die = block.getDieArea()
+    if arguments.window:
+        units = block.getDbUnitsPerMicron()
+        x0, y0, x1, y1 = (int(value * units) for value in arguments.window)
+        die = odb.Rect(x0, y0, x1, y1)
+    width = arguments.width
     scale = width / die.dx()
     height = max(1, int(die.dy() * scale))
     pixels = bytearray(BACKGROUND * (width * height))
@@ -80,12 +97,21 @@ def main(database_path, picture_path, width):
             if span > 0:
                 pixels[start:start + span * 3] = bytes(colour) * span
 
-    # Standard cells first, macros on top
-    instances = [instance for instance in block.getInsts() if instance.isPlaced()]
-    for instance in sorted(instances, key=lambda item: item.getMaster().isBlock()):
-        fill(instance.getBBox(), colour_of(instance))
+    def highlighted(instance):
+        return any(fnmatch.fnmatchcase(instance.getName(), pattern) for pattern in arguments.highlight)
 
-    # Die outline
+    # Standard cells first, macros on top, highlighted cells last
+    instances = [instance for instance in block.getInsts() if instance.isPlaced()]
+    order = lambda item: (highlighted(item), item.getMaster().isBlock())
+    marked = 0
+    for instance in sorted(instances, key=order):
+        if highlighted(instance):
+            marked += 1
+            fill(instance.getBBox(), HIGHLIGHT)
+        else:
+            fill(instance.getBBox(), colour_of(instance))
+
+    # Outline
     for x in range(width):
         pixels[x * 3:x * 3 + 3] = bytes(OUTLINE)
         pixels[((height - 1) * width + x) * 3:((height - 1) * width + x) * 3 + 3] = bytes(OUTLINE)
@@ -93,11 +119,9 @@ def main(database_path, picture_path, width):
         pixels[(y * width) * 3:(y * width) * 3 + 3] = bytes(OUTLINE)
         pixels[(y * width + width - 1) * 3:(y * width + width - 1) * 3 + 3] = bytes(OUTLINE)
 
-    write_png(picture_path, width, height, pixels)
-    print(f"wrote {picture_path} ({width} x {height}, {len(instances)} instances)")
+    write_png(arguments.picture, width, height, pixels)
+    print(f"wrote {arguments.picture} ({width} x {height}, {len(instances)} instances, {marked} highlighted)")
 
 
 if __name__ == "__main__":
-    if len(sys.argv) != 4:
-        sys.exit("usage: openroad -python scripts/layout_picture.py DATABASE PICTURE WIDTH")
-    main(sys.argv[1], sys.argv[2], int(sys.argv[3]))
+    main()
