@@ -26,12 +26,15 @@ if {[eco_pin_net _4373_ A] ne [eco_pin_net _4370_ Y]} {
 eco_cone_within {_4412_ _4373_} {u_bist_sequencer.*}
 
 # Thermometer of the request, one flop a cycle, cleared by reset or by the
-# request falling: closed_q[k] = reset & request & closed_q[k-1]
+# request falling: closed_q[k] = reset & request & closed_q[k-1]. The flops
+# take the resynthesized netlist's names, with the brackets escaped as the
+# database keeps them, so that the netlist and parasitics writers do not
+# read them as bus bits.
 set sequencer_clock [eco_pin_net {u_bist_sequencer.done$_SDFFE_PN0P_} CLK]
 set previous {}
 set flops {}
 for {set bit 0} {$bit < 4} {incr bit} {
-  set flop "u_bist_sequencer.closed_q\[$bit\]\$_SDFF_PN0_"
+  set flop "u_bist_sequencer.closed_q\\\[$bit\\\]\$_SDFF_PN0_"
   set next [eco_net eco_closed_next_$bit]
   if {$bit == 0} {
     eco_add_cell eco_closed_gate_$bit NOR2x1_ASAP7_75t_R _4412_ \
