@@ -15,6 +15,22 @@ manacor_rfc,setup_slack_ns,0.00389
 manacor_rfc,synth_cells,11507
 manacor_rfc,timed_endpoints,26784
 manacor_rfc,wire_length_um,294400
+manacor_rfc_eco,bench_cycles_per_block,16
+manacor_rfc_eco,bench_steady_end_ns,32021.7
+manacor_rfc_eco,bench_steady_start_ns,2014.4
+manacor_rfc_eco,cell_area_um2,2404.5
+manacor_rfc_eco,core_area_um2,136618
+manacor_rfc_eco,die_area_um2,138317
+manacor_rfc_eco,excepted_endpoints,880
+manacor_rfc_eco,exceptions,17
+manacor_rfc_eco,hold_slack_ns,0.009789
+manacor_rfc_eco,max_delays_ns,40.2216
+manacor_rfc_eco,period_ns,0.8888
+manacor_rfc_eco,power_mw,195.558
+manacor_rfc_eco,setup_slack_ns,0.003894
+manacor_rfc_eco,synth_cells,11200
+manacor_rfc_eco,timed_endpoints,26816
+manacor_rfc_eco,wire_length_um,294429
 rfc_slice,bench_cycles_per_block,16
 rfc_slice,bench_steady_end_ns,32021.7
 rfc_slice,bench_steady_start_ns,2014.4
