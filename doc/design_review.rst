@@ -23,7 +23,10 @@ cases F1, F2 and F7 are C2, C1 and C4 here. Release 1.0 (run r24) was read
 as an integration team reads a hand-off, which gave the cases H1 to H7;
 H1.1 to H1.8 answer the surviving mutants of r24 (numbered as its mutant
 lists number them), and H1.1 replaces an earlier row that took bit 24 of
-the winner compare for a test gap. The work on them found H8 and H9. The
+the winner compare for a test gap. The work on them found H8 and H9. H8 is
+fixed in release 1.1 by a functional ECO on the routed top, and H10.1 to
+H10.6 give what such an ECO can break in a signed-off layout and the check
+that covers each. The
 findings, their fixes and the test or run that covers each are given in
 the following table. Bench runs are named by their plusargs.
 
@@ -281,20 +284,57 @@ H7     The ECO averaged the clock latency with its  low       the ECO takes mean
        own code beside the sign-off helper that               helper                                    lines and write r24's databases (SHA-256)
        the SDC's port budgets count from, so the
        two could drift apart
-H8     A block whose first beat is taken on the     medium    open: the RTL does not change in this     a probe outside the bench; no bench test,
-       second or third clk edge after the BIST                release; the fix is to start BIST only    since the bench would fail at both levels
-       request's tck edge passes the idle check,              once the input has been closed for the
-       which sees the design three registers late:            idle check's depth (the request delayed
-       BIST then runs with the block in its                   four cycles)
-       slice's staging buffer, the block leaves
-       about 520 ns after the TAP reads done, and
-       the core reset that follows BIST can drop a
-       block the encoder saw accepted
+H8     A block whose first beat is taken on the     medium    release 1.1: BIST starts only once the    bench test=bist and test=bist_stuck with
+       second or third clk edge after the BIST                request has been seen on clk in each of   +race (first beats on the 1st to 4th clk
+       request's tck edge passes the idle check,              the four cycles before the start, so the  edge after the request's tck edge, pixels
+       which sees the design three registers late:            idle flag, two cycles behind the pixel    offered through a whole run), which fail
+       BIST then runs with the block in its                   port, has seen every block taken before   on edges 2 and 3 with release 1.0.1's
+       slice's staging buffer, the block leaves               the input closed, with two cycles spare   start (fault bist_start_unwaited); the
+       about 520 ns after the TAP reads done, and             (eco/bist_start.patch); carried into the  race run of make bist-netlist on the final
+       the core reset that follows BIST can drop a            routed top as a functional ECO (H10)      netlist and of make bist-rtl, which fail
+       block the encoder saw accepted                                                                   on release 1.0.1's netlist and RTL on
+                                                                                                        edges 2 and 3 (fault
+                                                                                                        bist_start_unwaited_race)
 H9     The random run's last phase could set the    medium    the drain keeps its ready rate; seeds 1   bench test=random; seeds 3 to 200 pass
        output's ready rate after the drain had                and 2, which the bench runs, were not     outside the bench
        begun, sometimes to 0, so 28 of the seeds 3            affected
        to 200 ended with blocks missing and no
        mutant
+H10    The functional ECO of release 1.1 edits a    medium    make top-func-eco: flow/func_eco.tcl      the rows below
+       signed-off layout in place, so it can break            runs eco/bist_start.tcl on the start
+       what the layout had earned, as listed in               database, ten cells in free sites beside
+       H10.1 to H10.6                                         the sequencer with every start cell
+                                                              locked, the four flops on the
+                                                              sequencer's leaf clock net, only the
+                                                              touched nets routed again
+H10.1  A start cell moved, resized or removed by    medium    every start cell locked while the new     signoff frozen: placement, pins, pin_order
+       legalizing or by the edit                              cells are legalized; no start cell is     and outline kept (cells_moved 0,
+                                                              resized or removed                        cells_removed 0, cells_resized 0)
+H10.2  A new clock sink without balance, or a       medium    the new flops hang on the leaf net of     signoff frozen: clock_tree kept but for
+       clock cell changed                                     the sequencer's own flops, and no clock   the four new sinks, named with their
+                                                              cell is added                             reason; signoff clocks (port register
+                                                                                                        skew, clock slew) and slack at every
+                                                                                                        corner; make clock-skew across the levels
+H10.3  A scan chain broken, reordered or            medium    the new flops are stitched as a run       make scan-sim on the final netlist (every
+       unbalanced                                             after the nearest scan flop on the same   chain shifted end to end, lengths); the
+                                                              leaf clock, so no lockup is needed        pin table's chain lengths
+H10.4  A net left open or shorted by the reroute    high      the touched nets get incremental global   the stage's own log (no open net, 0
+                                                              routes and are routed again, and the      violations); signoff routing, drc and lvs
+                                                              stage stops on an open net or a routing
+                                                              violation (a first run that started the
+                                                              incremental router after the edit left
+                                                              the edited nets without routes and
+                                                              stopped there)
+H10.5  Hold missed on the new flops, whose D pins   medium    the post-route repair rounds are run      the stage's paths to each new D pin at FF
+       are fed from registers beside them                     again only where timing asks for them     and SS; signoff slack in every mode at
+                                                                                                        every corner; make flat-timing across the
+                                                                                                        levels
+H10.6  The layout's logic differs from the new      high      every net that the edit taps is traced    signoff equiv against the resynthesized
+       RTL, or the edit changes logic outside the             to its register, and the gates whose      RTL and rtl against the patched RTL;
+       start (the idle flag's inverter also feeds             input moves must reach the sequencer's    signoff gatesim; make bist-netlist's race
+       the STATUS read)                                       registers alone (a first edit that moved  run on the final netlist
+                                                              the shared inverter's input failed equiv
+                                                              on axi_rdata[0])
 =====  ===========================================  ========  ========================================  ==========================================
 
 2. Checked and found to hold

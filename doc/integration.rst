@@ -17,12 +17,14 @@ the east edge and the AXI4-Lite, TAP, clock, reset and test pins on the
 north edge. The south edge carries no pin and holds the keep-out for the
 SoC's process monitor and thermal sensor.
 
-Both levels are signed off by the sign-off command with its release bars
-(release 1.0.1, run r26). The views below come from run r26, which built
-both levels from an empty build/ with one make signoff; its layouts are
-release 1.0's (run r24), which are runs r12 (slice) and r23 (top),
-rebuilt file for file. The known weaknesses
-that concern integration are listed in section 9.
+The top is release 1.0.1's routed top (run r26) with one functional ECO,
+the BIST start wait of run r28, which changes ten cells beside the BIST
+sequencer and nothing else in the layout. The slice is release 1.0.1's,
+unchanged. The top's views and figures below come from run r28, which
+signed off the ECO'd top in a working build, and the slice's from run
+r26, which built both levels from an empty build/ with one make signoff
+(release 1.0.1). Run r28 is not a release run (section 9). The known
+weaknesses that concern integration are listed in section 9.
 
 2. Hand-off views
 =================
@@ -67,13 +69,14 @@ and typical views, the early one in the fast view, which serves hold. A
 view has one arc for each output edge, so setup through the fast view and
 hold through the slow and typical views read the other arrival. On the
 slice that lies up to 52.4 ps and 101.6 ps away (out_avail), and flat
-timing covers those paths. On the top it lies up to 191.9 ps away at SS,
-109.9 ps at FF and 139.1 ps at TT (axi_awready from aclk), so hold at SS
+timing covers those paths. On the top it lies up to 191.8 ps away at SS,
+109.9 ps at FF and 139.0 ps at TT (axi_awready from aclk), so hold at SS
 or TT and setup at FF, read through the top's views, are optimistic by up
 to that much. The top's views take setup at a 160 ps
 input edge, which each data input carries as its limit, and hold at a
 sharp edge. make view-arcs holds every arc and input constraint of both
-levels' views to the routed level within 3 ps (0.0 ps in run r26). The
+levels' views to the routed level within 3 ps (0.0 ps in runs r26 and
+r28). The
 three parasitic files of a level are one extraction, because ASAP7 has one
 RC rule set, and are named by corner so that every corner has its own file.
 
@@ -121,7 +124,7 @@ the hand-off is built again with the following command.
 
 .. code-block:: text
 
-   make handoff RUN=r26
+   make handoff RUN=r28 SLICE_RUN=r26
 
 The manifest is a tab-separated file with one line a view, giving the path,
 kind, level, corner or mode, run, size, SHA-256 and source. Its first lines
@@ -283,25 +286,26 @@ Figure                                 Value                          Run    Sou
 =====================================  =============================  =====  ==================  ==========================
 Slice setup slack, SS, every mode      +23.9 ps                       r26    sign-off            estimate, typical SRAM
 Slice hold slack, FF, every mode       +9.1 ps                        r26    sign-off            estimate, typical SRAM
-Top setup slack, SS, every mode        +3.9 ps                        r26    sign-off            estimate, slice abstract
-Top hold slack, FF, every mode         +9.9 ps                        r26    sign-off            estimate, slice abstract
-Top clock insertion, clk, SS/TT/FF     533.3 / 398.9 / 321.5 ps       r26    hand-off latency    top registers only
-Top clock insertion, aclk, SS/TT/FF    526.9 / 380.9 / 294.9 ps       r26    hand-off latency    top registers only
-Top clock insertion, tck, SS/TT/FF     61.1 / 45.9 / 37.1 ps          r26    hand-off latency    top registers only
+Top setup slack, SS, every mode        +3.9 ps                        r28    sign-off            estimate, slice abstract
+Top hold slack, FF, every mode         +9.8 ps                        r28    sign-off            estimate, slice abstract
+Top clock insertion, clk, SS/TT/FF     533.1 / 398.7 / 321.3 ps       r28    hand-off latency    top registers only
+Top clock insertion, aclk, SS/TT/FF    527.4 / 381.3 / 295.2 ps       r28    hand-off latency    top registers only
+Top clock insertion, tck, SS/TT/FF     61.1 / 45.8 / 37.1 ps          r28    hand-off latency    top registers only
 Slice clock insertion, SS/TT/FF        229.5 / 169.6 / 135.4 ps       r26    slice views         slice registers
-Port register skew, top                26.9 ps, within 44.4 ps        r26    sign-off            measured
-Power, top with eight slices           195.6 mW                       r26    sign-off            estimate, typical SRAM
+Port register skew, top                26.8 ps, within 44.4 ps        r28    sign-off            measured
+Power, top with eight slices           195.6 mW                       r28    sign-off            estimate, typical SRAM
 Power, one slice                       23.3 mW                        r26    sign-off            estimate, typical SRAM
 IR drop at 1 x, slice (sign-off)       0.21% (1.45 mV)                r26    sign-off            func workload
-IR drop at 1 x, top (sign-off)         1.94% (13.6 mV), worse rail    r26    sign-off            func workload
+IR drop at 1 x, top (sign-off)         1.94% (13.6 mV), worse rail    r28    sign-off            func workload
 IR drop at 1.25 x, slice, VDD          0.27% (1.87 mV), BIST          r26    ir-drop own check   estimate, SRAM power
-IR drop at 1.25 x, top, VDD            2.67% (18.72 mV), BIST         r26    ir-drop own check   estimate, SRAM power
-IR drop at 1.25 x, levels added        2.94% VDD, 2.92% VSS of 3.0%   r26    ir-drop own check   estimate, SRAM power
+IR drop at 1.25 x, top, VDD            2.67% (18.72 mV), BIST         r28    ir-drop own check   estimate, SRAM power
+IR drop at 1.25 x, levels added        2.94% VDD, 2.92% VSS of 3.0%   r28    ir-drop own check   estimate, SRAM power
 =====================================  =============================  =====  ==================  ==========================
 
 Run r26 rebuilt the layouts of runs r12 (slice) and r23 (top) file for
-file, as r24 did with the same figures, and its hand-off folder gives the
-insertion figures. They are the
+file, as r24 did with the same figures, and gives the slice's figures. Run
+r28 gives the ECO'd top's, and its hand-off folder the top's insertion
+figures. They are the
 mean of the early and late arrival at the level's own registers, with the constraints' 5% derates, and the top's
 leave out the registers inside the slices. The own IR check takes the
 specification's SRAM access powers (2.5 mW per 256x64, 1.5 mW per 256x32)
@@ -313,14 +317,16 @@ same databases.
 9. Known weaknesses
 ===================
 
-signoff/pending is empty at both levels, and release 1.0.1 (run r26)
-gives SIGNOFF PASS at both with the release bars and LOCK PASS, as
-release 1.0 (run r24) did on the same layouts. The following weaknesses concern
-integration.
+signoff/pending is empty at both levels. Release 1.0.1 (run r26) gives
+SIGNOFF PASS at both with the release bars and LOCK PASS, as release 1.0
+(run r24) did on the same layouts, and the ECO'd top gives SIGNOFF PASS in
+run r28, a working build that is not a release run; release 1.1, its
+run from a fresh clone, has not been made. The following weaknesses
+concern integration.
 
 - A timing view has one clock-to-output arc for each output edge, so the
   top's fast view gives the early arrival and its slow and typical views
-  the late one; the other arrival lies up to 191.9 ps away (section 2.1).
+  the late one; the other arrival lies up to 191.8 ps away (section 2.1).
   The SoC should time paths that need both with the top's netlist and
   parasitics.
 - The slice's own port protocol is stated in the specification (section
@@ -329,11 +335,6 @@ integration.
   cfg_cand_enable between passes and the length of out_avail's pause
   after a request; the slice is meant to be used inside the top, whose
   ports this document specifies.
-- A block that starts on the second or third clk edge after the BIST
-  request's tck edge is not seen by the idle check that starts BIST: it
-  waits in its slice during the run and leaves about 520 ns after the TAP
-  reads done, and the core reset that follows BIST can drop it. The SoC
-  must stop the pixel stream before it requests BIST (review table, H8).
 - The SRAMs have typical views alone, read at every corner with a 10%
   derate, so every path through an SRAM and every power and IR figure
   that includes one is an estimate (section 8).
@@ -445,8 +446,10 @@ test_mode = 0 and scan_en = 0 and every clock at its functional rate.
    Update-IR and held in the tck domain.
 3. The request crosses to clk through a two-flop synchronizer. Input closes
    at the next block boundary, the blocks in flight drain, and the run
-   starts when the datapath is idle. The drain depends on the traffic
-   before the request.
+   starts when the request has been seen on clk for four cycles and the
+   datapath is idle. The drain depends on the traffic before the request.
+   Every block whose first beat was taken leaves on cmp_* before the run
+   starts.
 4. The run takes the cycles given in the following table.
 5. Load BIST_STATUS (1001) and shift out its 18 bits. Repeat until bit 16
    (done) is 1, because done reaches the TAP through a two-flop synchronizer
@@ -461,8 +464,10 @@ from the BIST sequencer's RTL for the 256 words of both SRAM types.
 ===========  ==========================  ======  ============================
 Phase        March C- element            Cycles  Function
 ===========  ==========================  ======  ============================
-request                                  2 or 3  two-flop synchronizer and the
-                                                 start edge, by tck's phase
+request                                  6 or 7  two-flop synchronizer, four
+                                                 cycles with the request held
+                                                 and the start edge, by tck's
+                                                 phase
 setup                                    8       collars' fail bits cleared
 march 0      up (w0)                     256     one write a word
 march 1      up (r0, w1)                 512     read, compare, write
@@ -483,7 +488,11 @@ Measured counts are not repeated here. The counts measured on the final
 netlists of runs r12 and r14, from the request to done and from the TAP's
 Update-IR to the status read, stand in the run record Memory BIST runs on
 the whole final netlist (section 3). Run r20's netlists gave the same 2,587
-cycles from request to done (record of runs r19 to r21, section 7).
+cycles from request to done (record of runs r19 to r21, section 7), before
+the start wait. The ECO'd top of run r28 gives 2,591 cycles, and with a
+block taken on the first to third clk edge after the request's tck edge
+it waits for that block to leave, 3,558 to 3,560 cycles in the race run
+of make bist-netlist (runs/r28_func_eco.rst).
 
 The fail bits name the sixteen macros as given in the following table.
 Slice s stands in column s/2 from the west, the even slices in the south

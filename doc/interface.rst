@@ -89,7 +89,10 @@ A BIST request closes the input at a block boundary. From the fifth rising clk
 edge after the rising tck edge that leaves Update-IR with BIST_START,
 pix_ready is 1 only to complete a block that is already partly transferred.
 It stays 0 from the end of that block until the next core reset, unless
-trst_n drops the request before the run starts.
+trst_n drops the request before the run starts. Every block whose first beat
+was transferred leaves on cmp_* before the run starts, because the run waits
+until the request has been seen on clk for four cycles and the datapath has
+drained.
 
 3. Compressed stream
 ====================
@@ -256,8 +259,10 @@ Shift-DR.
 ------------------
 
 The TAP holds the BIST request until it has loaded the result. The core side
-starts a run when it sees the synchronized request, holds no result and finds
-the datapath drained. At the end it holds done and the sixteen fail bits. The
+starts a run when the synchronized request has been 1 for four clk cycles in
+a row, it holds no result and it finds the datapath drained. The four cycles
+cover the idle flag's delay behind the pixel port, so a block taken just
+before the input closed is seen as in flight. At the end it holds done and the sixteen fail bits. The
 TAP loads them on the rise of the synchronized done and then drops its
 request. The core side clears done when the synchronized request falls, and
 the fail bits at the next start. Neither is cleared by rst_n.

@@ -6,6 +6,12 @@
 Manacor-RFC releases
 ====================
 
+Release 1.0.1 is the last release. The fix of the BIST start race (review
+table, H8) is made as a functional ECO on release 1.0.1's routed top and
+is signed off in a working build (run r28, commit 3c28f3e). Its release
+run, one make signoff from a fresh clone with build/ empty, has not been
+made; that run will make it release 1.1.
+
 1. Release 1.0.1
 ================
 

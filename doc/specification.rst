@@ -497,8 +497,9 @@ follow their functional enables in capture.
 Memory BIST runs March C- at core clock on all sixteen SRAMs at once over a
 pipelined broadcast bus. Each collar compares its read data and keeps a sticky
 fail bit. The TAP starts the run and reads one fail bit per macro and a done
-bit. BIST destroys the memory contents, so it starts only once the datapath
-has drained, and input stays closed after it until a core reset.
+bit. BIST destroys the memory contents, so it starts only once the request
+has been seen for four clk cycles and the datapath has drained, and input
+stays closed after it until a core reset.
 
 7. Budgets
 ==========

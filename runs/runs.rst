@@ -50,7 +50,10 @@ file for file; it is recorded in r26_release. r27 is not a layout run, and
 its row has no layout figures: the slice's pass hand-over by exhaustive
 reachability on the RTL (make handover-reach) as the CI lane of a fresh
 clone of 5a153bf ran it (smallest margin 31 cycles), recorded in
-r27_handover_reach.
+r27_handover_reach. r28 is the functional ECO of the BIST start wait (make
+top-func-eco) on r26's routed top in a working build, with the ECO'd top's
+sign-off run, own checks and hand-off; its slack is the sign-off command's,
+and it is recorded in r28_func_eco.
 
 =====  ===========  ==========  ========  ========  ========  ========  =====  ==========  ========
 Run    Level        Stage       WNS       TNS       Hold      Overflow  DRC    Area (um2)  Commit

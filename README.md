@@ -18,10 +18,26 @@ BIST sequencer.
 The picture shows the routed top of releases 1.0 and 1.0.1 (runs r24 and
 r26, whose top is run r23's layout rebuilt file for file), with the eight slices in two
 rows facing the centre channel, the distributor in the west strip, the
-merger in the east strip and the keep-out on the south edge. The routed
-slice is in runs/pictures/rfc_slice_routed.png.
+merger in the east strip and the keep-out on the south edge. The
+functional ECO of run r28 adds ten cells beside the BIST sequencer, north
+of slice 5, and changes nothing else
+(runs/pictures/manacor_rfc_func_eco.png). The routed slice is in
+runs/pictures/rfc_slice_routed.png.
 
 ## Targets and results
+
+The design is release 1.0.1 with one functional ECO of the top, the BIST
+start wait that fixes review row H8 (runs/r28_func_eco.rst). The ECO
+leaves rtl/ and tb/ as they were frozen, applies its RTL and bench
+patches (eco/) to a copy, and edits the routed top of release 1.0.1 in
+place with make top-func-eco. Run r28 signed off the ECO'd top in a
+working build at commit 3c28f3e: SIGNOFF PASS at manacor_rfc_eco
+(signoff/manacor_rfc_eco.toml, the locked limits of the top), with
+frozen, equiv against the resynthesized RTL and every own check passing.
+Release 1.1, one `make signoff` of that state from a fresh clone with
+build/ empty, has not been run yet, so the slice's figures and every
+release figure below are release 1.0.1's. Where the table names r28, the
+figure is of the ECO'd top in run r28.
 
 Release 1.0.1 is commit 1ab8369 (doc/release.rst). One `make signoff`
 from a fresh clone of it beside the locked specification, with build/
@@ -37,37 +53,41 @@ check and the run that measured it.
 
 | Target                        | Limit                        | Measured                                                                         | Source                         | Run, commit                         |
 |-------------------------------|------------------------------|----------------------------------------------------------------------------------|--------------------------------|-------------------------------------|
-| Core clock at SS              | 888.8 ps, slack >= 0         | slice +23.9 ps every mode; top +3.9 ps every mode                                | signoff                        | r26 1ab8369                         |
-| Hold at FF                    | >= 0                         | slice +9.1 ps, top +9.9 ps, every mode                                           | signoff                        | r26 1ab8369                         |
+| Core clock at SS              | 888.8 ps, slack >= 0         | slice +23.9 ps every mode; top +3.9 ps every mode                                | signoff                        | r26 1ab8369; top r28 3c28f3e        |
+| Hold at FF                    | >= 0                         | slice +9.1 ps, top +9.8 ps, every mode                                           | signoff                        | r26 1ab8369; top r28 3c28f3e        |
 | Throughput                    | <= 16 cycles a block         | 16.0 cycles a block (bench workload)                                             | bench                          | r26 1ab8369                         |
 | Latency, idle design          | fixed                        | 958 clk cycles, checked on every slice                                           | bench test=frames              | r26 1ab8369                         |
 | Cells, slice                  | about 25,000                 | 27,327 synthesized, 29,554 placed with tree and repair                           | signoff size                   | r26 1ab8369                         |
-| Cells, top                    | about 12,000                 | 11,507 synthesized, 17,441 placed, slices aside                                  | signoff size                   | r26 1ab8369                         |
+| Cells, top                    | about 12,000                 | 11,200 synthesized (patched RTL), 17,451 placed, slices aside                    | signoff size                   | r28 3c28f3e (1.0.1: 11,507, 17,441) |
 | NUM_CANDIDATES                | 2 to 4, nearest size         | 2                                                                                | r01                            | r01 4492d14                         |
-| SLVT share                    | <= 25% of cells              | slice 20.8%, top 18.7%                                                           | slvt-share                     | r26 1ab8369                         |
+| SLVT share                    | <= 25% of cells              | slice 20.8%, top 18.7%                                                           | slvt-share                     | r26 1ab8369; top r28 3c28f3e        |
 | Slice utilization             | 54%                          | 55.1% final (r26); 51.6% placed (make test's placed slice)                       | floorplan check                | r26 1ab8369; CI 5a153bf             |
 | Channels between slices       | <= 12 um                     | widest 11.98 um between slices, centre channel 11.88 um                          | floorplan check                | r26 1ab8369                         |
 | Outline                       | 2:1, freeze outline          | 525.96 x 262.98 um (138,317 um2), slice 10,422 um2                               | floorplan check, signoff goals | r26 1ab8369                         |
-| Scan chains                   | <= 400 flops, within 5%      | slice 16 x 354-355, top 128 x 372-373                                            | scan-sim                       | r26 1ab8369                         |
-| Static IR drop (sign-off)     | slice 0.3%, top 2.1%         | slice 0.21%, top 1.94% on the worse rail (13.6 mV)                               | signoff ir                     | r26 1ab8369                         |
-| Static IR at 1.25 x workload  | <= 3% a rail, levels added   | top+slice 2.94% VDD, 2.92% VSS (BIST, the worse workload)                        | ir-drop                        | r26 1ab8369                         |
-| Port register skew            | 44.4 ps (5% of period)       | within the limit at both levels, every corner (slice 23.3 ps)                    | signoff clocks                 | r26 1ab8369                         |
-| Clock slew at TT              | 60 ps                        | within the limit on every register clock pin at both levels                      | signoff clocks                 | r26 1ab8369                         |
-| Cross-level clock skew        | 44.4 ps                      | slices within 10.0 ps of the top at SS and FF, SRAMs within 29.9 ps              | clock-skew                     | r26 1ab8369                         |
-| Flat timing across the levels | slack >= 0                   | setup +2.9 ps at SS, hold +4.2 ps at FF, every mode                              | flat-timing                    | r26 1ab8369                         |
+| Scan chains                   | <= 400 flops, within 5%      | slice 16 x 354-355, top 128 x 372-376                                            | scan-sim                       | r26 1ab8369; top r28 3c28f3e        |
+| Static IR drop (sign-off)     | slice 0.3%, top 2.1%         | slice 0.21%, top 1.94% on the worse rail (13.6 mV)                               | signoff ir                     | r26 1ab8369; top r28 3c28f3e        |
+| Static IR at 1.25 x workload  | <= 3% a rail, levels added   | top+slice 2.94% VDD, 2.92% VSS (BIST, the worse workload)                        | ir-drop                        | r28 3c28f3e                         |
+| Port register skew            | 44.4 ps (5% of period)       | within the limit at both levels, every corner (top 26.8 ps, slice 23.3 ps)      | signoff clocks                 | r26 1ab8369; top r28 3c28f3e        |
+| Clock slew at TT              | 60 ps                        | within the limit on every register clock pin at both levels                      | signoff clocks                 | r26 1ab8369; top r28 3c28f3e        |
+| Cross-level clock skew        | 44.4 ps                      | slices within 9.9 ps of the top at SS and FF, SRAMs within 30.0 ps               | clock-skew                     | r28 3c28f3e                         |
+| Flat timing across the levels | slack >= 0                   | setup +2.9 ps at SS, hold +3.8 ps at FF, every mode                              | flat-timing                    | r28 3c28f3e                         |
 | Slice views against the slice | within 3 ps                  | every clock-to-output arc within 0.0 ps at SS, FF and TT                         | view-arcs                      | r26 1ab8369                         |
-| Top views against the top     | within 3 ps                  | every clock-to-output arc and input constraint within 0.0 ps at SS, FF and TT    | view-arcs                      | r26 1ab8369                         |
-| scan_in setup exception       | proved where it applies      | func, capture, bist: 128 ports reach 128 SI pins, SE held at 0; fails in shift   | scan-in-exception              | r26 1ab8369                         |
+| Top views against the top     | within 3 ps                  | every clock-to-output arc and input constraint within 0.0 ps at SS, FF and TT    | view-arcs                      | r28 3c28f3e                         |
+| scan_in setup exception       | proved where it applies      | func, capture, bist: 128 ports reach 128 SI pins, SE held at 0; fails in shift   | scan-in-exception              | r28 3c28f3e                         |
 | Centre channel congestion     | no overflow                  | 0 overflow in the channel's global route                                         | congestion-map                 | r26 1ab8369                         |
-| Reset, four-state             | no unknown control out       | pass at both levels                                                              | reset-sim                      | r26 1ab8369                         |
-| Memory BIST, whole netlist    | all 16 pass, stuck bit found | pass run 16 of 16; stuck bit read back on its macro alone; March C- 2,560 cycles | bist-netlist                   | r26 1ab8369                         |
-| DRC and LVS                   | clean                        | clean at both levels                                                             | signoff drc, lvs               | r26 1ab8369                         |
-| Coverage                      | 90% lines and branches       | 100% and 100% at both levels                                                     | signoff coverage               | r26 1ab8369                         |
+| Reset, four-state             | no unknown control out       | pass at both levels (the top on the patched RTL)                                 | reset-sim                      | r28 3c28f3e                         |
+| Memory BIST, whole netlist    | all 16 pass, stuck bit found | pass 16 of 16, stuck bit on its macro alone, 2,591 cycles; start race: blocks on edges 1 to 3 out before rst_n | bist-netlist | r28 3c28f3e |
+| DRC and LVS                   | clean                        | clean at both levels                                                             | signoff drc, lvs               | r26 1ab8369; top r28 3c28f3e        |
+| Coverage                      | 90% lines and branches       | 100% and 100% at both levels (the top on the patched RTL)                       | signoff coverage               | r26 1ab8369; top r28 3c28f3e        |
 | Pass hand-over (slice)        | back end over before the next pass ends | every reachable state, every request timing, each pair of pass sizes: smallest margin 31 cycles | handover-reach | r27 5a153bf |
-| Mutants                       | 85% and 70%                  | slice 90% and 90% (87% at a release, without its extra bench), top 97% and 95%   | signoff mutants                | r26 1ab8369; CI 5a153bf             |
-| Sign-off                      | SIGNOFF PASS both levels     | slice PASS, top PASS, both with the release bars and LOCK PASS                   | signoff                        | r26 1ab8369 (1.0: r24 0c20676)      |
+| Mutants                       | 85% and 70%                  | slice 90% and 90% (87% at a release, without its extra bench), top 97% and 95%   | signoff mutants                | r26 1ab8369; CI 5a153bf; top r28    |
+| Sign-off                      | SIGNOFF PASS both levels     | slice PASS (r26, release bars, LOCK PASS); ECO'd top PASS (r28), frozen and equiv passing | signoff               | r26 1ab8369; top r28 3c28f3e        |
 
-Every figure marked r26 comes from the release run of 1.0.1
+Every figure marked r28 comes from run r28 (runs/r28_func_eco.rst): the
+ECO'd top's sign-off run (signoff run --record, 7 threads) and the own
+checks on its final netlist and parasitics, in a working build whose
+slice and start database are release 1.0.1's files (SHA-256). Every
+figure marked r26 comes from the release run of 1.0.1
 (runs/r26_release.rst): the sign-off command's reports of both levels and
 the own checks named; the latency of 958 cycles is from the top's bench
 in that run (test=frames: 8 lone blocks, first output beat 958 cycles
@@ -79,6 +99,13 @@ the commit named; run r27 is the reachability lane of such a run
 The run records are listed in runs/runs.rst.
 
 ## Releases
+
+Release 1.1 is not made yet: it is one `make signoff RUN=rNN
+SIGNOFF_FLAGS=--release` from a fresh clone of the ECO's commit, beside the
+locked specification with build/ empty, which must rebuild release 1.0.1's
+slice and start database file for file, run the functional ECO on them and
+give SIGNOFF PASS at rfc_slice and manacor_rfc_eco. Release 1.0.1 is the
+last release.
 
 Release 1.0.1 is commit 1ab8369, on release 1.0's layouts.
 doc/release.rst lists what changed, what stands open and how to rebuild
@@ -108,8 +135,24 @@ Closed:
   (specification, section 3.6)
 - reference model, test content (280 blocks and the 12 high_costs blocks)
   and the step table (0, 6 at two candidates)
-- full-size RTL of both levels; RTL freeze stands at commit a11cd13, the
-  last commit that changed rtl/
+- full-size RTL of both levels; RTL freeze stood at commit a11cd13, the
+  last commit that changed rtl/, and was broken once for the BIST start
+  wait (review table, H8): the frozen RTL is now rtl/ with eco/*.patch
+  applied, frozen at commit 94ec6b6, which added the patch; rtl/ and the
+  slice are unchanged
+- functional ECO of the top (make top-func-eco, run r28): the BIST start
+  waits until the request has been seen on clk for four cycles, so a
+  block taken as the request arrives leaves before BIST starts; ten cells
+  in free sites beside the sequencer on release 1.0.1's routed top, no
+  start cell moved, resized or removed, the four new flops on the
+  sequencer's leaf clock and scan chain, 17 nets routed again, repeatable
+  at its pinned 8 threads (a second run gave the same database);
+  SIGNOFF PASS of the ECO'd top with frozen (placement, pins, pin order,
+  outline, clock tree but for the four new sinks) and equiv against the
+  resynthesized RTL, every own check passing on it, and its hand-off
+  (make handoff RUN=r28); the race runs of the bench and of make
+  bist-netlist fail on release 1.0.1 (faults bist_start_unwaited and
+  bist_start_unwaited_race)
 - testbench with a latency check of 958 cycles on every slice, moving AXI
   payloads with the valids low, pixels offered through BIST, and pass
   hand-overs under back-pressure at each phase, and a second bench on the
@@ -150,17 +193,24 @@ Closed:
 Open, and why (signoff/pending is empty, so no target is open; the
 following weaknesses stand):
 
-- the commits after 1ab8369 (documents, records, the slice's extra bench
-  with its hand-over check, handover run and fault back_end_slow, and the
-  hand-over reachability with its fault back_end_slow_reach) have run in
-  CI, not in a release run; the slice's faults check, run alone on the
-  working checkout at 4a46dd6, passed 8 of 8 with both new faults
-  (runs/r27_handover_reach.rst, section 4)
-- BIST start race (review table, H8): a block that starts on the second
-  or third clk edge after the BIST request is missed by the idle check
-  and can be dropped by the core reset that follows BIST; the RTL is not
-  changed in this release and no bench test shows it, since the bench
-  would then fail at both levels
+- release 1.1 has not been run: the ECO'd top is signed off in run r28
+  in a working build, whose slice and start database are release 1.0.1's
+  files, not rebuilt from a fresh clone; that the start database rebuilds
+  from the frozen RTL file for file with the ECO's Makefile changes is
+  shown only by releases 1.0 and 1.0.1 on the same RTL and scripts. The
+  slice's sign-off at these commits is release 1.0.1's (r26); the
+  commits after 1ab8369 (the slice's extra bench with its hand-over
+  check, and the hand-over reachability) have run in CI, not in a
+  release run
+- run r28 found the ECO's own faults as it went (a gate whose cone
+  reached the STATUS read, an incremental router started too late, flop
+  names read as bus bits); each is caught now by a check of the stage or
+  of sign-off (review table, H10.4 and H10.6; runs/r28_func_eco.rst,
+  section 4)
+- the race runs place the request at one tck phase and model no
+  synchronizer metastability, so a first beat on the fourth clk edge is
+  always refused and never taken; the gate-level race run sends its race
+  block to slice 0 only, from an idle datapath
 - surviving mutants: the slice's draw keeps five survivors (90.0% and
   90.0%) and the top's two (96.7% and 95.0%), which the sign-off command
   counts as survivors. Each is shown unobservable in the review table:
@@ -225,11 +275,15 @@ Other targets are listed in the following table.
 | `make slice-final`  | slice to GDS                                          |
 | `make slice-abstract` | slice LEF, Liberty and clock latency, one corner a session |
 | `make top-final`    | top to GDS on the slice's views                       |
-| `make top-eco`      | post-route ECO of the routed top (final layout)       |
+| `make top-eco`      | post-route ECO of the routed top (start of the functional ECO) |
+| `make eco-source`   | the frozen RTL and bench with eco/*.patch applied, in build/eco/source |
+| `make top-resynth`  | the patched RTL through the top's synthesis script (equiv's reference) |
+| `make top-func-eco` | the functional ECO (eco/bist_start.tcl) on the routed top: the top's final layout |
 | `make top-timing-views` | the top's Liberty and clock insertion, a hold and a setup session a corner |
 | `make handoff RUN=rNN` | GDS, LEF, Liberty, netlist, SPEF and SDC of each level, with a manifest |
 | `make pin-table RUN=rNN` | pin order and scan chains of both levels (doc/pins.rst) |
-| `make bist-netlist` | memory BIST through the TAP on the whole final netlist |
+| `make bist-netlist` | memory BIST through the TAP and the BIST start race on the whole final netlist |
+| `make bist-rtl`     | the same runs on the patched RTL                      |
 | `make scan-sim`     | scan shift simulation through every chain             |
 | `make reset-sim`    | four-state reset simulation of both levels            |
 | `make own-checks`   | flat timing, skew, both levels' views, scan_in exception, SLVT, IR, congestion, floorplan |
@@ -251,7 +305,8 @@ C++17 compiler (g++, for the reachability search).
 
 | Folder         | Contents                                                 |
 |----------------|----------------------------------------------------------|
-| rtl/           | SystemVerilog RTL, one module per file                   |
+| rtl/           | SystemVerilog RTL, one module per file (frozen, release 1.0.1's) |
+| eco/           | the functional ECO: RTL and bench patches, layout change script |
 | tb/            | testbenches of the top and the slice, SRAM models        |
 | model/         | Python reference model and test content generator       |
 | tests/cases/   | test content, expected codes, fault inputs (faults/)     |
