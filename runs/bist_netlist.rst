@@ -138,7 +138,26 @@ before its real one, and the check counted 32 monitors for 16 fail bits.
 The monitors now report only on a fall of the window after time 0, and all
 four starts pass.
 
-6. Not checked
+6. The start race on the ECO'd top
+==================================
+
+Run r28 added a third run, race, and the request phase now follows the
+sequencer that the netlist was built from (BIST_SEQUENCER, the patched
+copy for the ECO'd top). The race run streams blocks from the committed
+test content, then places a new block's first beat on the first, second,
+third or fourth clk edge after the request's tck edge, asserts that the
+beat was offered on that edge, and follows the test protocol: done, the
+result, and every taken block out on cmp_* with the model's code before
+rst_n. On release 1.0.1's final netlists (run r26) the cases of the
+second and third edge fail from all four starts, since BIST starts with
+the block in its slice, and the clean and stuck-bit runs still give
+2,587 cycles. On the ECO'd top's final netlist of run r28 every run passes
+from all four starts, with 2,591 cycles request to done (3 + 4 of the
+request phase), 3,558 to 3,560 where a block was taken on the first to
+third edge, and the fourth edge's beat refused. make bist-rtl runs the
+same on the RTL. runs/r28_func_eco.rst gives the lines.
+
+7. Not checked
 ==============
 
 The runs leave the following unchecked.

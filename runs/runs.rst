@@ -88,4 +88,5 @@ r25    manacor_rfc  ECO         +3.9      0         +9.9      --        0      2
 r26    rfc_slice    routed      +23.9     0         +9.1      --        0      4,416       1ab8369
 r26    manacor_rfc  ECO         +3.9      0         +9.9      --        0      2,402       1ab8369
 r27    rfc_slice    RTL reach   --        --        --        --        --     --          5a153bf
+r28    manacor_rfc  func. ECO   +3.9      0         +9.8      --        0      2,405       3c28f3e
 =====  ===========  ==========  ========  ========  ========  ========  =====  ==========  ========
