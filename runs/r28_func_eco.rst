@@ -269,3 +269,53 @@ by the four flops to 376, within 5% of the shortest (372).
 The stage also ran a second time into its own variant at the same 8
 threads and wrote the same database (SHA-256 10d731c9840e83e7...); its
 parasitics file differs in its header date alone.
+
+9. Hand-off
+===========
+
+make handoff RUN=r28 SLICE_RUN=r26 built the hand-off from the ECO'd top
+and release 1.0.1's slice, and make pin-table wrote doc/pins.rst from the
+same databases. Pins and their order are unchanged; the top's chain 53,
+which runs through the BIST sequencer, is four flops longer:
+
+.. code-block:: text
+
+   handoff: 33 views of run r28 (slice r26)
+   pin_table: 673 top pins, 285 slice pins, 128 top chains of 372 to 376, 16 slice chains of 354 to 355 in doc/pins.rst
+
+CI (.ci/run) on a fresh clone of f30db83 with an empty HOME, beside the
+release-bar run of section 10 on 7 threads: ci: 14 passed, 0 failed in
+1046 s, with the ECO's function checks, its resynthesis and its early
+check among the steps.
+
+10. The release bars
+====================
+
+The whole configuration ran once more with the release bars (signoff run
+--release, 7 threads), on the same layout and views, with the record
+check comparing the figures that section 7's run recorded. signoff lock
+in the working checkout gave LOCK PASS, and signoff/pending is empty.
+
+.. code-block:: text
+
+   PASS  record       18 of 18 items passed
+   PASS  faults       7 of 7 items passed
+   SIGNOFF PASS manacor_rfc_eco: 32 passed; not applicable: antenna, rebuilt
+   LOCK PASS
+
+11. What the run does not hold
+==============================
+
+- It is not a release run. The slice, its views and the start database
+  are release 1.0.1's files, built by runs of the same commands, not
+  rebuilt here from a fresh clone; make signoff now rebuilds them and runs
+  the ECO on them, which release 1.1 is to show.
+- The ECO's timing rests on the slice's abstract and the SRAMs' typical
+  views, as release 1.0.1's does.
+- The race runs place the request at one phase of tck against clk and
+  model no synchronizer metastability, so the first beat on the fourth
+  edge is refused in every case; the gate-level run sends the race block
+  to slice 0 from an idle datapath.
+- The own checks read the copy of the parasitics and power run, which is
+  the whole run's extraction of the same layout; the hand-off reads the
+  whole run's copy.

@@ -32,8 +32,9 @@ leaves rtl/ and tb/ as they were frozen, applies its RTL and bench
 patches (eco/) to a copy, and edits the routed top of release 1.0.1 in
 place with make top-func-eco. Run r28 signed off the ECO'd top in a
 working build at commit 3c28f3e: SIGNOFF PASS at manacor_rfc_eco
-(signoff/manacor_rfc_eco.toml, the locked limits of the top), with
-frozen, equiv against the resynthesized RTL and every own check passing.
+(signoff/manacor_rfc_eco.toml, the locked limits of the top) with the
+release bars and LOCK PASS, with frozen, equiv against the resynthesized
+RTL and every own check passing.
 Release 1.1, one `make signoff` of that state from a fresh clone with
 build/ empty, has not been run yet, so the slice's figures and every
 release figure below are release 1.0.1's. Where the table names r28, the
@@ -81,7 +82,7 @@ check and the run that measured it.
 | Coverage                      | 90% lines and branches       | 100% and 100% at both levels (the top on the patched RTL)                       | signoff coverage               | r26 1ab8369; top r28 3c28f3e        |
 | Pass hand-over (slice)        | back end over before the next pass ends | every reachable state, every request timing, each pair of pass sizes: smallest margin 31 cycles | handover-reach | r27 5a153bf |
 | Mutants                       | 85% and 70%                  | slice 90% and 90% (87% at a release, without its extra bench), top 97% and 95%   | signoff mutants                | r26 1ab8369; CI 5a153bf; top r28    |
-| Sign-off                      | SIGNOFF PASS both levels     | slice PASS (r26, release bars, LOCK PASS); ECO'd top PASS (r28), frozen and equiv passing | signoff               | r26 1ab8369; top r28 3c28f3e        |
+| Sign-off                      | SIGNOFF PASS both levels     | slice PASS (r26); ECO'd top PASS (r28), frozen and equiv passing; both with the release bars and LOCK PASS | signoff | r26 1ab8369; top r28 3c28f3e        |
 
 Every figure marked r28 comes from run r28 (runs/r28_func_eco.rst): the
 ECO'd top's sign-off run (signoff run --record, 7 threads) and the own
@@ -173,7 +174,8 @@ Closed:
   the pin wire, the fast view on the early ones, held to the routed level
   by make view-arcs at SS, FF and TT
 - hand-off views (make handoff) with a manifest, and the pin table of
-  doc/pins.rst (run r24; r26's differs in its header alone)
+  doc/pins.rst, from the ECO'd top of run r28 and the slice of run r26
+  (the top's chain through the BIST sequencer is four flops longer, 376)
 - a stage is redone only when its inputs change: the slice's views read
   the routed database without a flow step, and final GDS files carry fixed
   header dates; make signoff leaves the tree clean
@@ -250,17 +252,20 @@ The test command, which CI runs, is
     make test
 
 It runs the reference model's tests, checks the committed vectors, runs
-`signoff run --only lock,design,bench,mutants,coverage` at both levels, takes
-the slice through global placement, writes its views, runs `signoff run
---early` at both levels, holds the placed slice to the floorplan and scan
+`signoff run --only lock,design,bench,mutants,coverage` on the slice and on
+the ECO'd top's patched RTL (make eco-source first), takes the slice
+through global placement, writes its views, synthesizes the top's frozen
+RTL and its patched RTL, runs `signoff run --early` on the slice and on
+both top netlists, holds the placed slice to the floorplan and scan
 targets, and proves the slice's pass hand-over by reachability (make
 handover-reach). The function checks of the two levels and the
 reachability run beside the flow steps, each in its own log, and the test
 prints every step's log and verdict at the end, then `ci: N passed, N
-failed` as its last line. On a fresh clone of 5a153bf with an empty HOME
-it took 1053 s on this machine at the default thread counts (flow 8,
+failed` as its last line. On a fresh clone of f30db83 with an empty HOME
+it took 1046 s on this machine at the default thread counts (flow 8,
 function checks 6 each, 4 reachability searches at once; CI_THREADS,
-CI_FUNCTION_THREADS and CI_REACH_JOBS set them): ci: 11 passed, 0 failed.
+CI_FUNCTION_THREADS and CI_REACH_JOBS set them), beside a sign-off run of
+the ECO'd top on 7 threads: ci: 14 passed, 0 failed.
 The reachability lane takes up to 12 GB at 4 searches.
 
 Other targets are listed in the following table.
