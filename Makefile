@@ -57,7 +57,8 @@ mutants: eco-source
 # Call it without -j: a parallel make hands its job slots down to the flow,
 # whose stages named together (the ECO's report and GDS) must run in turn.
 # Layouts repeat exactly only at the thread count that built them: the
-# slice was built at 8 threads, the top of run r20 and its ECO at 7.
+# slice was built at 8 threads, the top of run r20 and its ECO at 7, and
+# the functional ECO of run r28 at the 8 that Makefile.eco pins.
 SIGNOFF_CORES ?= 8
 SLICE_CORES   ?= 8
 TOP_CORES     ?= 7
