@@ -280,7 +280,7 @@ which runs through the BIST sequencer, is four flops longer:
 
 .. code-block:: text
 
-   handoff: 33 views of run r28 (slice r26)
+   handoff: 33 views of run r28 (slice r26) at commit 9c3bb1038635 (clean)
    pin_table: 673 top pins, 285 slice pins, 128 top chains of 372 to 376, 16 slice chains of 354 to 355 in doc/pins.rst
 
 CI (.ci/run) on a fresh clone of f30db83 with an empty HOME, beside the
