@@ -26,7 +26,8 @@ lists number them), and H1.1 replaces an earlier row that took bit 24 of
 the winner compare for a test gap. The work on them found H8 and H9. H8 is
 fixed in release 1.1 by a functional ECO on the routed top, and H10.1 to
 H10.6 give what such an ECO can break in a signed-off layout and the check
-that covers each. The
+that covers each; every check that those rows name passed in release
+1.1's run r29 on the rebuilt ECO'd top (runs/r29_release.rst). The
 findings, their fixes and the test or run that covers each are given in
 the following table. Bench runs are named by their plusargs.
 

@@ -6,16 +6,167 @@
 Manacor-RFC releases
 ====================
 
-Release 1.0.1 is the last release. The fix of the BIST start race (review
-table, H8) is made as a functional ECO on release 1.0.1's routed top and
-is signed off in a working build (run r28, commit 3c28f3e). Its release
-run, one make signoff from a fresh clone with build/ empty, has not been
-made; that run will make it release 1.1.
+Release 1.1 is the last release: release 1.0.1 with the BIST start race
+(review table, H8) fixed in the RTL and carried into the routed top as a
+functional ECO. Releases 1.0.1 and 1.0 stay listed below with their
+commits and rebuild commands.
 
-1. Release 1.0.1
-================
+1. Release 1.1
+==============
 
 1.1 The release
+---------------
+
+Release 1.1 is commit 15833c8 of this repository. Run r29 built it with
+one ``make signoff RUN=r29 SIGNOFF_FLAGS=--release`` in a fresh clone of
+that commit placed beside the locked specification, with build/ empty,
+on this machine (15 cores, 47 GB), in 218 minutes. The target rebuilt
+release 1.0.1's slice and routed top from the frozen RTL and scripts,
+synthesized the patched RTL with the top's synthesis script, ran the
+functional ECO on the routed top, signed off the slice and the ECO'd top,
+built the hand-off views from the ECO'd top and ran every own check, which
+all passed. The clone's tree was clean after it. The run is recorded in
+runs/r29_release.rst.
+
+.. code-block:: text
+
+   SIGNOFF PASS rfc_slice: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   SIGNOFF PASS manacor_rfc_eco: 32 passed; not applicable: antenna, rebuilt
+
+Both runs applied the release bars, and the lock check compared the
+locked limits (``signoff lock`` in the clone: LOCK PASS). The slice's
+databases and views and the top's start database (the post-route ECO's
+eco/6_final.odb, SHA-256 43badcef163a6bd1...) are the same files as
+release 1.0.1's run r26; the ECO'd database is the same file as run r28's,
+which made the ECO in a working build. At the top, frozen (placement,
+pins, pin order, outline and the clock tree but for the four new sinks)
+and equiv (the layout against the resynthesized patched RTL) pass, and the
+faults check sees the bench's race run and the gate-level race run fail
+on release 1.0.1's start condition.
+
+1.2 What changed since 1.0.1
+----------------------------
+
+- The BIST start race (review table, H8) is fixed. The sequencer starts
+  BIST only once the request has been seen on clk in each of the four
+  cycles before the start, so a block whose first beat is taken as the
+  request arrives leaves the top before BIST starts. The request phase
+  grows from 3 to 7 clk cycles, and request to done from 2,587 to 2,591
+  cycles, with the datapath's drain on top as before. The interface
+  specification, the specification and the test protocol state the wait;
+  the integration notes no longer ask the SoC to stop the pixel stream
+  before it requests BIST.
+- The change is made as the requirements ask of a change to a frozen
+  design: rtl/ and tb/ stay as frozen, and the RTL and bench changes are
+  the patches eco/bist_start.patch and eco/bist_race_bench.patch, which
+  make eco-source applies to a copy. The freeze commit is 94ec6b6. The
+  slice does not change.
+- The bench's two BIST runs gain the start race: a block's first beat on
+  the first to fourth clk edge after the request's tck edge, and pixels
+  offered through a whole run; every block that the top took must leave
+  with the model's code before the protocol's core reset.
+- The top's layout is release 1.0.1's routed top, rebuilt by make file for
+  file, with a functional ECO (make top-func-eco: flow/func_eco.tcl with
+  eco/bist_start.tcl, 8 threads pinned): ten cells in free sites beside the
+  BIST sequencer, no start cell moved, resized or removed, the four new
+  flops scan flops on the sequencer's leaf clock, stitched after the
+  nearest scan flop of that leaf (chain 53, now 376 flops), and 17 nets
+  routed again. The stage's log lists each cell, pin and net it changed.
+- The top's sign-off configuration is signoff/manacor_rfc_eco.toml: the
+  top's locked limits, the settings shared with the start layout's
+  configuration (signoff/manacor_rfc.common.toml), [frozen] against the
+  start database with the four new clock sinks named, equiv with
+  files.synth naming the resynthesis (make top-resynth), goals holding
+  cells_moved, cells_resized and cells_removed at 0, and the faults
+  bist_start_unwaited and bist_start_unwaited_race.
+- make bist-netlist runs the race at gate level on the final netlist
+  through the TAP (four runs, first beat on edges 1 to 4), and make
+  bist-rtl runs it on the RTL.
+- The hand-off, doc/pins.rst and the test protocol come from the ECO'd
+  top (the top's chains are 372 to 376 flops).
+- Release 1.1 also holds the work that landed after release 1.0.1 and
+  before the ECO (section 2.1): the slice's extra bench checks the pass
+  hand-over in every run, make handover-reach proves it by reachability
+  (run r27, in CI), and the slice's fault back_end_slow ran at a release
+  for the first time in r29.
+- CI runs the ECO configuration's function checks on the patched RTL with
+  the race runs, and the early sign-off of the resynthesized netlist.
+
+1.3 The ECO's figures
+---------------------
+
+From the frozen check of run r29 against the start database, and the
+reports of runs r26 and r29:
+
+=============================  ===================  ===================
+Figure                         1.0.1 (r26)          1.1 (r29)
+=============================  ===================  ===================
+cells added, moved             --                   10, 0
+cells resized, removed         --                   0, 0
+nets rerouted                  --                   46 (17 of the stage)
+setup slack, SS, every mode    +3.9 ps              +3.9 ps
+hold slack, FF, every mode     +9.9 ps              +9.8 ps
+synthesized cells              11,507               11,200 (resynthesis)
+placed cells                   17,441               17,451
+power                          195.55 mW            195.56 mW
+static IR drop, worse rail     1.94%                1.94%
+IR at 1.25 x, levels added     2.94% / 2.92%        2.94% / 2.92%
+flat timing, setup / hold      +2.9 / +4.2 ps       +2.9 / +3.8 ps
+mutants, all and control       96.7% and 95.0%      96.7% and 95.0%
+lines and branches             100% and 100%        100% and 100%
+BIST request to done           2,587 cycles         2,591 cycles
+=============================  ===================  ===================
+
+The slice's figures are release 1.0.1's (section 2), on the same files.
+
+1.4 What stands open in 1.1
+---------------------------
+
+signoff/pending is empty at both levels. The following stand open, each
+listed in the README and, where it has one, in its review table row.
+
+- The race runs place the BIST request at one tck phase and model no
+  synchronizer metastability, so a first beat on the fourth clk edge is
+  always refused and never taken; the gate-level race run sends its race
+  block to slice 0 only, from an idle datapath.
+- The resynthesized netlist's src attributes name the build folder's real
+  path, so that file (not the layout) differs between build folders
+  (runs/r29_release.rst, section 2).
+- flow/func_eco.tcl repeats flow/eco.tcl's figures procedure, its
+  detailed-route arguments and its extraction tail, since eco.tcl is a
+  script of the frozen start layout; and make bist-rtl reads the frozen
+  RTL list with the patched sequencer put in its place, rather than the
+  ECO design's list (the same RTL for this ECO).
+- The weaknesses of release 1.0.1 that this release does not touch stand:
+  the slice's control survivors settled by reachability with an argument
+  (H1.5), the survivor memory's write enable caught only by the slice's
+  extra bench, which a release does not count (H1.4), the argued
+  survivors (H1.1 to H1.3, H1.7, H1.8), the slice's port protocol items
+  that its extra bench does not check, seeds 1 and 2 alone in the random
+  run, the unloaded winner cost output and the typical-only SRAM views.
+
+1.5 How to rebuild 1.1
+----------------------
+
+As release 1.0 (section 3.5), at commit 15833c8 and with RUN=r29:
+
+.. code-block:: sh
+
+   git clone <repository> manacor && cd manacor
+   git checkout 15833c8
+   mkdir -p /var/cache/manacor-build && ln -s /var/cache/manacor-build build
+   make signoff RUN=r29 SIGNOFF_FLAGS=--release
+
+Call it without -j. The slice is built at 8 threads (SLICE_CORES), the
+start layout and its post-route ECO at 7 (TOP_CORES) and the functional
+ECO at 8 (FUNC_ECO_CORES, pinned in Makefile.eco); these are the
+defaults. For the lock check to compare, the clone must lie beside the
+locked specification; elsewhere the check is not applicable.
+
+2. Release 1.0.1
+================
+
+2.1 The release
 ---------------
 
 Release 1.0.1 is commit 1ab8369 of this repository. Run r26 built it with
@@ -33,17 +184,17 @@ with fixed header dates. The run is recorded in runs/r26_release.rst.
    SIGNOFF PASS rfc_slice: 30 passed; not applicable: frozen, antenna, rebuilt, levels
    SIGNOFF PASS manacor_rfc: 31 passed; not applicable: frozen, antenna, rebuilt
 
-Its figures are release 1.0's (section 2.3), with the top's control
+Its figures are release 1.0's (section 3.3), with the top's control
 mutants at 95.0% (survivor 108 is caught by the axi run). The commits
 after 1ab8369 change the documents and records, the slice's extra bench,
 which a release does not count, and the slice's configuration entries
 that go with it: every run of the extra bench checks the pass hand-over
 from inside the pass control, its handover run replays the worst output
 bursts found, and the fault back_end_slow (run by scripts/slice_bench.py)
-shows the check failing (review table, H1.5). CI ran them; the fault runs
-in the next release run.
+shows the check failing (review table, H1.5). CI ran them; the fault ran
+in a release run first in release 1.1's run r29 (section 1).
 
-1.2 What changed since 1.0
+2.2 What changed since 1.0
 --------------------------
 
 Release 1.0.1 keeps the layouts of release 1.0: the RTL, the constraints
@@ -84,7 +235,7 @@ tests, views, the build's bookkeeping and CI, as follows.
   hand-off beside the own checks (run r26: 215 minutes against 306 for
   release 1.0).
 
-1.3 What stands open in 1.0.1
+2.3 What stands open in 1.0.1
 ------------------------------
 
 The following stand open, each with its row in the review table.
@@ -116,10 +267,10 @@ The following stand open, each with its row in the review table.
 - The SRAMs have typical views alone, so figures through them are
   estimates.
 
-1.4 How to rebuild 1.0.1
+2.4 How to rebuild 1.0.1
 ------------------------
 
-As release 1.0 (section 2.5), at commit 1ab8369 and with RUN=r26:
+As release 1.0 (section 3.5), at commit 1ab8369 and with RUN=r26:
 
 .. code-block:: sh
 
@@ -131,10 +282,10 @@ As release 1.0 (section 2.5), at commit 1ab8369 and with RUN=r26:
 Call it without -j. For the lock check to compare, the clone must lie
 beside the locked specification; elsewhere the check is not applicable.
 
-2. Release 1.0
+3. Release 1.0
 ==============
 
-2.1 The release
+3.1 The release
 ---------------
 
 Release 1.0 is commit 0c20676 of this repository. Run r24 built it
@@ -143,10 +294,10 @@ of that commit, with build/ empty, on this machine (15 cores, 47 GB). The
 target took both levels to GDS, ran the sign-off command with its release
 bars at each level, built the hand-off views and ran every own check.
 The commits after 0c20676 up to 2e21ab6 change only the records and the
-documents that give its figures; the later ones belong to release 1.0.1.
+documents that give its figures; the later ones belong to releases 1.0.1 and 1.1.
 The run is recorded in runs/r24_release.rst.
 
-2.2 What 1.0 holds
+3.2 What 1.0 holds
 ------------------
 
 ================================  ==========================================================
@@ -172,7 +323,7 @@ Own checks                        scripts/, Makefile.checks, Makefile.signoff-ch
                                   Makefile.bist
 ================================  ==========================================================
 
-2.3 Figures of run r24
+3.3 Figures of run r24
 ----------------------
 
 Both levels gave SIGNOFF PASS with the release bars, with signoff/pending
@@ -225,7 +376,7 @@ floorplan-final                        PASS: slice 32 checks, top 25 checks
 The README's targets table gives every target of the requirements with
 these figures, and runs/r24_release.rst the tools' lines.
 
-2.4 What stands open in 1.0
+3.4 What stands open in 1.0
 ---------------------------
 
 signoff/pending is empty: no target is open at either level. The
@@ -261,7 +412,7 @@ following weaknesses are known and stand in this release.
   from (flat, the mean includes the slices' registers, 7.0 ps earlier at
   FF; record of runs r21 to r23, section 6). Both pass.
 
-2.5 How to rebuild 1.0
+3.5 How to rebuild 1.0
 ----------------------
 
 The rebuild needs the installed ``signoff`` command, OpenROAD-flow-scripts

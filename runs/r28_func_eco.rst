@@ -309,7 +309,8 @@ in the working checkout gave LOCK PASS, and signoff/pending is empty.
 - It is not a release run. The slice, its views and the start database
   are release 1.0.1's files, built by runs of the same commands, not
   rebuilt here from a fresh clone; make signoff now rebuilds them and runs
-  the ECO on them, which release 1.1 is to show.
+  the ECO on them, which release 1.1's run r29 showed later: the same
+  start database and the same ECO'd database (runs/r29_release.rst).
 - The ECO's timing rests on the slice's abstract and the SRAMs' typical
   views, as release 1.0.1's does.
 - The race runs place the request at one phase of tck against clk and

@@ -53,7 +53,10 @@ clone of 5a153bf ran it (smallest margin 31 cycles), recorded in
 r27_handover_reach. r28 is the functional ECO of the BIST start wait (make
 top-func-eco) on r26's routed top in a working build, with the ECO'd top's
 sign-off run, own checks and hand-off; its slack is the sign-off command's,
-and it is recorded in r28_func_eco.
+and it is recorded in r28_func_eco. r29 is release 1.1: one make signoff
+from a fresh clone of 15833c8 beside the locked specification with build/
+empty, which rebuilt r26's slice and start database and r28's ECO'd top
+file for file; it is recorded in r29_release.
 
 =====  ===========  ==========  ========  ========  ========  ========  =====  ==========  ========
 Run    Level        Stage       WNS       TNS       Hold      Overflow  DRC    Area (um2)  Commit
@@ -89,4 +92,6 @@ r26    rfc_slice    routed      +23.9     0         +9.1      --        0      4
 r26    manacor_rfc  ECO         +3.9      0         +9.9      --        0      2,402       1ab8369
 r27    rfc_slice    RTL reach   --        --        --        --        --     --          5a153bf
 r28    manacor_rfc  func. ECO   +3.9      0         +9.8      --        0      2,405       3c28f3e
+r29    rfc_slice    routed      +23.9     0         +9.1      --        0      4,416       15833c8
+r29    manacor_rfc  func. ECO   +3.9      0         +9.8      --        0      2,405       15833c8
 =====  ===========  ==========  ========  ========  ========  ========  =====  ==========  ========

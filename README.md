@@ -16,100 +16,102 @@ BIST sequencer.
 ![Routed top at releases 1.0 and 1.0.1: eight slices, the distributor in the west strip, the merger in the east strip](runs/pictures/manacor_rfc_routed.png)
 
 The picture shows the routed top of releases 1.0 and 1.0.1 (runs r24 and
-r26, whose top is run r23's layout rebuilt file for file), with the eight slices in two
+r26, whose top is run r23's layout rebuilt file for file), the start of
+release 1.1's functional ECO, with the eight slices in two
 rows facing the centre channel, the distributor in the west strip, the
 merger in the east strip and the keep-out on the south edge. The
-functional ECO of run r28 adds ten cells beside the BIST sequencer, north
-of slice 5, and changes nothing else
+functional ECO of release 1.1 (runs r28 and r29) adds ten cells beside
+the BIST sequencer, north of slice 5, and changes nothing else
 (runs/pictures/manacor_rfc_func_eco.png). The routed slice is in
 runs/pictures/rfc_slice_routed.png.
 
 ## Targets and results
 
-The design is release 1.0.1 with one functional ECO of the top, the BIST
-start wait that fixes review row H8 (runs/r28_func_eco.rst). The ECO
-leaves rtl/ and tb/ as they were frozen, applies its RTL and bench
+The design is release 1.1: release 1.0.1 with one functional ECO of the
+top, the BIST start wait that fixes review row H8 (runs/r28_func_eco.rst).
+The ECO leaves rtl/ and tb/ as they were frozen, applies its RTL and bench
 patches (eco/) to a copy, and edits the routed top of release 1.0.1 in
-place with make top-func-eco. Run r28 signed off the ECO'd top in a
-working build at commit 3c28f3e: SIGNOFF PASS at manacor_rfc_eco
-(signoff/manacor_rfc_eco.toml, the locked limits of the top) with the
-release bars and LOCK PASS, with frozen, equiv against the resynthesized
-RTL and every own check passing.
-Release 1.1, one `make signoff` of that state from a fresh clone with
-build/ empty, has not been run yet, so the slice's figures and every
-release figure below are release 1.0.1's. Where the table names r28, the
-figure is of the ECO'd top in run r28.
+place with make top-func-eco.
 
-Release 1.0.1 is commit 1ab8369 (doc/release.rst). One `make signoff`
-from a fresh clone of it beside the locked specification, with build/
-empty (run r26), took both levels to GDS and gave SIGNOFF PASS at
-rfc_slice and at manacor_rfc with the release bars (`--release`) and the
-lock check comparing the locked limits (LOCK PASS), with signoff/pending
-empty, then built the hand-off views and ran every own check, which all
-passed; the clone's tree was clean after it. Its layouts are those of
-release 1.0 (commit 0c20676, run r24), which are runs r12 (slice) and r23
-(top): every database of r26 is the same file as r24's. The following
-table gives each target of the requirements against its figure, with the
-check and the run that measured it.
+Release 1.1 is commit 15833c8 (doc/release.rst, section 1). One `make
+signoff` from a fresh clone of it beside the locked specification, with
+build/ empty (run r29, runs/r29_release.rst), rebuilt release 1.0.1's
+slice and routed top file for file (SHA-256, the same files as run r26),
+ran the functional ECO on that top (the same database as run r28, made in
+a working build), and gave SIGNOFF PASS at rfc_slice and at
+manacor_rfc_eco (signoff/manacor_rfc_eco.toml, the locked limits of the
+top) with the release bars (`--release`) and the lock check comparing the
+locked limits (LOCK PASS), with frozen and equiv against the
+resynthesized patched RTL passing and signoff/pending empty. It then built
+the hand-off views from the ECO'd top and ran every own check, which all
+passed; the clone's tree was clean after it. The following table gives
+each target of the requirements against its figure, with the check and
+the run that measured it.
 
 | Target                        | Limit                        | Measured                                                                         | Source                         | Run, commit                         |
 |-------------------------------|------------------------------|----------------------------------------------------------------------------------|--------------------------------|-------------------------------------|
-| Core clock at SS              | 888.8 ps, slack >= 0         | slice +23.9 ps every mode; top +3.9 ps every mode                                | signoff                        | r26 1ab8369; top r28 3c28f3e        |
-| Hold at FF                    | >= 0                         | slice +9.1 ps, top +9.8 ps, every mode                                           | signoff                        | r26 1ab8369; top r28 3c28f3e        |
-| Throughput                    | <= 16 cycles a block         | 16.0 cycles a block (bench workload)                                             | bench                          | r26 1ab8369                         |
-| Latency, idle design          | fixed                        | 958 clk cycles, checked on every slice                                           | bench test=frames              | r26 1ab8369                         |
-| Cells, slice                  | about 25,000                 | 27,327 synthesized, 29,554 placed with tree and repair                           | signoff size                   | r26 1ab8369                         |
-| Cells, top                    | about 12,000                 | 11,200 synthesized (patched RTL), 17,451 placed, slices aside                    | signoff size                   | r28 3c28f3e (1.0.1: 11,507, 17,441) |
+| Core clock at SS              | 888.8 ps, slack >= 0         | slice +23.9 ps every mode; top +3.9 ps every mode                                | signoff                        | r29 15833c8                         |
+| Hold at FF                    | >= 0                         | slice +9.1 ps, top +9.8 ps, every mode                                           | signoff                        | r29 15833c8                         |
+| Throughput                    | <= 16 cycles a block         | 16.0 cycles a block (bench workload)                                             | bench                          | r29 15833c8                         |
+| Latency, idle design          | fixed                        | 958 clk cycles, checked on every slice                                           | bench test=frames              | r29 15833c8                         |
+| Cells, slice                  | about 25,000                 | 27,327 synthesized, 29,554 placed with tree and repair                           | signoff size                   | r29 15833c8                         |
+| Cells, top                    | about 12,000                 | 11,200 synthesized (patched RTL), 17,451 placed, slices aside                    | signoff size                   | r29 15833c8 (1.0.1: 11,507, 17,441) |
 | NUM_CANDIDATES                | 2 to 4, nearest size         | 2                                                                                | r01                            | r01 4492d14                         |
-| SLVT share                    | <= 25% of cells              | slice 20.8%, top 18.7%                                                           | slvt-share                     | r26 1ab8369; top r28 3c28f3e        |
-| Slice utilization             | 54%                          | 55.1% final (r26); 51.6% placed (make test's placed slice)                       | floorplan check                | r26 1ab8369; CI 5a153bf             |
-| Channels between slices       | <= 12 um                     | widest 11.98 um between slices, centre channel 11.88 um                          | floorplan check                | r26 1ab8369                         |
-| Outline                       | 2:1, freeze outline          | 525.96 x 262.98 um (138,317 um2), slice 10,422 um2                               | floorplan check, signoff goals | r26 1ab8369                         |
-| Scan chains                   | <= 400 flops, within 5%      | slice 16 x 354-355, top 128 x 372-376                                            | scan-sim                       | r26 1ab8369; top r28 3c28f3e        |
-| Static IR drop (sign-off)     | slice 0.3%, top 2.1%         | slice 0.21%, top 1.94% on the worse rail (13.6 mV)                               | signoff ir                     | r26 1ab8369; top r28 3c28f3e        |
-| Static IR at 1.25 x workload  | <= 3% a rail, levels added   | top+slice 2.94% VDD, 2.92% VSS (BIST, the worse workload)                        | ir-drop                        | r28 3c28f3e                         |
-| Port register skew            | 44.4 ps (5% of period)       | within the limit at both levels, every corner (top 26.8 ps, slice 23.3 ps)      | signoff clocks                 | r26 1ab8369; top r28 3c28f3e        |
-| Clock slew at TT              | 60 ps                        | within the limit on every register clock pin at both levels                      | signoff clocks                 | r26 1ab8369; top r28 3c28f3e        |
-| Cross-level clock skew        | 44.4 ps                      | slices within 9.9 ps of the top at SS and FF, SRAMs within 30.0 ps               | clock-skew                     | r28 3c28f3e                         |
-| Flat timing across the levels | slack >= 0                   | setup +2.9 ps at SS, hold +3.8 ps at FF, every mode                              | flat-timing                    | r28 3c28f3e                         |
-| Slice views against the slice | within 3 ps                  | every clock-to-output arc within 0.0 ps at SS, FF and TT                         | view-arcs                      | r26 1ab8369                         |
-| Top views against the top     | within 3 ps                  | every clock-to-output arc and input constraint within 0.0 ps at SS, FF and TT    | view-arcs                      | r28 3c28f3e                         |
-| scan_in setup exception       | proved where it applies      | func, capture, bist: 128 ports reach 128 SI pins, SE held at 0; fails in shift   | scan-in-exception              | r28 3c28f3e                         |
-| Centre channel congestion     | no overflow                  | 0 overflow in the channel's global route                                         | congestion-map                 | r26 1ab8369                         |
-| Reset, four-state             | no unknown control out       | pass at both levels (the top on the patched RTL)                                 | reset-sim                      | r28 3c28f3e                         |
-| Memory BIST, whole netlist    | all 16 pass, stuck bit found | pass 16 of 16, stuck bit on its macro alone, 2,591 cycles; start race: blocks on edges 1 to 3 out before rst_n | bist-netlist | r28 3c28f3e |
-| DRC and LVS                   | clean                        | clean at both levels                                                             | signoff drc, lvs               | r26 1ab8369; top r28 3c28f3e        |
-| Coverage                      | 90% lines and branches       | 100% and 100% at both levels (the top on the patched RTL)                       | signoff coverage               | r26 1ab8369; top r28 3c28f3e        |
+| SLVT share                    | <= 25% of cells              | slice 20.8%, top 18.7%                                                           | slvt-share                     | r29 15833c8                         |
+| Slice utilization             | 54%                          | 55.1% final; 51.6% placed (make test's placed slice)                       | floorplan check                | r29 15833c8; CI 5a153bf             |
+| Channels between slices       | <= 12 um                     | widest 11.98 um between slices, centre channel 11.88 um                          | floorplan check                | r29 15833c8                         |
+| Outline                       | 2:1, freeze outline          | 525.96 x 262.98 um (138,317 um2), slice 10,422 um2                               | floorplan check, signoff goals | r29 15833c8                         |
+| Scan chains                   | <= 400 flops, within 5%      | slice 16 x 354-355, top 128 x 372-376                                            | scan-sim                       | r29 15833c8                         |
+| Static IR drop (sign-off)     | slice 0.3%, top 2.1%         | slice 0.21%, top 1.94% on the worse rail (13.6 mV)                               | signoff ir                     | r29 15833c8                         |
+| Static IR at 1.25 x workload  | <= 3% a rail, levels added   | top+slice 2.94% VDD, 2.92% VSS (BIST, the worse workload)                        | ir-drop                        | r29 15833c8                         |
+| Port register skew            | 44.4 ps (5% of period)       | within the limit at both levels, every corner (top 26.8 ps, slice 23.3 ps)      | signoff clocks                 | r29 15833c8                         |
+| Clock slew at TT              | 60 ps                        | within the limit on every register clock pin at both levels                      | signoff clocks                 | r29 15833c8                         |
+| Cross-level clock skew        | 44.4 ps                      | slices within 9.9 ps of the top at SS and FF, SRAMs within 30.0 ps               | clock-skew                     | r29 15833c8                         |
+| Flat timing across the levels | slack >= 0                   | setup +2.9 ps at SS, hold +3.8 ps at FF, every mode                              | flat-timing                    | r29 15833c8                         |
+| Slice views against the slice | within 3 ps                  | every clock-to-output arc within 0.0 ps at SS, FF and TT                         | view-arcs                      | r29 15833c8                         |
+| Top views against the top     | within 3 ps                  | every clock-to-output arc and input constraint within 0.0 ps at SS, FF and TT    | view-arcs                      | r29 15833c8                         |
+| scan_in setup exception       | proved where it applies      | func, capture, bist: 128 ports reach 128 SI pins, SE held at 0; fails in shift   | scan-in-exception              | r29 15833c8                         |
+| Centre channel congestion     | no overflow                  | 0 overflow in the channel's global route                                         | congestion-map                 | r29 15833c8                         |
+| Reset, four-state             | no unknown control out       | pass at both levels (the top on the patched RTL)                                 | reset-sim                      | r29 15833c8                         |
+| Memory BIST, whole netlist    | all 16 pass, stuck bit found | pass 16 of 16, stuck bit on its macro alone, 2,591 cycles; start race: blocks on edges 1 to 3 out before rst_n | bist-netlist | r29 15833c8                         |
+| DRC and LVS                   | clean                        | clean at both levels                                                             | signoff drc, lvs               | r29 15833c8                         |
+| Coverage                      | 90% lines and branches       | 100% and 100% at both levels (the top on the patched RTL)                       | signoff coverage               | r29 15833c8                         |
 | Pass hand-over (slice)        | back end over before the next pass ends | every reachable state, every request timing, each pair of pass sizes: smallest margin 31 cycles | handover-reach | r27 5a153bf |
-| Mutants                       | 85% and 70%                  | slice 90% and 90% (87% at a release, without its extra bench), top 97% and 95%   | signoff mutants                | r26 1ab8369; CI 5a153bf; top r28    |
-| Sign-off                      | SIGNOFF PASS both levels     | slice PASS (r26); ECO'd top PASS (r28), frozen and equiv passing; both with the release bars and LOCK PASS | signoff | r26 1ab8369; top r28 3c28f3e        |
+| Mutants                       | 85% and 70%                  | slice 90% and 90% (87% at a release, without its extra bench), top 97% and 95%   | signoff mutants                | r29 15833c8; CI 5a153bf             |
+| Sign-off                      | SIGNOFF PASS both levels     | SIGNOFF PASS at rfc_slice and manacor_rfc_eco, frozen and equiv passing at the top, with the release bars and LOCK PASS | signoff | r29 15833c8                         |
 
-Every figure marked r28 comes from run r28 (runs/r28_func_eco.rst): the
-ECO'd top's sign-off run (signoff run --record, 7 threads) and the own
-checks on its final netlist and parasitics, in a working build whose
-slice and start database are release 1.0.1's files (SHA-256). Every
-figure marked r26 comes from the release run of 1.0.1
-(runs/r26_release.rst): the sign-off command's reports of both levels and
-the own checks named; the latency of 958 cycles is from the top's bench
-in that run (test=frames: 8 lone blocks, first output beat 958 cycles
-after the eighth input beat). Release 1.0's run r24 gave the same figures
-on the same layouts (runs/r24_release.rst), but for the top's control
-mutants (90.0%). Figures marked CI come from .ci/run on a fresh clone of
+Every figure marked r29 comes from the release run of 1.1
+(runs/r29_release.rst) at commit 15833c8: the sign-off command's reports
+of rfc_slice and manacor_rfc_eco and the own checks named; the latency of
+958 cycles is from the top's bench in that run (test=frames: 8 lone
+blocks, first output beat 958 cycles after the eighth input beat). Run
+r28 (runs/r28_func_eco.rst), the ECO's working build, gave the same
+figures for the ECO'd top, and release 1.0.1's run r26 the same figures
+for the slice and for the top before the ECO, but for those that the ECO
+changes (the top's cells, scan chains, hold slack, flat hold and BIST
+cycles; doc/release.rst, section 1.3). Figures marked CI come from .ci/run on a fresh clone of
 the commit named; run r27 is the reachability lane of such a run
 (runs/r27_handover_reach.rst). NUM_CANDIDATES was chosen at the first synthesis (r01).
 The run records are listed in runs/runs.rst.
 
 ## Releases
 
-Release 1.1 is not made yet: it is one `make signoff RUN=rNN
-SIGNOFF_FLAGS=--release` from a fresh clone of the ECO's commit, beside the
-locked specification with build/ empty, which must rebuild release 1.0.1's
-slice and start database file for file, run the functional ECO on them and
-give SIGNOFF PASS at rfc_slice and manacor_rfc_eco. Release 1.0.1 is the
-last release.
+Release 1.1 is commit 15833c8, the last release: release 1.0.1's
+layouts with the functional ECO of the BIST start wait. doc/release.rst
+(section 1) lists what changed, the ECO's figures, what stands open and
+how to rebuild it; runs/r29_release.rst records the run that built and
+signed it off, in a fresh clone placed beside the locked specification:
+
+    git checkout 15833c8
+    ln -s /var/cache/manacor-build build     # an empty folder outside the clone
+    make signoff RUN=r29 SIGNOFF_FLAGS=--release
+
+The run took 3 hours 38 minutes on 15 cores (slice 8 threads, start
+layout 7, functional ECO 8, sign-off 8), with the slice's sign-off beside
+the top's layout and the hand-off beside the own checks.
 
 Release 1.0.1 is commit 1ab8369, on release 1.0's layouts.
-doc/release.rst lists what changed, what stands open and how to rebuild
+doc/release.rst (section 2) lists what changed, what stands open and how to rebuild
 it; runs/r26_release.rst records the run that built and signed it off, in
 a fresh clone placed beside the locked specification:
 
@@ -121,7 +123,7 @@ The run took 3 hours 35 minutes on 15 cores (slice 8 threads, top 7,
 sign-off 8), with the slice's sign-off beside the top's layout and the
 hand-off beside the own checks.
 
-Release 1.0 is commit 0c20676 (doc/release.rst, section 2), built and
+Release 1.0 is commit 0c20676 (doc/release.rst, section 3), built and
 signed off by run r24 (runs/r24_release.rst) with the same command at
 that commit and RUN=r24, in 5 hours 6 minutes.
 
@@ -150,8 +152,9 @@ Closed:
   at its pinned 8 threads (a second run gave the same database);
   SIGNOFF PASS of the ECO'd top with frozen (placement, pins, pin order,
   outline, clock tree but for the four new sinks) and equiv against the
-  resynthesized RTL, every own check passing on it, and its hand-off
-  (make handoff RUN=r28); the race runs of the bench and of make
+  resynthesized RTL, every own check passing on it, and its hand-off;
+  made in a working build (r28) and rebuilt file for file by the release
+  run (r29); the race runs of the bench and of make
   bist-netlist fail on release 1.0.1 (faults bist_start_unwaited and
   bist_start_unwaited_race)
 - testbench with a latency check of 958 cycles on every slice, moving AXI
@@ -159,9 +162,11 @@ Closed:
   hand-overs under back-pressure at each phase, and a second bench on the
   slice's own ports that checks the pass hand-over from inside the pass
   control in every run; coverage 100% at both levels
-- both levels signed off: release 1.0.1 (run r26, SIGNOFF PASS at both
-  levels with the release bars and LOCK PASS from a fresh clone, the tree
-  clean after it) on the layouts of release 1.0 (run r24)
+- both levels signed off: release 1.1 (run r29, SIGNOFF PASS at
+  rfc_slice and manacor_rfc_eco with the release bars and LOCK PASS from a
+  fresh clone, frozen and equiv passing at the top, the tree clean after
+  it), whose slice and start database are release 1.0.1's (run r26) files
+  and so release 1.0's (run r24)
 - top clock structure: trunk to the hub, a symmetric spine to the eight
   slice pins, one delayed root per group of top registers with one more
   delay cell after the balance, and long leaves split at the tree stage
@@ -174,7 +179,7 @@ Closed:
   the pin wire, the fast view on the early ones, held to the routed level
   by make view-arcs at SS, FF and TT
 - hand-off views (make handoff) with a manifest, and the pin table of
-  doc/pins.rst, from the ECO'd top of run r28 and the slice of run r26
+  doc/pins.rst, from the ECO'd top and the slice of run r29
   (the top's chain through the BIST sequencer is four flops longer, 376)
 - a stage is redone only when its inputs change: the slice's views read
   the routed database without a flow step, and final GDS files carry fixed
@@ -195,15 +200,15 @@ Closed:
 Open, and why (signoff/pending is empty, so no target is open; the
 following weaknesses stand):
 
-- release 1.1 has not been run: the ECO'd top is signed off in run r28
-  in a working build, whose slice and start database are release 1.0.1's
-  files, not rebuilt from a fresh clone; that the start database rebuilds
-  from the frozen RTL file for file with the ECO's Makefile changes is
-  shown only by releases 1.0 and 1.0.1 on the same RTL and scripts. The
-  slice's sign-off at these commits is release 1.0.1's (r26); the
-  commits after 1ab8369 (the slice's extra bench with its hand-over
-  check, and the hand-over reachability) have run in CI, not in a
-  release run
+- the resynthesized netlist, equiv's reference, names the patched
+  sequencer by the build folder's real path in its src attributes, so that
+  file (not its logic, and not the layout) differs between build folders
+  (runs/r29_release.rst, section 2)
+- flow/func_eco.tcl repeats flow/eco.tcl's figures procedure, route
+  arguments and extraction tail, since eco.tcl belongs to the frozen
+  start layout; make bist-rtl reads the frozen RTL list with the patched
+  sequencer put in its place, not the ECO design's list (the same RTL for
+  this ECO, but a second patched file would be missed)
 - run r28 found the ECO's own faults as it went (a gate whose cone
   reached the STATUS read, an incremental router started too late, flop
   names read as bus bits); each is caught now by a check of the stage or
