@@ -266,8 +266,8 @@ targets, and proves the slice's pass hand-over by reachability (make
 handover-reach). The function checks of the two levels and the
 reachability run beside the flow steps, each in its own log, and the test
 prints every step's log and verdict at the end, then `ci: N passed, N
-failed` as its last line. On a fresh clone of a727542 with an empty HOME
-it took 972 s on this machine at the default thread counts (flow 8,
+failed` as its last line. On a fresh clone of 15833c8 (release 1.1)
+with an empty HOME it took 950 s on this machine at the default thread counts (flow 8,
 function checks 6 each, 4 reachability searches at once; CI_THREADS,
 CI_FUNCTION_THREADS and CI_REACH_JOBS set them): ci: 14 passed, 0 failed.
 The reachability lane takes up to 12 GB at 4 searches.
