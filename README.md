@@ -58,7 +58,7 @@ the run that measured it.
 | Cells, top                    | about 12,000                 | 11,200 synthesized (patched RTL), 17,451 placed, slices aside                    | signoff size                   | r29 15833c8 (1.0.1: 11,507, 17,441) |
 | NUM_CANDIDATES                | 2 to 4, nearest size         | 2                                                                                | r01                            | r01 4492d14                         |
 | SLVT share                    | <= 25% of cells              | slice 20.8%, top 18.7%                                                           | slvt-share                     | r29 15833c8                         |
-| Slice utilization             | 54%                          | 55.1% final; 51.6% placed (make test's placed slice)                       | floorplan check                | r29 15833c8; CI 5a153bf             |
+| Slice utilization             | 54%                          | 55.1% final; 51.6% placed (make test's placed slice)                             | floorplan check                | r29 15833c8; CI 5a153bf             |
 | Channels between slices       | <= 12 um                     | widest 11.98 um between slices, centre channel 11.88 um                          | floorplan check                | r29 15833c8                         |
 | Outline                       | 2:1, freeze outline          | 525.96 x 262.98 um (138,317 um2), slice 10,422 um2                               | floorplan check, signoff goals | r29 15833c8                         |
 | Scan chains                   | <= 400 flops, within 5%      | slice 16 x 354-355, top 128 x 372-376                                            | scan-sim                       | r29 15833c8                         |
@@ -89,8 +89,8 @@ r28 (runs/r28_func_eco.rst), the ECO's working build, gave the same
 figures for the ECO'd top, and release 1.0.1's run r26 the same figures
 for the slice and for the top before the ECO, but for those that the ECO
 changes (the top's cells, scan chains, hold slack, flat hold and BIST
-cycles; doc/release.rst, section 1.3). Figures marked CI come from .ci/run on a fresh clone of
-the commit named; run r27 is the reachability lane of such a run
+cycles; doc/release.rst, section 1.3). Figures marked CI come from .ci/run
+on a fresh clone of the commit named; run r27 is the reachability lane of such a run
 (runs/r27_handover_reach.rst). NUM_CANDIDATES was chosen at the first synthesis (r01).
 The run records are listed in runs/runs.rst.
 
@@ -111,8 +111,8 @@ layout 7, functional ECO 8, sign-off 8), with the slice's sign-off beside
 the top's layout and the hand-off beside the own checks.
 
 Release 1.0.1 is commit 1ab8369, on release 1.0's layouts.
-doc/release.rst (section 2) lists what changed, what stands open and how to rebuild
-it; runs/r26_release.rst records the run that built and signed it off, in
+doc/release.rst (section 2) lists what changed, what stands open and how
+to rebuild it; runs/r26_release.rst records the run that built and signed it off, in
 a fresh clone placed beside the locked specification:
 
     git checkout 1ab8369
@@ -267,8 +267,8 @@ handover-reach). The function checks of the two levels and the
 reachability run beside the flow steps, each in its own log, and the test
 prints every step's log and verdict at the end, then `ci: N passed, N
 failed` as its last line. On a fresh clone of 15833c8 (release 1.1)
-with an empty HOME it took 950 s on this machine at the default thread counts (flow 8,
-function checks 6 each, 4 reachability searches at once; CI_THREADS,
+with an empty HOME it took 950 s on this machine at the default thread
+counts (flow 8, function checks 6 each, 4 reachability searches at once; CI_THREADS,
 CI_FUNCTION_THREADS and CI_REACH_JOBS set them): ci: 14 passed, 0 failed.
 The reachability lane takes up to 12 GB at 4 searches.
 
