@@ -5,9 +5,10 @@
 SHELL    := /bin/bash
 PYTHON   ?= python3
 SIGNOFF  ?= signoff
-# Levels signed off: the slice and the ECO'd top. signoff/manacor_rfc.toml
-# judges the top's start layout, release 1.0.1's.
-LEVELS   := rfc_slice manacor_rfc_eco
+# Levels signed off: the slice and the final top, the grid change of the
+# ECO'd top. signoff/manacor_rfc.toml judges the top's start layout, release
+# 1.0.1's, and signoff/manacor_rfc_eco.toml the functional ECO, release 1.1's.
+LEVELS   := rfc_slice manacor_rfc_grid
 
 .PHONY: all test ci model-test vectors check-vectors bench mutants early signoff signoff-views clean
 
@@ -63,8 +64,9 @@ SIGNOFF_CORES ?= 8
 SLICE_CORES   ?= 8
 TOP_CORES     ?= 7
 CHECK_JOBS    ?= 6
+ECO_CHECK_CORES ?= 4
 
-.PHONY: signoff-top-layout signoff-after
+.PHONY: signoff-top-layout signoff-eco-checks signoff-after
 
 signoff:
 	$(MAKE) slice-final FLOW_CORES=$(SLICE_CORES)
@@ -73,28 +75,46 @@ signoff:
 	$(MAKE) signoff-top-layout; layout=$$?; \
 	wait $$slice; \
 	exit $$layout
-	$(MAKE) signoff-level-manacor_rfc_eco
+	$(MAKE) signoff-eco-checks & eco=$$!; \
+	$(MAKE) signoff-level-manacor_rfc_grid; grid=$$?; \
+	wait $$eco || touch build/signoff/manacor_rfc_eco.failed; \
+	exit $$grid
 	status=0; \
 	$(MAKE) -k -j $(CHECK_JOBS) signoff-after || status=1; \
-	for level in $(LEVELS); do \
+	$(MAKE) ir-map || status=1; \
+	for level in $(LEVELS) manacor_rfc_eco; do \
 	  if [ -e build/signoff/$$level.failed ]; then echo "signoff: $$level did not pass"; status=1; fi; \
 	done; \
 	exit $$status
 
 # The start layout of release 1.0.1 at its own thread counts, then the
-# functional ECO on it at the count pinned in Makefile.eco
+# functional ECO on it and the grid change on that at the counts pinned in
+# Makefile.eco, and a check that the committed bump feed points are the new
+# grid's
 signoff-top-layout:
 	$(MAKE) top-final FLOW_CORES=$(TOP_CORES)
 	$(MAKE) top-eco ECO_CORES=$(TOP_CORES)
 	$(MAKE) top-resynth FLOW_CORES=$(TOP_CORES)
 	$(MAKE) top-func-eco
+	$(MAKE) top-grid-eco
+	$(MAKE) top-grid-sources-check
+
+# The functional ECO of release 1.1 keeps its own checks of the change on
+# its own database, frozen against release 1.0.1's layout and equiv against
+# the resynthesized RTL; the rest of sign-off judges the grid change, the
+# final top. Its goals are left out, since the locked ones need the whole
+# run's figures; the frozen run prints the figures that its own goals bound.
+signoff-eco-checks:
+	mkdir -p build/signoff
+	rm -f build/signoff/manacor_rfc_eco.failed
+	$(SIGNOFF) run signoff/manacor_rfc_eco.toml -j $(ECO_CHECK_CORES) --only frozen,equiv --out build/signoff/manacor_rfc_eco
 
 # One level's sign-off. A first run of the parasitics and power checks alone
 # gives the copy that the faults of the whole run read, and the top's
 # timing views, which a fault of the top checks, are written from it. A
 # failed whole run is marked, and make signoff goes on to the other level.
-# The own checks read the ECO'd top's views as the top's.
-views_level = $(patsubst %_eco,%,$(1))
+# The own checks read the final top's views as the top's.
+views_level = $(patsubst %_grid,%,$(patsubst %_eco,%,$(1)))
 
 signoff-level-%:
 	mkdir -p build/signoff

@@ -27,7 +27,10 @@ the winner compare for a test gap. The work on them found H8 and H9. H8 is
 fixed in release 1.1 by a functional ECO on the routed top, and H10.1 to
 H10.6 give what such an ECO can break in a signed-off layout and the check
 that covers each; every check that those rows name passed in release
-1.1's run r29 on the rebuilt ECO'd top (runs/r29_release.rst). The
+1.1's run r29 on the rebuilt ECO'd top (runs/r29_release.rst). A reading
+of release 1.1 found its static IR margin too thin (H11); release 1.2
+fixes it by a metal-only grid change on the routed top, and H11.1 to H11.6
+give what such a change can break and the check that covers each. The
 findings, their fixes and the test or run that covers each are given in
 the following table. Bench runs are named by their plusargs.
 
@@ -336,6 +339,34 @@ H10.6  The layout's logic differs from the new      high      every net that the
        the STATUS read)                                       registers alone (a first edit that moved  run on the final netlist
                                                               the shared inverter's input failed equiv
                                                               on axi_rdata[0])
+H11    The top's static drop at 1.25 times the      medium    make top-grid-eco: flow/grid_eco.tcl      make ir-drop (at most 2.70% as stated,
+       BIST workload was 2.94% against 3%, and                redraws the M8 and M9 straps 2.0 um wide  below 3% under the stricter reading);
+       3.27% with each SRAM accessed in every                 in place of 1.6 on release 1.1's routed   signoff ir at both levels; make ir-
+       cycle; the grid change that fixes it edits             top; the breakdown (make ir-breakdown)    breakdown before and after
+       a signed-off layout, so it can break what              puts three quarters of the top's drop on
+       H11.1 to H11.6 list                                    M9, M8 and their cuts
+H11.1  A new strap or cut shorts a signal wire or   high      M8 and M9 carry no signal wire (the top   signoff routing, drc and lvs on the new
+       the other supply                                       routes on M2 to M7); pdngen places cuts   GDS; signoff grid
+                                                              only where a strap of one net crosses
+                                                              one of the same net
+H11.2  A cut lands on the wrong net, or a strap is  high      the new grid adds cuts between M7, M8     signoff grid (each supply net in one piece
+       left floating                                          and M9 of one net, and keeps the old M7   and fed); signoff lvs; the IR check's
+                                                              straps and all below                      solver (every shape of each net connected)
+H11.3  A bump off its strap, or the bump list for   medium    the feed points are generated from the    make top-grid-sources-check (the committed
+       sign-off left at the old grid                          new grid by scripts/power_sources.tcl,    list equals the generator's on the new
+                                                              with the bumps where they stood, 50 um    database); power_sources stops on a bump
+                                                              apart, none on the keep-out               with no strap under it
+H11.4  A layer below M8, a cell or a pin of the     high      the script removes only M8, M9, their     signoff frozen against release 1.1's
+       start changed                                          cuts (V7, V8) and the M9 supply pins,     database: netlist, placement, clock_tree,
+                                                              and counts every other shape before and   pins, pin_order, outline, and the layers
+                                                              after                                     M1 to M7 with V1 to V6 (goals: no cell
+                                                                                                        added, moved, resized or removed)
+H11.5  A signal wire's parasitics change under a    medium    the wider M8 straps add coupling to the   signoff parasitics and slack on the new
+       wider strap, and with them timing                      M7 wires below them; no wire moves        extraction in every mode at every corner;
+                                                                                                        make flat-timing; signoff record (figures
+                                                                                                        within 2% of the recorded run)
+H11.6  Metal density or width over the rules on     medium    2.0 um is the technology LEF's widest on  signoff routing (technology LEF rules) and
+       the wider straps                                       M8 and M9, with 2.0 um between straps     drc (the kit's deck) on the new GDS
 =====  ===========================================  ========  ========================================  ==========================================
 
 2. Checked and found to hold

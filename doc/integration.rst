@@ -93,7 +93,8 @@ The top's LEF covers the whole outline on every layer except the keep-out,
 which is open on M1 to M7 and on the base layers, so that the SoC can place
 and route its monitor there. The top's M8 and M9 supply straps and their
 vias cross the keep-out, so M8 and M9 stay closed over it. The supply pins
-are the M9 straps.
+are the M9 straps, 2.0 um wide with a VDD and a VSS strap every 8 um (1.6
+um wide up to release 1.1).
 
 2.2 Building
 ------------

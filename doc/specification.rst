@@ -479,9 +479,12 @@ North strip                 20.79
 
 Slices route on M1 to M6, with M1 and M2 rails, M5 and M6 straps and supply
 pins on M6. The top routes on M1 to M7, with M7 straps over the slices joined
-to their M6 pins, and M8 and M9 carry power only. Bumps stand on a 50 um grid,
-VDD and VSS alternating, none in the keep-out, each modelled as a source the
-size of its pad on wide M9 and M8 straps.
+to their M6 pins, and M8 and M9 carry power only, in straps 2.0 um wide (the
+technology LEF's widest) with a VDD and a VSS strap every 8 um. Bumps stand
+on a 50 um grid, VDD and VSS alternating, none in the keep-out, each modelled
+as a feed point on every M9 strap of its net under its 16 um pad. Up to
+release 1.1 the M8 and M9 straps were 1.6 um wide; release 1.2 widened them
+by a metal-only change of the routed top.
 
 6. Test
 =======
@@ -517,11 +520,26 @@ AXI4-Lite             800 ps outside on a 1777.6 ps period
 clk to aclk skew      20 ps at the pins, added to inter-clock uncertainty
 SRAM read             218 ps typical clock to data, 10% derate, then a register
 IR drop               3% at 1.25 x the worse workload is 2.4% at 1 x, shared as
-                      0.3% slice and 2.1% top
+                      0.3% slice and 2.1% top; the own check holds the levels'
+                      sum at 1.25 x to 2.70% (below the table)
 SRAM power for IR     2.5 mW per 256x64, 1.5 mW per 256x32
 cells                 25,000 a slice, 12,000 in the top, 212,000 in all
 SLVT                  at most 25% of cells
 ====================  =========================================================
+
+The SRAM power for IR is given without a port use. The own IR check (make
+ir-drop) reads it in the following two ways, prints the figures of both, and
+fails where either misses its bar.
+
+* As stated: each SRAM's Liberty power at the workload's activity plus the
+  figure above, in the functional and the BIST workload alike. The levels'
+  sum at 1.25 times the worse of the two workloads must be at most 2.70% of
+  0.70 V on each rail, a tenth of the limit to spare.
+* Stricter: the figure stands for the functional port use, 304 of 512
+  cycles on the row buffer and 253 of 512 (127 writes and 126 reads) on the
+  survivor memory (section 3.2), and March C- accesses every SRAM in every
+  cycle, so it is raised to 4.21 mW per 256x64 and 3.04 mW per 256x32 in the
+  BIST workload. The levels' sum at 1.25 times must be below 3% on each rail.
 
 8. Reference model and step table
 =================================

@@ -31,6 +31,22 @@ manacor_rfc_eco,setup_slack_ns,0.003894
 manacor_rfc_eco,synth_cells,11200
 manacor_rfc_eco,timed_endpoints,26816
 manacor_rfc_eco,wire_length_um,294429
+manacor_rfc_grid,bench_cycles_per_block,16
+manacor_rfc_grid,bench_steady_end_ns,32021.7
+manacor_rfc_grid,bench_steady_start_ns,2014.4
+manacor_rfc_grid,cell_area_um2,2404.5
+manacor_rfc_grid,core_area_um2,136618
+manacor_rfc_grid,die_area_um2,138317
+manacor_rfc_grid,excepted_endpoints,880
+manacor_rfc_grid,exceptions,17
+manacor_rfc_grid,hold_slack_ns,0.009918
+manacor_rfc_grid,max_delays_ns,40.2216
+manacor_rfc_grid,period_ns,0.8888
+manacor_rfc_grid,power_mw,195.559
+manacor_rfc_grid,setup_slack_ns,0.003792
+manacor_rfc_grid,synth_cells,11200
+manacor_rfc_grid,timed_endpoints,26816
+manacor_rfc_grid,wire_length_um,294429
 rfc_slice,bench_cycles_per_block,16
 rfc_slice,bench_steady_end_ns,32021.7
 rfc_slice,bench_steady_start_ns,2014.4

@@ -19,7 +19,6 @@ import scan_shift  # noqa: E402
 
 BENCH = ROOT / "tb/bist_netlist_tb.sv"
 MONITOR = ROOT / "tb/bist_macro_monitor.sv"
-DESIGN = ROOT / "designs/manacor_rfc.json"
 RTL_CELLS = [ROOT / "tb/scan_cells.v", ROOT / "tb/models/fakeram_256x64.sv", ROOT / "tb/models/fakeram7_256x32.sv"]
 MEMORIES = ["row_buffer", "survivor"]
 SLICES = 8
@@ -113,17 +112,21 @@ def netlist_sources(arguments, work):
     return [configuration, *netlists, *models], ports["scan_in"], []
 
 
-# The RTL of the design file, with the given sequencer in place of its own
-def rtl_sources(sequencer):
+# The RTL of the design file as it lists it. Its sequencer must be the one
+# whose timing the counts follow, so that the run and the counts name one
+# design.
+def rtl_sources(design_file, sequencer):
     try:
-        design = json.loads(DESIGN.read_text())
+        design = json.loads(design_file.read_text())
     except (OSError, ValueError) as error:
-        fail(f"{DESIGN.relative_to(ROOT)}: {error}")
+        fail(f"{design_file}: {error}")
     files = [ROOT / name for name in design["files"]]
-    own = [index for index, path in enumerate(files) if path.name == "rfc_bist_sequencer.sv"]
+    own = [path for path in files if path.name == "rfc_bist_sequencer.sv"]
     if len(own) != 1:
-        fail(f"{len(own)} sequencers in {DESIGN.relative_to(ROOT)}")
-    files[own[0]] = sequencer
+        fail(f"{len(own)} sequencers in {design_file.relative_to(ROOT)}")
+    if own[0].resolve() != sequencer:
+        fail(f"{design_file.relative_to(ROOT)} lists the sequencer {own[0].relative_to(ROOT)}, "
+             f"the counts follow {sequencer}")
     for path in files + RTL_CELLS:
         if not path.is_file():
             fail(f"no source {path}")
@@ -131,13 +134,13 @@ def rtl_sources(sequencer):
     found = re.search(r"TOP_SCAN_CHAINS\s*=\s*(\d+)\s*;", package)
     if not found:
         fail("no TOP_SCAN_CHAINS in rtl/rfc_pkg.sv")
-    print(f"rtl     {len(files)} files of {DESIGN.relative_to(ROOT)}, sequencer {sequencer}")
+    print(f"rtl     {len(files)} files of {design_file.relative_to(ROOT)}, sequencer {own[0].relative_to(ROOT)}")
     return [*files, *RTL_CELLS], int(found.group(1)), ["--assert"]
 
 
 def build(arguments, work, sequencer):
     if arguments.rtl:
-        sources, chains, options = rtl_sources(sequencer)
+        sources, chains, options = rtl_sources((ROOT / arguments.design).resolve(), sequencer)
     else:
         sources, chains, options = netlist_sources(arguments, work)
 
@@ -308,9 +311,11 @@ def main():
     parser.add_argument("--top-netlist")
     parser.add_argument("--slice-netlist")
     parser.add_argument("--rtl", action="store_true",
-                        help="simulate the RTL of designs/manacor_rfc.json with the SRAM models, not the netlists")
+                        help="simulate the RTL of the design file with the SRAM models, not the netlists")
+    parser.add_argument("--design", default="designs/manacor_rfc.json",
+                        help="design file whose RTL --rtl simulates, as it lists it")
     parser.add_argument("--sequencer", default="rtl/rfc_bist_sequencer.sv",
-                        help="sequencer source whose timing the counts follow, and which --rtl simulates")
+                        help="sequencer source whose timing the counts follow; with --rtl, the design file's own")
     parser.add_argument("--out", default="build/checks/bist")
     parser.add_argument("--runs", default="pass,stuck")
     parser.add_argument("--stuck-slice", type=int, default=5)

@@ -36,6 +36,10 @@ if {$step eq "power"} {
 
 set scale        1.25
 set limit_pct    3.0
+# The check holds the sum of the levels at 1.25 times the worse workload,
+# with the SRAM power read as the specification states it, to a tenth below
+# the limit; under the stricter reading below, to below the limit itself.
+set margin_pct   2.70
 set supply_volts 0.70
 set table_header {instance cell internal_w switching_w leakage_w total_w}
 
@@ -56,6 +60,19 @@ close $stream
 foreach master {fakeram_256x64 fakeram7_256x32} {
   if {![dict exists $macro_watts $master]} {
     fail "$::env(IR_MACROS) gives no macro_mw.$master"
+  }
+}
+
+# Stricter reading (workload bist_access): the SRAM power for IR taken as
+# the functional port use, 304 of 512 cycles on the row buffer (256x64) and
+# 127 writes and 126 reads on the survivor memory (256x32), as the
+# specification's datapath section gives them, and raised to an access in
+# every cycle, which March C- makes on all sixteen SRAMs in the BIST run.
+set port_cycles [dict create fakeram_256x64 304 fakeram7_256x32 253]
+set access_watts [dict create]
+dict for {master watts} $macro_watts {
+  if {[dict exists $port_cycles $master]} {
+    dict set access_watts $master [expr {$watts * 512.0 / [dict get $port_cycles $master]}]
   }
 }
 
@@ -248,6 +265,30 @@ foreach {layer from} {M8 M7 M9 M7 Pad M7 V9 V8} {
   [$tech findLayer $layer] setResistance $ohms
 }
 
+# Breakdown of the drop, never a verdict: IR_SCALE_LAYERS names layers
+# whose resistance is multiplied by IR_SCALE_FACTOR, so that the drop
+# solved again shows the share of those layers.
+set scaled {}
+if {[info exists ::env(IR_SCALE_LAYERS)] && $::env(IR_SCALE_LAYERS) ne ""} {
+  set factor $::env(IR_SCALE_FACTOR)
+  if {![string is double -strict $factor] || $factor < 0.0} {
+    fail "IR_SCALE_FACTOR is '$factor', not a factor"
+  }
+  foreach name $::env(IR_SCALE_LAYERS) {
+    set layer [$tech findLayer $name]
+    if {$layer eq "NULL" || [$layer getResistance] <= 0.0} {
+      fail "layer $name is missing or has no resistance"
+    }
+    $layer setResistance [expr {$factor * [$layer getResistance]}]
+    puts [format "ir_drop %s layer %s scaled by %g: %.4f ohm" $level $name $factor [$layer getResistance]]
+    lappend scaled $name
+  }
+}
+set workloads {func bist bist_access}
+if {[info exists ::env(IR_WORKLOADS)] && $::env(IR_WORKLOADS) ne ""} {
+  set workloads $::env(IR_WORKLOADS)
+}
+
 set_pdnsim_net_voltage -net VDD -voltage $supply_volts
 set_pdnsim_net_voltage -net VSS -voltage 0
 
@@ -333,7 +374,9 @@ if {$level eq "manacor_rfc"} {
 
 # Functional: sign-off's run of the bench's workload on the final netlist.
 # BIST: the table of the power step. Each SRAM gets its access power.
+# BIST access: the BIST table, each SRAM with the stricter reading's power.
 set workload_watts [dict create func [read_table $::env(IR_POWER)] bist [read_table $bist_table]]
+dict set workload_watts bist_access [dict get $workload_watts bist]
 
 # Each slice at the top counts with the power of its own level's run
 if {$level eq "manacor_rfc"} {
@@ -344,7 +387,7 @@ if {$level eq "manacor_rfc"} {
 }
 
 proc load_watts {workload inst} {
-  global workload_watts macro_watts slice_results
+  global workload_watts macro_watts access_watts slice_results
   set name [string map {\\ {}} [$inst getName]]
   set master [[$inst getMaster] getName]
   if {$master eq "rfc_slice"} {
@@ -360,8 +403,9 @@ proc load_watts {workload inst} {
     return 0.0
   }
   set watts [dict get $table $name]
-  if {[dict exists $macro_watts $master]} {
-    set watts [expr {$watts + [dict get $macro_watts $master]}]
+  set added [expr {$workload eq "bist_access" ? $access_watts : $macro_watts}]
+  if {[dict exists $added $master]} {
+    set watts [expr {$watts + [dict get $added $master]}]
   }
   return $watts
 }
@@ -371,7 +415,7 @@ proc load_watts {workload inst} {
 # ============================================================================
 
 set results [dict create]
-foreach workload {func bist} {
+foreach workload $workloads {
   set total 0.0
   foreach inst [$block getInsts] {
     set watts [load_watts $workload $inst]
@@ -416,6 +460,11 @@ foreach workload {func bist} {
   }
 }
 
+if {[llength $scaled] || $workloads ne {func bist bist_access}} {
+  puts "ir_drop: no verdict, layers scaled: [join $scaled { }], workloads: [join $workloads { }]"
+  exit 0
+}
+
 # ============================================================================
 # Worse workload and the sum of the levels
 # ============================================================================
@@ -437,25 +486,38 @@ proc worst {results net_name} {
   return [list $worse $volts]
 }
 
+# The reading as stated is held to the margin, the stricter one to the
+# limit; the check fails on either.
 set misses {}
 foreach net_name {VDD VSS} {
   lassign [worst $results $net_name] worse volts
   set share [expr {100.0 * $volts / $supply_volts}]
+  set strict_volts [dict get $results bist_access $net_name]
+  set strict_share [expr {100.0 * $strict_volts / $supply_volts}]
   puts [format "ir_drop %s %s: worse workload %s, %.2f mV (%.2f%%) at %.2fx" $level $net_name $worse [expr {1e3 * $volts}] $share $scale]
+  puts [format "ir_drop %s %s: stricter reading bist_access, %.2f mV (%.2f%%) at %.2fx" $level $net_name [expr {1e3 * $strict_volts}] $strict_share $scale]
   if {$level eq "manacor_rfc"} {
-    foreach workload {func bist} {
+    foreach workload {func bist bist_access} {
       set both [expr {[dict get $results $workload $net_name] + [dict get $slice_results $workload $net_name]}]
       puts [format "ir_drop sum %s %s: %.2f mV, %.2f%% at %.2fx, both levels in this workload" \
               $workload $net_name [expr {1e3 * $both}] [expr {100.0 * $both / $supply_volts}] $scale]
     }
     lassign [worst $slice_results $net_name] slice_worse slice_volts
     set share [expr {100.0 * ($volts + $slice_volts) / $supply_volts}]
-    puts [format "ir_drop sum %s: top %s %.2f mV + slice %s %.2f mV = %.2f mV, %.2f%% at %.2fx (limit below %.1f%%)" \
+    puts [format "ir_drop sum %s: top %s %.2f mV + slice %s %.2f mV = %.2f mV, %.2f%% at %.2fx (at most %.2f%%)" \
             $net_name $worse [expr {1e3 * $volts}] $slice_worse [expr {1e3 * $slice_volts}] \
-            [expr {1e3 * ($volts + $slice_volts)}] $share $scale $limit_pct]
+            [expr {1e3 * ($volts + $slice_volts)}] $share $scale $margin_pct]
+    set slice_strict [dict get $slice_results bist_access $net_name]
+    set strict_share [expr {100.0 * ($strict_volts + $slice_strict) / $supply_volts}]
+    puts [format "ir_drop sum %s stricter: top bist_access %.2f mV + slice bist_access %.2f mV = %.2f mV, %.2f%% at %.2fx (limit below %.1f%%)" \
+            $net_name [expr {1e3 * $strict_volts}] [expr {1e3 * $slice_strict}] \
+            [expr {1e3 * ($strict_volts + $slice_strict)}] $strict_share $scale $limit_pct]
   }
-  if {$share >= $limit_pct} {
-    lappend misses [format "%s %s %s %.2f%%" $level $worse $net_name $share]
+  if {$share > $margin_pct} {
+    lappend misses [format "%s %s %s %.2f%% over %.2f%%" $level $worse $net_name $share $margin_pct]
+  }
+  if {$strict_share >= $limit_pct} {
+    lappend misses [format "%s bist_access %s %.2f%% at or over %.1f%%" $level $net_name $strict_share $limit_pct]
   }
 }
 
@@ -466,6 +528,6 @@ if {$level eq "rfc_slice"} {
 }
 
 if {[llength $misses]} {
-  fail "[join $misses {, }] at or over $limit_pct%"
+  fail [join $misses {, }]
 }
 puts "ir_drop: PASS"

@@ -80,7 +80,7 @@ set cut [string first $marker $text]
 if {$cut >= 0} {
   set text [string range $text 0 [expr {$cut - 1}]]
 }
-append text "$marker from the floorplan's power grid; do not edit.\n"
+append text "$marker from the power grid of [file tail $::env(SOURCES_ODB)]; do not edit.\n"
 append text [format "# %d VDD and %d VSS bumps at a %.0f um pitch, %d left off the keep-out.\n" \
   [dict get $bumps VDD] [dict get $bumps VSS] $pitch $skipped]
 append text "\[power\]\n"

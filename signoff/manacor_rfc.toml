@@ -4,7 +4,8 @@
 
 # Release 1.0.1's RTL and its routed top, from which the functional ECO
 # starts (signoff/manacor_rfc_eco.toml signs off the ECO'd top)
-include = ["signoff/manacor_rfc.limits.toml", "signoff/manacor_rfc.common.toml"]
+include = ["signoff/manacor_rfc.limits.toml", "signoff/manacor_rfc.common.toml",
+           "signoff/manacor_rfc.bumps.toml"]
 design  = "designs/manacor_rfc.json"
 
 [files]

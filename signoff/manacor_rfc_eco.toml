@@ -5,8 +5,14 @@
 # The BIST start wait, made as a functional ECO on release 1.0.1's routed
 # top. The RTL is the frozen RTL with the patches of eco/ applied to a copy
 # (make eco-source), and the reference netlist is that RTL resynthesized by
-# the top's own synthesis script (make top-resynth).
-include = ["signoff/manacor_rfc.limits.toml", "signoff/manacor_rfc.common.toml"]
+# the top's own synthesis script (make top-resynth). Release 1.1 signed it
+# off whole; since release 1.2 the grid change (signoff/manacor_rfc_grid.toml)
+# is the final top, and make signoff runs this file's frozen and equiv checks
+# alone, with the faults in the grid change's file. Its goals below are
+# judged only in a whole run (release 1.1's r29); the frozen run prints the
+# figures that they bound.
+include = ["signoff/manacor_rfc.limits.toml", "signoff/manacor_rfc.common.toml",
+           "signoff/manacor_rfc.bumps.toml"]
 design  = "designs/manacor_rfc_eco.json"
 
 [files]
@@ -23,68 +29,6 @@ start  = "build/flow/results/asap7/manacor_rfc/eco/6_final.odb"
 keep   = ["placement", "pins", "pin_order", "outline", "clock_tree"]
 except = ["u_bist_sequencer.closed_q*"]
 reason = "the four flops of the BIST start wait are new sinks of the sequencer's existing leaf clock net clknet_4_15__leaf_clk_north_root_net; no clock cell is added, moved or resized"
-
-# ============================================================================
-# Faults of the project's own checks
-# ============================================================================
-
-[[fault]]
-patch   = "tests/cases/faults/merger_valid_unreset.patch"
-command = "make reset-sim-top"
-says    = "reset: FAIL cmp_valid"
-
-# Own checks across the levels. Each build overwrites a built file of the
-# copy with a bad input, and the check on it must fail.
-[[fault]]
-name    = "spef_gap"
-build   = "tclsh tests/cases/faults/spef_gap.tcl"
-command = "make flat-timing-func-slow"
-says    = "drivers without parasitics"
-needs   = ["build/signoff-views/manacor_rfc/layout/final.v", "build/signoff-views/rfc_slice/layout/final.v",
-           "build/signoff-views/manacor_rfc/parasitics/SS.spef", "build/signoff-views/rfc_slice/parasitics/SS.spef"]
-
-[[fault]]
-name    = "heavy_slice_clock"
-build   = "tclsh tests/cases/faults/heavy_slice_clock.tcl"
-command = "make clock-skew-slow"
-says    = "clock_skew: FAIL func/slow"
-needs   = ["build/signoff-views/manacor_rfc/layout/final.v", "build/signoff-views/rfc_slice/layout/final.v",
-           "build/signoff-views/manacor_rfc/parasitics/SS.spef", "build/signoff-views/rfc_slice/parasitics/SS.spef"]
-
-# The top's views written the old way, one session a corner at sharp input
-# edges: the fast view's clock-to-output arcs are then the late arrivals.
-[[fault]]
-patch   = "tests/cases/faults/top_view_one_session.patch"
-build   = "make top-timing-views"
-command = "make view-arcs-top-fast"
-says    = "view_arcs: FAIL manacor_rfc fast"
-needs   = ["build/flow/results/asap7/manacor_rfc/func_eco/6_final.odb", "build/signoff-views/manacor_rfc/layout/final.v",
-           "build/flow/views/rfc_slice_slow.lib", "build/flow/views/rfc_slice_fast.lib", "build/flow/views/rfc_slice_typical.lib",
-           "build/signoff-views/manacor_rfc/parasitics/SS.spef", "build/signoff-views/manacor_rfc/parasitics/FF.spef",
-           "build/signoff-views/manacor_rfc/parasitics/TT.spef", "build/flow/top-timing-views/manacor_rfc_fast.lib"]
-
-[[fault]]
-name    = "channel_overflow"
-build   = "openroad -no_splash -exit tests/cases/faults/channel_overflow.tcl"
-command = "make congestion-map"
-says    = "congestion_map: FAIL"
-needs   = ["build/flow/results/asap7/manacor_rfc/base/5_1_grt.odb"]
-
-
-# The BIST start without its wait, as in release 1.0.1: the bench's race run
-# and the gate-level race run must each lose the block taken on the second
-# and third clk edge after the request's tck edge.
-[[fault]]
-patch = "tests/cases/faults/bist_start_unwaited.patch"
-build = "make eco-source"
-fails = "bench:run/test=bist,race"
-
-[[fault]]
-name    = "bist_start_unwaited_race"
-patch   = "tests/cases/faults/bist_start_unwaited.patch"
-build   = "make eco-source"
-command = "make bist-rtl BIST_RTL_RUNS=race"
-says    = "not out on cmp_* before rst_n"
 
 # ============================================================================
 # Targets of the ECO

@@ -33,6 +33,19 @@ The ECO leaves rtl/ and tb/ as they were frozen, applies its RTL and bench
 patches (eco/) to a copy, and edits the routed top of release 1.0.1 in
 place with make top-func-eco.
 
+Release 1.2 is under way: a metal-only change of the top's power grid
+(make top-grid-eco, review row H11) widens the M8 and M9 bump straps of
+release 1.1's routed top from 1.6 to 2.0 um, since three quarters of the
+top's static drop built up on them (runs/r30_grid_eco.rst, section 1).
+Run r30 made it in a working build from release 1.1's files and signed the
+changed top off (signoff/manacor_rfc_grid.toml); the own IR check, now held
+to 2.70% on each rail and to below 3% under the stricter reading of the
+SRAM power, gives 2.54% (VDD) and 2.47% (VSS), 2.82% and 2.78% stricter,
+against 2.94%, 2.92%, 3.27% and 3.28% on release 1.1. make signoff now
+ends on the changed top; release 1.2's run from a fresh clone has not been
+made yet, so the table below still gives release 1.1's figures but for
+the IR rows, which give both.
+
 Release 1.1 is commit 15833c8 (doc/release.rst, section 1). One `make
 signoff` from a fresh clone of it beside the locked specification, with
 build/ empty (run r29, runs/r29_release.rst), rebuilt release 1.0.1's
@@ -62,8 +75,8 @@ the run that measured it.
 | Channels between slices       | <= 12 um                     | widest 11.98 um between slices, centre channel 11.88 um                          | floorplan check                | r29 15833c8                         |
 | Outline                       | 2:1, freeze outline          | 525.96 x 262.98 um (138,317 um2), slice 10,422 um2                               | floorplan check, signoff goals | r29 15833c8                         |
 | Scan chains                   | <= 400 flops, within 5%      | slice 16 x 354-355, top 128 x 372-376                                            | scan-sim                       | r29 15833c8                         |
-| Static IR drop (sign-off)     | slice 0.3%, top 2.1%         | slice 0.21%, top 1.94% on the worse rail (13.6 mV)                               | signoff ir                     | r29 15833c8                         |
-| Static IR at 1.25 x workload  | <= 3% a rail, levels added   | top+slice 2.94% VDD, 2.92% VSS (BIST, the worse workload)                        | ir-drop                        | r29 15833c8                         |
+| Static IR drop (sign-off)     | slice 0.3%, top 2.1%         | slice 0.21%, top 1.94% on the worse rail (13.6 mV); grid change: top 1.63% (11.4 mV)| signoff ir                     | r29 15833c8; r30 working build    |
+| Static IR at 1.25 x workload  | <= 3% a rail, levels added; own bar 2.70% | top+slice 2.94% VDD, 2.92% VSS (BIST); grid change: 2.54% VDD, 2.47% VSS, stricter reading 2.82% and 2.78% | ir-drop | r29 15833c8; r30 working build |
 | Port register skew            | 44.4 ps (5% of period)       | within the limit at both levels, every corner (top 26.8 ps, slice 23.3 ps)      | signoff clocks                 | r29 15833c8                         |
 | Clock slew at TT              | 60 ps                        | within the limit on every register clock pin at both levels                      | signoff clocks                 | r29 15833c8                         |
 | Cross-level clock skew        | 44.4 ps                      | slices within 9.9 ps of the top at SS and FF, SRAMs within 30.0 ps               | clock-skew                     | r29 15833c8                         |
@@ -191,6 +204,17 @@ Closed:
   (smallest margin 31 cycles), which shows the pass control's survivors 98
   and 101 unobservable (review table, H1.5); the fault back_end_slow_reach
   makes it fail
+- static IR margin (run r30, review row H11): the drop broken down by
+  layer (make ir-breakdown), the M8 and M9 bump straps widened by a
+  metal-only change of the routed top (make top-grid-eco), frozen against
+  release 1.1's database (netlist, placement, clock tree, pins, outline,
+  M1 to M7 with their cuts, the new cuts' M7 enclosures on VDD and VSS
+  excepted), and the bump list generated from the new grid and checked
+  (make top-grid-sources-check); make ir-drop at most 2.70% as stated and
+  below 3% under the stricter reading on each rail
+- the resynthesized netlist names the patched sequencer as
+  build/eco/source wherever build/ lies, and make bist-rtl simulates the
+  ECO design's own file list
 - own checks that give their verdicts: flat timing, both levels' views
   against the levels (make view-arcs), cross-level skew, IR on both rails
   at 1.25 times the worse of the functional and BIST workloads, scan
@@ -200,15 +224,15 @@ Closed:
 Open, and why (signoff/pending is empty, so no target is open; the
 following weaknesses stand):
 
-- the resynthesized netlist, equiv's reference, names the patched
-  sequencer by the build folder's real path in its src attributes, so that
-  file (not its logic, and not the layout) differs between build folders
-  (runs/r29_release.rst, section 2)
+- release 1.2's run from a fresh clone, which rebuilds the grid change
+  from an empty build and signs it off with the release bars, has not
+  been made; the grid change's figures are run r30's, in a working build
 - flow/func_eco.tcl repeats flow/eco.tcl's figures procedure, route
   arguments and extraction tail, since eco.tcl belongs to the frozen
-  start layout; make bist-rtl reads the frozen RTL list with the patched
-  sequencer put in its place, not the ECO design's list (the same RTL for
-  this ECO, but a second patched file would be missed)
+  start layout
+- the static drop is solved with the bumps as ideal sources (no package or
+  bump resistance) and M8 and M9 at M7's sheet resistance, and current
+  density on the straps is not judged (the kit gives no limit)
 - run r28 found the ECO's own faults as it went (a gate whose cone
   reached the STATUS read, an incremental router started too late, flop
   names read as bus bits); each is caught now by a check of the stage or
@@ -287,12 +311,16 @@ Other targets are listed in the following table.
 | `make top-eco`      | post-route ECO of the routed top (start of the functional ECO) |
 | `make eco-source`   | the frozen RTL and bench with eco/*.patch applied, in build/eco/source |
 | `make top-resynth`  | the patched RTL through the top's synthesis script (equiv's reference) |
-| `make top-func-eco` | the functional ECO (eco/bist_start.tcl) on the routed top: the top's final layout |
+| `make top-func-eco` | the functional ECO (eco/bist_start.tcl) on the routed top |
+| `make top-grid-eco` | the grid change (flow/grid_eco.tcl) on the functional ECO's top: the top's final layout |
+| `make top-grid-sources` | the bump feed points of the new grid, into signoff/manacor_rfc_grid.bumps.toml (`-check` compares) |
+| `make ir-breakdown` | the top's drop by layer, solved again with layers made ideal, after make ir-drop |
+| `make ir-map`       | picture of the top's drop on both rails, after make ir-drop |
 | `make top-timing-views` | the top's Liberty and clock insertion, a hold and a setup session a corner |
 | `make handoff RUN=rNN` | GDS, LEF, Liberty, netlist, SPEF and SDC of each level, with a manifest |
 | `make pin-table RUN=rNN` | pin order and scan chains of both levels (doc/pins.rst) |
 | `make bist-netlist` | memory BIST through the TAP and the BIST start race on the whole final netlist |
-| `make bist-rtl`     | the same runs on the patched RTL                      |
+| `make bist-rtl`     | the same runs on the ECO design's RTL (designs/manacor_rfc_eco.json) |
 | `make scan-sim`     | scan shift simulation through every chain             |
 | `make reset-sim`    | four-state reset simulation of both levels            |
 | `make own-checks`   | flat timing, skew, both levels' views, scan_in exception, SLVT, IR, congestion, floorplan |
