@@ -56,7 +56,12 @@ sign-off run, own checks and hand-off; its slack is the sign-off command's,
 and it is recorded in r28_func_eco. r29 is release 1.1: one make signoff
 from a fresh clone of 15833c8 beside the locked specification with build/
 empty, which rebuilt r26's slice and start database and r28's ECO'd top
-file for file; it is recorded in r29_release.
+file for file; it is recorded in r29_release. r30 is the grid change of
+the top (make top-grid-eco: the M8 and M9 bump straps widened from 1.6 to
+2.0 um by a metal-only stage) on r29's routed top in a working build,
+with the breakdown of the static drop before and after, the changed top's
+sign-off run and the own IR check; its slack is the sign-off command's,
+and it is recorded in r30_grid_eco.
 
 =====  ===========  ==========  ========  ========  ========  ========  =====  ==========  ========
 Run    Level        Stage       WNS       TNS       Hold      Overflow  DRC    Area (um2)  Commit
@@ -94,4 +99,5 @@ r27    rfc_slice    RTL reach   --        --        --        --        --     -
 r28    manacor_rfc  func. ECO   +3.9      0         +9.8      --        0      2,405       3c28f3e
 r29    rfc_slice    routed      +23.9     0         +9.1      --        0      4,416       15833c8
 r29    manacor_rfc  func. ECO   +3.9      0         +9.8      --        0      2,405       15833c8
+r30    manacor_rfc  grid ECO    +3.8      0         +9.9      --        0      2,405       866d6ab
 =====  ===========  ==========  ========  ========  ========  ========  =====  ==========  ========

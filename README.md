@@ -75,8 +75,8 @@ the run that measured it.
 | Channels between slices       | <= 12 um                     | widest 11.98 um between slices, centre channel 11.88 um                          | floorplan check                | r29 15833c8                         |
 | Outline                       | 2:1, freeze outline          | 525.96 x 262.98 um (138,317 um2), slice 10,422 um2                               | floorplan check, signoff goals | r29 15833c8                         |
 | Scan chains                   | <= 400 flops, within 5%      | slice 16 x 354-355, top 128 x 372-376                                            | scan-sim                       | r29 15833c8                         |
-| Static IR drop (sign-off)     | slice 0.3%, top 2.1%         | slice 0.21%, top 1.94% on the worse rail (13.6 mV); grid change: top 1.63% (11.4 mV)| signoff ir                     | r29 15833c8; r30 working build    |
-| Static IR at 1.25 x workload  | <= 3% a rail, levels added; own bar 2.70% | top+slice 2.94% VDD, 2.92% VSS (BIST); grid change: 2.54% VDD, 2.47% VSS, stricter reading 2.82% and 2.78% | ir-drop | r29 15833c8; r30 working build |
+| Static IR drop (sign-off)     | slice 0.3%, top 2.1%         | slice 0.21%, top 1.94% on the worse rail (13.6 mV); grid change: top 1.63% (11.4 mV)| signoff ir                     | r29 15833c8; r30 866d6ab          |
+| Static IR at 1.25 x workload  | <= 3% a rail, levels added; own bar 2.70% | top+slice 2.94% VDD, 2.92% VSS (BIST); grid change: 2.54% VDD, 2.47% VSS, stricter reading 2.82% and 2.78% | ir-drop | r29 15833c8; r30 866d6ab |
 | Port register skew            | 44.4 ps (5% of period)       | within the limit at both levels, every corner (top 26.8 ps, slice 23.3 ps)      | signoff clocks                 | r29 15833c8                         |
 | Clock slew at TT              | 60 ps                        | within the limit on every register clock pin at both levels                      | signoff clocks                 | r29 15833c8                         |
 | Cross-level clock skew        | 44.4 ps                      | slices within 9.9 ps of the top at SS and FF, SRAMs within 30.0 ps               | clock-skew                     | r29 15833c8                         |
