@@ -10,10 +10,11 @@ Run r30 is a working run on the build of release 1.1 (run r29's files,
 copied into a working build folder): it breaks release 1.1's static drop
 down by layer, runs the grid change on release 1.1's routed top, and signs
 the changed top off with the record of its figures (``--record``). Its
-figures come from the working tree of commit 866d6ab, which added this
-record (the only later change of that tree silenced the recipe line of
-make top-grid-sources-check, section 2.3); release 1.2's run from a fresh
-clone is to rebuild them from an empty build.
+figures come from the tree of commit 866d6ab, which added this record,
+but for what changed after the run: the recipe line of make
+top-grid-sources-check made silent (section 2.3), the picture's fixed
+colour scale, and comments; release 1.2's run from a fresh clone is to
+rebuild them from an empty build.
 
 1. Where the drop builds up
 ===========================
