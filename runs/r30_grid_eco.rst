@@ -187,6 +187,11 @@ too failed, since the locked goals need a whole run's figures.
    SIGNOFF FAIL manacor_rfc_grid (not signed off): 30 passed; failed: faults; not applicable: antenna, rebuilt, record
    SIGNOFF PARTIAL manacor_rfc_eco (not signed off): 2 passed; not run: ...
 
+The antenna check is not applicable at this level, as at every level and
+release before: the kit's technology LEF holds no antenna rule (no
+ANTENNA statement), so there is nothing for check_antennas to judge. The
+change adds supply metal alone, which joins no gate of a signal net.
+
 2.4 Checks seen to fail
 -----------------------
 

@@ -61,7 +61,10 @@ the top (make top-grid-eco: the M8 and M9 bump straps widened from 1.6 to
 2.0 um by a metal-only stage) on r29's routed top in a working build,
 with the breakdown of the static drop before and after, the changed top's
 sign-off run and the own IR check; its slack is the sign-off command's,
-and it is recorded in r30_grid_eco.
+and it is recorded in r30_grid_eco. r31 is release 1.2's run from a
+fresh clone of 866d6ab, stopped after the slice's flow and views (the
+same files as r29's), since on this machine it could not end within a
+session; it has no sign-off figures, and it is recorded in r31_release.
 
 =====  ===========  ==========  ========  ========  ========  ========  =====  ==========  ========
 Run    Level        Stage       WNS       TNS       Hold      Overflow  DRC    Area (um2)  Commit
@@ -100,4 +103,5 @@ r28    manacor_rfc  func. ECO   +3.9      0         +9.8      --        0      2
 r29    rfc_slice    routed      +23.9     0         +9.1      --        0      4,416       15833c8
 r29    manacor_rfc  func. ECO   +3.9      0         +9.8      --        0      2,405       15833c8
 r30    manacor_rfc  grid ECO    +3.8      0         +9.9      --        0      2,405       866d6ab
+r31    rfc_slice    stopped     --        --        --        --        --     --          866d6ab
 =====  ===========  ==========  ========  ========  ========  ========  =====  ==========  ========

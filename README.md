@@ -42,9 +42,13 @@ changed top off (signoff/manacor_rfc_grid.toml); the own IR check, now held
 to 2.70% on each rail and to below 3% under the stricter reading of the
 SRAM power, gives 2.54% (VDD) and 2.47% (VSS), 2.82% and 2.78% stricter,
 against 2.94%, 2.92%, 3.27% and 3.28% on release 1.1. make signoff now
-ends on the changed top; release 1.2's run from a fresh clone has not been
-made yet, so the table below still gives release 1.1's figures but for
-the IR rows, which give both.
+ends on the changed top. Release 1.2's run from a fresh clone of 866d6ab
+(run r31, runs/r31_release.rst) rebuilt the slice and its views as the
+same files as r29's and was then stopped: on this machine the slice's
+flow took 107 minutes against 33 in run r29, so the whole run would take
+about 12 hours, longer than a working session here. Release 1.2 is
+therefore not made, and the table below still gives release 1.1's
+figures but for the IR rows, which give both.
 
 Release 1.1 is commit 15833c8 (doc/release.rst, section 1). One `make
 signoff` from a fresh clone of it beside the locked specification, with
@@ -226,7 +230,10 @@ following weaknesses stand):
 
 - release 1.2's run from a fresh clone, which rebuilds the grid change
   from an empty build and signs it off with the release bars, has not
-  been made; the grid change's figures are run r30's, in a working build
+  been made: run r31 was stopped after the slice, since on this machine
+  the run would take about three times run r29's 218 minutes, more
+  than a session lasts; the grid change's figures are run r30's, in a
+  working build
 - flow/func_eco.tcl repeats flow/eco.tcl's figures procedure, route
   arguments and extraction tail, since eco.tcl belongs to the frozen
   start layout
@@ -290,10 +297,12 @@ targets, and proves the slice's pass hand-over by reachability (make
 handover-reach). The function checks of the two levels and the
 reachability run beside the flow steps, each in its own log, and the test
 prints every step's log and verdict at the end, then `ci: N passed, N
-failed` as its last line. On a fresh clone of 15833c8 (release 1.1)
-with an empty HOME it took 950 s on this machine at the default thread
-counts (flow 8, function checks 6 each, 4 reachability searches at once; CI_THREADS,
+failed` as its last line. On a fresh clone of 833d1f6 with an empty
+HOME it took 1715 s on this machine at the default thread counts (flow 8,
+function checks 6 each, 4 reachability searches at once; CI_THREADS,
 CI_FUNCTION_THREADS and CI_REACH_JOBS set them): ci: 14 passed, 0 failed.
+On the faster machine of release 1.1's run, a fresh clone of 15833c8
+(release 1.1) took 950 s.
 The reachability lane takes up to 12 GB at 4 searches.
 
 Other targets are listed in the following table.
