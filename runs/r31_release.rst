@@ -82,7 +82,41 @@ commits) with an empty HOME gave ci: 14 passed, 0 failed in 1715 s, from
 10:12 to 10:40, where a clone of release 1.1 took 950 s on the faster
 machine.
 
-4. What it does not give
+4. Continued in its build folder
+================================
+
+After CI, the stopped run's clone and build folder were used again, no
+longer as a release: make top-final (7 threads) took the top's start
+layout on from its placement, and beside it make
+signoff-level-rfc_slice SIGNOFF_FLAGS=--release (8 threads) signed the
+slice off, from 10:41 UTC.
+
+The slice's whole run, with the release bars, gave the following verdict
+from 11:01 to 12:00 (faults and record after it), with setup +23.9 ps
+and hold +9.1 ps, 27,327 synthesized cells and 23.33 mW, release 1.1's
+figures:
+
+.. code-block:: text
+
+   SIGNOFF PASS rfc_slice: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+The top's start layout repeated run r29's databases:
+
+.. code-block:: text
+
+   manacor_rfc base/3_place.odb        390466aa4bbec43d...  same as r29
+   manacor_rfc base/4_cts.odb          0ec85c10e69dc8eb...  same as r29
+   manacor_rfc base/5_1_grt.odb        88841914b6d6e630...  same as r29
+   manacor_rfc base/6_final.odb        c428b1e24ee8b909...  same as r29
+
+The top's placement had been stopped in its global placement with the
+run, and make began it again from the last database written (3_2); the
+same files came out. The top's detailed routing took 56 minutes, and its
+start layout ended at 12:17 UTC, both jobs with exit status 0; the start
+layout's post-route ECO, the functional ECO, the grid change and the
+top's sign-off were not run.
+
+5. What it does not give
 ========================
 
 No sign-off verdict, hand-off view, own check or exit status of release

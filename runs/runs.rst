@@ -64,7 +64,10 @@ sign-off run and the own IR check; its slack is the sign-off command's,
 and it is recorded in r30_grid_eco. r31 is release 1.2's run from a
 fresh clone of 866d6ab, stopped after the slice's flow and views (the
 same files as r29's), since on this machine it could not end within a
-session; it has no sign-off figures, and it is recorded in r31_release.
+session; continued in its build folder, no longer as a release, it
+signed the slice off and rebuilt the top's start layout as r29's files.
+Its row gives the slice's sign-off figures, and it is recorded in
+r31_release.
 
 =====  ===========  ==========  ========  ========  ========  ========  =====  ==========  ========
 Run    Level        Stage       WNS       TNS       Hold      Overflow  DRC    Area (um2)  Commit
@@ -103,5 +106,5 @@ r28    manacor_rfc  func. ECO   +3.9      0         +9.8      --        0      2
 r29    rfc_slice    routed      +23.9     0         +9.1      --        0      4,416       15833c8
 r29    manacor_rfc  func. ECO   +3.9      0         +9.8      --        0      2,405       15833c8
 r30    manacor_rfc  grid ECO    +3.8      0         +9.9      --        0      2,405       866d6ab
-r31    rfc_slice    stopped     --        --        --        --        --     --          866d6ab
+r31    rfc_slice    routed      +23.9     0         +9.1      --        0      4,416       866d6ab
 =====  ===========  ==========  ========  ========  ========  ========  =====  ==========  ========

@@ -46,9 +46,11 @@ ends on the changed top. Release 1.2's run from a fresh clone of 866d6ab
 (run r31, runs/r31_release.rst) rebuilt the slice and its views as the
 same files as r29's and was then stopped: on this machine the slice's
 flow took 107 minutes against 33 in run r29, so the whole run would take
-about 12 hours, longer than a working session here. Release 1.2 is
-therefore not made, and the table below still gives release 1.1's
-figures but for the IR rows, which give both.
+about 12 hours, longer than a working session here. Continued in its
+build folder, no longer as a release, it signed the slice off (SIGNOFF
+PASS with the release bars) and rebuilt the top's start layout as r29's
+database. Release 1.2 is therefore not made, and the table below still
+gives release 1.1's figures but for the IR rows, which give both.
 
 Release 1.1 is commit 15833c8 (doc/release.rst, section 1). One `make
 signoff` from a fresh clone of it beside the locked specification, with
