@@ -54,12 +54,12 @@ hand-off manifest (runs/r29_handoff_manifest.tsv):
 
 .. code-block:: text
 
-   rfc_slice   base/6_final.odb           657a5504d69b3b9a...  same as r29
-   rfc_slice   base/6_final.gds           a93f51f6c15e6794...  same as r29
-   rfc_slice   views/rfc_slice.lef        f673ae4619a25466...  same as r29
-   rfc_slice   views/rfc_slice_slow.lib   b365f5dfe037e3ce...  same as r29
-   rfc_slice   views/rfc_slice_fast.lib   6550616b03e51806...  same as r29
-   rfc_slice   views/rfc_slice_typical.lib 68fb6e890c430171... same as r29
+   rfc_slice   base/6_final.odb                 657a5504d69b3b9a...  same as r29
+   rfc_slice   base/6_final.gds                 a93f51f6c15e6794...  same as r29
+   rfc_slice   views/rfc_slice.lef              f673ae4619a25466...  same as r29
+   rfc_slice   views/rfc_slice_slow.lib         b365f5dfe037e3ce...  same as r29
+   rfc_slice   views/rfc_slice_fast.lib         6550616b03e51806...  same as r29
+   rfc_slice   views/rfc_slice_typical.lib      68fb6e890c430171...  same as r29
    rfc_slice   views/rfc_slice_slow.latency     21c2d7078fd6120d...  same as r29
    rfc_slice   views/rfc_slice_fast.latency     e07810a0e5a7c38f...  same as r29
    rfc_slice   views/rfc_slice_typical.latency  b43a8009bf29882d...  same as r29
@@ -76,11 +76,11 @@ the grid change and a second sign-off configuration of the top, would
 take about 12 hours, longer than a working session on this machine lasts,
 and a session's end ends every run. The stages' thread counts are pinned,
 since a stage repeats its database exactly only at a fixed count, so more
-threads would not rebuild release 1.1's files. The run was stopped, and the machine given to CI on the
-same code: .ci/run on a fresh clone of 833d1f6 (866d6ab with two record
-commits) with an empty HOME gave ci: 14 passed, 0 failed in 1715 s, from
-10:12 to 10:40, where a clone of release 1.1 took 950 s on the faster
-machine.
+threads would not rebuild release 1.1's files. The run was stopped, and
+the machine given to CI on the same code: .ci/run on a fresh clone of
+833d1f6 (866d6ab with two record commits) with an empty HOME gave ci: 14
+passed, 0 failed in 1715 s, from 10:12 to 10:40, where a clone of release
+1.1 took 950 s on the faster machine.
 
 4. Continued in its build folder
 ================================
