@@ -204,12 +204,12 @@ in the latency files and in the timing views' clock-tree arcs
 
 The three resets are asynchronous inputs, each synchronized inside the block
 to its own clock, and their minimum lengths are given in the interface
-specification (section 5.1). Inside the block the path from rst_n to its
-synchronizer is bounded to two clk periods, from aresetn to two aclk periods
-and from trst_n to 40% of the tck period. A core reset abandons any
-partial block on both streams, so the encoder must restart at beat 0 of a
-new block and the memory fabric must drop a partly received block when
-rst_n is asserted.
+specification (section 5.1). trst_n must be asserted at power-up. Inside the
+block the path from rst_n to its synchronizer is bounded to two clk periods,
+from aresetn to two aclk periods and from trst_n to 40% of the tck period. A
+core reset abandons any partial block on both streams, so the encoder must
+restart at beat 0 of a new block and the memory fabric must drop a partly
+received block when rst_n is asserted.
 
 In test mode (test_mode = 1) rst_n and aresetn bypass their synchronizers
 and reach the reset registers directly, so the tester controls them in
@@ -410,11 +410,13 @@ functional use.
 10.5 TAP
 --------
 
-The TAP follows IEEE 1149.1 with a 4-bit instruction register, which
-captures 0101. Instruction and data registers shift least significant bit
-first, tap_tdo changes on the falling edge of tck and is 0 outside
-Shift-IR and Shift-DR. The instructions are given in the following table,
-from the TAP's RTL.
+The TAP controller, the instruction register, BYPASS and IDCODE follow IEEE
+1149.1. The block has no boundary-scan register, so the standard's
+boundary-scan instructions are left to the SoC's own TAP. The instruction
+register is 4 bits wide and captures 0101. Instruction and data registers
+shift least significant bit first, tap_tdo changes on the falling edge of
+tck and is 0 outside Shift-IR and Shift-DR. The instructions are given in
+the following table, from the TAP's RTL.
 
 ============  ======  ===========  =====  ==================================
 Instruction   Code    Register     Bits   Capture and effect

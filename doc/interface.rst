@@ -80,14 +80,16 @@ marker, and a frame end costs no throughput.
 2.2 Flow control
 ----------------
 
-pix_ready is 1 when the slice that takes the next block holds a credit, or the
-current block is partly transferred and its slice holds the credit. Block n
-since the last core reset goes to slice n mod 8. pix_ready is 0 during rst_n
-and while the slice that takes the next block has no free slot.
+pix_ready is 1 while the distributor's two-beat input buffer has room, and 0
+during rst_n. Block n since the last core reset goes to slice n mod 8, and its
+first beat leaves the buffer only when that slice holds a credit. When the
+slice has no free slot, the first two beats of the block are taken and
+pix_ready falls inside the block until a slot frees.
 
-A BIST request closes the input at a block boundary. From the fifth rising clk
-edge after the rising tck edge that leaves Update-IR with BIST_START,
-pix_ready is 1 only to complete a block that is already partly transferred.
+A BIST request closes the input at a block boundary. From the fourth rising clk
+edge (the fifth where the synchronizer takes the request an edge late) after
+the rising tck edge that leaves Update-IR with BIST_START, pix_ready is 1 only
+to complete a block that is already partly transferred.
 It stays 0 from the end of that block until the next core reset, unless
 trst_n drops the request before the run starts. Every block whose first beat
 was transferred leaves on cmp_* before the run starts, because the run waits
@@ -105,9 +107,10 @@ cmp_valid stays 1 and cmp_data and cmp_last stay stable until the beat is
 transferred. The sustained rate with cmp_ready held at 1 is one block every 16
 clk cycles.
 
-When cmp_ready is held at 0, completed blocks wait in the slices, slots stop
-being freed and pix_ready falls through the credits. No beat is dropped on
-either stream.
+When cmp_ready is held at 0, completed blocks wait in the slices and slots
+stop being freed. With cmp_ready held at 0 from an idle design, 98 blocks and
+the first two beats of the next are taken before pix_ready stays 0. No beat is
+dropped on either stream.
 
 4. Registers
 ============
@@ -126,6 +129,10 @@ all three to 0. Bits 1:0 of an address are ignored.
 Accesses to a mapped address answer OKAY. Any other address answers SLVERR,
 reads return 0 and writes have no effect. Writes honour axi_wstrb.
 
+A read returns each register as it stands at the aclk edge that accepts its
+address. The counters and STATUS.idle follow their events by two clk edges, so
+a read accepted two or more clk edges after a transferred beat sees it.
+
 4.2 Map
 -------
 
@@ -136,7 +143,8 @@ Offset   Name         Access  Reset value   Fields
 =======  ===========  ======  ============  ======================================
 0x000    ID           RO      0x52464301    identification
 0x004    CTRL         RW      all enables   [NC-1:0] cand_enable, [8] counters_clear
-0x008    STATUS       RO      see below     [0] idle, [1] bist_busy, [2] input_closed
+0x008    STATUS       RO      see below     [0] idle, [1] bist_busy, [2] input_closed,
+                                            [31:3] read 0
 0x00C    BLOCKS_IN    RO      0             blocks accepted
 0x010    BLOCKS_OUT   RO      0             blocks sent
 0x014    FRAMES_OUT   RO      0             blocks sent with cmp_last
@@ -150,9 +158,10 @@ Writing 1 to CTRL.counters_clear clears the three counters, and the bit always
 reads 0.
 
 STATUS.idle is 1 when no block is held in the distributor, any slice or the
-merger. STATUS.bist_busy is 1 from the BIST request being seen on the core
-clock until its result is held. STATUS.input_closed is 1 after a BIST run
-until the next core reset.
+merger. A block is held from the transfer of its first beat until the transfer
+of its fourth code beat. STATUS.bist_busy is 1 from the BIST request being
+seen on the core clock until its result is held. STATUS.input_closed is 1 from
+the start of a BIST run until the next core reset.
 
 BLOCKS_IN counts blocks whose eighth beat was transferred, BLOCKS_OUT blocks
 whose fourth beat was transferred, and FRAMES_OUT those among them with
@@ -170,8 +179,11 @@ Case                                           Outcome
 =============================================  =====================================
 read and write of one register accepted in     the read returns the value before
 the same aclk cycle                            the write
-counters_clear in the same clk cycle as a      the counter is cleared, then counts,
-counted event                                  and reads 1
+counters_clear and a counted event             counters_clear acts on the second clk
+                                               edge after the later of the AW and W
+                                               handshakes, and a block transferred
+                                               on that edge is counted after the
+                                               clear
 CTRL written during a forward pass             the pass keeps the enables it sampled
 BIST requested while blocks are in flight      input closes at a block boundary,
                                                the blocks drain, then BIST runs
@@ -199,6 +211,9 @@ trst_n     1 ns, no tck needed   TAP controller, instruction register and
                                  the TAP's BIST status and request
 =========  ====================  ==========================================
 
+trst_n must be asserted at power-up, because the TAP's BIST request can
+otherwise come up set and start a run.
+
 5.2 Core reset alone
 --------------------
 
@@ -206,13 +221,18 @@ rst_n clears the distributor, the merger, every slice and the counters, and
 aborts a BIST run. A block that was partly transferred on either stream is
 abandoned. After rst_n the encoder must start again at beat 0 of a new block,
 and the memory fabric must discard a partly received block. Both round robins
-restart at slice 0. rst_n passes two synchronizer flip-flops, the reset register and a unit reset
-register, so a transfer can still complete on the first four rising clk edges
-at which rst_n is low. From the fifth edge until the third edge after rst_n
-rises, pix_ready and cmp_valid are 0 and no beat is transferred. CTRL keeps its value. A BIST request that
-is held by the TAP survives the reset and its run starts after release. The
-held BIST result is not cleared, so a core reset cannot change what the TAP
-reads.
+restart at slice 0. rst_n passes two synchronizer flip-flops, the reset
+register and a unit reset register, so a transfer can still complete on the
+first four rising clk edges at which rst_n is low. From the fifth edge at which
+rst_n is low until the fifth edge after it rises, pix_ready and cmp_valid are
+0 and no beat is transferred, and pix_ready can be 1 again from the sixth edge
+after the rise. A read of STATUS or a counter accepted from the sixth edge at
+which rst_n is low until the sixth edge after it rises returns 0, idle
+included. The one exception is STATUS.bist_busy, which a BIST request held
+across the reset can set in a read accepted on that sixth edge after the rise.
+CTRL keeps its value. A BIST request that is held by the TAP survives the
+reset and keeps the input closed, and its run starts after release. The held
+BIST result is not cleared, so a core reset cannot change what the TAP reads.
 
 5.3 Register reset alone
 ------------------------
@@ -229,7 +249,9 @@ the reset use the reset value of CTRL.cand_enable.
 trst_n puts the TAP controller in Test-Logic-Reset with IDCODE selected, with
 or without tck running, and drops a BIST request. A BIST run that has already
 started on the core clock completes, but its result is discarded and the TAP
-reads done as 0.
+reads done as 0. The discarded run holds no result when it ends. A request
+raised while it still runs receives that run's result, and a later request
+starts a run of its own.
 
 6. TAP
 ======
@@ -237,9 +259,11 @@ reads done as 0.
 6.1 Instructions
 ----------------
 
-The TAP follows IEEE 1149.1 with a 4-bit instruction register that captures
-0101. The instructions are listed in the following table. Data registers are
-shifted least significant bit first.
+The TAP controller, the instruction register, BYPASS and IDCODE follow IEEE
+1149.1. The block has no boundary-scan register, so the standard's
+boundary-scan instructions are left to the SoC's own TAP. The instruction
+register is 4 bits wide and captures 0101. The instructions are listed in the
+following table. Data registers are shifted least significant bit first.
 
 ============  ======  =========  =============================================
 Instruction   Code    DR bits    Function
@@ -258,11 +282,12 @@ Shift-DR.
 6.2 BIST handshake
 ------------------
 
-The TAP holds the BIST request until it has loaded the result. The core side
-starts a run when the synchronized request has been 1 for four clk cycles in
-a row, it holds no result and it finds the datapath drained. The four cycles
-cover the idle flag's delay behind the pixel port, so a block taken just
-before the input closed is seen as in flight. At the end it holds done and the sixteen fail bits. The
-TAP loads them on the rise of the synchronized done and then drops its
-request. The core side clears done when the synchronized request falls, and
-the fail bits at the next start. Neither is cleared by rst_n.
+Loading BIST_START clears the TAP's held done and fail bits. The TAP holds the
+BIST request until it has loaded the result. The core side starts a run when
+the synchronized request has been 1 for four clk cycles in a row, it holds no
+result and it finds the datapath drained. The four cycles cover the idle flag's
+delay behind the pixel port, so a block taken just before the input closed is
+seen as in flight. At the end it holds done and the sixteen fail bits. The TAP
+loads them on the rise of the synchronized done and then drops its request. The
+core side clears done when the synchronized request falls, and the fail bits at
+the next start. Neither is cleared by rst_n.

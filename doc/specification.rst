@@ -19,14 +19,15 @@ cycles at 1.125 GHz.
 Each sample is predicted from the reconstruction of the sample before it in
 the block. For each candidate quantizer step 2^k, a two-state Viterbi trellis
 decides for every sample whether its level is the floor or the ceiling of the
-scaled residual and keeps the path with the least squared error. The
-candidate with the least total error wins, and its code fills the 512 bits
+scaled residual. It keeps the cheaper path into each state, which can miss the
+least squared error where a clamp binds (reference model notes, section 1).
+The candidate with the least total error wins, and its code fills the 512 bits
 exactly.
 
 The design has two levels. ``rfc_slice`` holds one compression pipeline and
 is hardened once and placed eight times. ``manacor_rfc`` holds the eight
 slices, the input distributor, the output merger, the AXI4-Lite registers,
-the IEEE 1149.1 TAP, the BIST sequencer and the reset synchronizers.
+the TAP, the BIST sequencer and the reset synchronizers.
 
 2. Block code
 =============
