@@ -33,14 +33,18 @@ def patched_files(patch):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--patches", default="eco")
+    parser.add_argument("--patches", nargs="+", default=["eco"])
     parser.add_argument("--out", default="build/eco/source")
     parser.add_argument("--design", default="designs/manacor_rfc_eco.json")
     arguments = parser.parse_args()
 
-    patches = sorted((ROOT / arguments.patches).glob("*.patch"))
-    if not patches:
-        fail(f"no patch in {arguments.patches}")
+    # Each folder's patches apply in name order, after those of the folders before it
+    patches = []
+    for folder in arguments.patches:
+        found = sorted((ROOT / folder).glob("*.patch"))
+        if not found:
+            fail(f"no patch in {folder}")
+        patches += found
 
     # Patch a fresh copy, then replace only the files whose content changed,
     # so that make and the flow see unchanged files as they were
