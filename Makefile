@@ -5,10 +5,11 @@
 SHELL    := /bin/bash
 PYTHON   ?= python3
 SIGNOFF  ?= signoff
-# Levels signed off: the slice and the final top, the grid change of the
-# ECO'd top. signoff/manacor_rfc.toml judges the top's start layout, release
-# 1.0.1's, and signoff/manacor_rfc_eco.toml the functional ECO, release 1.1's.
-LEVELS   := rfc_slice manacor_rfc_grid
+# Levels signed off: the slice and the final top, the control interface ECO
+# of the top. signoff/manacor_rfc.toml judges the top's start layout, release
+# 1.0.1's, signoff/manacor_rfc_eco.toml the functional ECO, release 1.1's,
+# and signoff/manacor_rfc_grid.toml the grid change, release 1.2's.
+LEVELS   := rfc_slice manacor_rfc_ctrl
 
 .PHONY: all test ci model-test vectors check-vectors bench mutants early signoff signoff-views clean
 
@@ -31,14 +32,14 @@ check-vectors:
 # Function checks of the sign-off command
 # ----------------------------------------------------------------------------
 
-bench: eco-source
+bench: ctrl-source
 	for level in $(LEVELS); do \
 	  $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench --out build/signoff/$$level.bench || exit 1; \
 	done
 
-mutants: eco-source
+mutants: ctrl-source
 	$(SIGNOFF) run signoff/rfc_slice.toml --only mutants --out build/signoff/rfc_slice.mutants
-	$(SIGNOFF) run signoff/manacor_rfc_eco.toml --only mutants --out build/signoff/manacor_rfc_eco.mutants
+	$(SIGNOFF) run signoff/manacor_rfc_ctrl.toml --only mutants --out build/signoff/manacor_rfc_ctrl.mutants
 
 -include Makefile.flow
 -include Makefile.handoff
@@ -76,21 +77,21 @@ signoff:
 	wait $$slice; \
 	exit $$layout
 	$(MAKE) signoff-eco-checks & eco=$$!; \
-	$(MAKE) signoff-level-manacor_rfc_grid; grid=$$?; \
-	wait $$eco || touch build/signoff/manacor_rfc_eco.failed; \
-	exit $$grid
+	$(MAKE) signoff-level-manacor_rfc_ctrl; ctrl=$$?; \
+	wait $$eco; \
+	exit $$ctrl
 	status=0; \
 	$(MAKE) -k -j $(CHECK_JOBS) signoff-after || status=1; \
 	$(MAKE) ir-map || status=1; \
-	for level in $(LEVELS) manacor_rfc_eco; do \
+	for level in $(LEVELS) manacor_rfc_eco manacor_rfc_grid; do \
 	  if [ -e build/signoff/$$level.failed ]; then echo "signoff: $$level did not pass"; status=1; fi; \
 	done; \
 	exit $$status
 
 # The start layout of release 1.0.1 at its own thread counts, then the
-# functional ECO on it and the grid change on that at the counts pinned in
-# Makefile.eco, and a check that the committed bump feed points are the new
-# grid's
+# functional ECO on it, the grid change on that and the control interface
+# ECO last, at the counts pinned in Makefile.eco, and a check that the
+# committed bump feed points are the grid's
 signoff-top-layout:
 	$(MAKE) top-final FLOW_CORES=$(TOP_CORES)
 	$(MAKE) top-eco ECO_CORES=$(TOP_CORES)
@@ -98,23 +99,28 @@ signoff-top-layout:
 	$(MAKE) top-func-eco
 	$(MAKE) top-grid-eco
 	$(MAKE) top-grid-sources-check
+	$(MAKE) top-resynth-ctrl FLOW_CORES=$(TOP_CORES)
+	$(MAKE) top-ctrl-eco
 
-# The functional ECO of release 1.1 keeps its own checks of the change on
-# its own database, frozen against release 1.0.1's layout and equiv against
-# the resynthesized RTL; the rest of sign-off judges the grid change, the
-# final top. Its goals are left out, since the locked ones need the whole
-# run's figures; the frozen run prints the figures that its own goals bound.
-signoff-eco-checks:
+# The functional ECO of release 1.1 and the grid change of release 1.2 keep
+# their own checks of the change on their own databases, frozen against the
+# layout before each and equiv against the RTL resynthesized; the rest of
+# sign-off judges the control interface ECO, the final top. Their goals are
+# left out, since the locked ones need a whole run's figures; the frozen
+# runs print the figures that their own goals bound.
+signoff-eco-checks: signoff-eco-checks-manacor_rfc_eco signoff-eco-checks-manacor_rfc_grid
+
+signoff-eco-checks-%:
 	mkdir -p build/signoff
-	rm -f build/signoff/manacor_rfc_eco.failed
-	$(SIGNOFF) run signoff/manacor_rfc_eco.toml -j $(ECO_CHECK_CORES) --only frozen,equiv --out build/signoff/manacor_rfc_eco
+	rm -f build/signoff/$*.failed
+	$(SIGNOFF) run signoff/$*.toml -j $(ECO_CHECK_CORES) --only frozen,equiv --out build/signoff/$* || touch build/signoff/$*.failed
 
 # One level's sign-off. A first run of the parasitics and power checks alone
 # gives the copy that the faults of the whole run read, and the top's
 # timing views, which a fault of the top checks, are written from it. A
 # failed whole run is marked, and make signoff goes on to the other level.
 # The own checks read the final top's views as the top's.
-views_level = $(patsubst %_grid,%,$(patsubst %_eco,%,$(1)))
+views_level = $(patsubst %_ctrl,%,$(patsubst %_grid,%,$(patsubst %_eco,%,$(1))))
 
 signoff-level-%:
 	mkdir -p build/signoff

@@ -80,34 +80,34 @@ report() {
 step_model-test()      { make model-test; }
 step_check-vectors()   { make check-vectors; }
 step_slice-function()  { signoff_step $logs/rfc_slice.function "$function_threads" signoff/rfc_slice.toml --only lock,design,bench,mutants,coverage; }
-step_eco-source()      { make eco-source; }
-step_top-function()    { signoff_step $logs/manacor_rfc_eco.function "$function_threads" signoff/manacor_rfc_eco.toml --only lock,design,bench,mutants,coverage; }
+step_ctrl-source()     { make ctrl-source; }
+step_top-function()    { signoff_step $logs/manacor_rfc_ctrl.function "$function_threads" signoff/manacor_rfc_ctrl.toml --only lock,design,bench,mutants,coverage; }
 step_slice-place()     { make slice-place FLOW_CORES="$threads"; }
 step_slice-early()     { signoff_step $logs/rfc_slice.early "$threads" signoff/rfc_slice.toml --early build/flow/results/asap7/rfc_slice/base/3_place.odb; }
 step_slice-floorplan() { make slice-check FLOW_CORES="$threads"; }
 step_slice-views()     { make slice-abstract ABSTRACT_STAGE=place FLOW_CORES="$threads"; }
 step_top-synth()       { make top-synth FLOW_CORES="$threads"; }
 step_top-early()       { signoff_step $logs/manacor_rfc.early "$threads" signoff/manacor_rfc.toml --early build/flow/results/asap7/manacor_rfc/base/1_2_yosys.v; }
-step_top-resynth()     { make top-resynth FLOW_CORES="$threads"; }
-step_eco-early()       { signoff_step $logs/manacor_rfc_eco.early "$threads" signoff/manacor_rfc_eco.toml --early build/flow/results/asap7/manacor_rfc/resynth/1_2_yosys.v; }
+step_top-resynth()     { make top-resynth-ctrl FLOW_CORES="$threads"; }
+step_ctrl-early()      { signoff_step $logs/manacor_rfc_ctrl.early "$threads" signoff/manacor_rfc_ctrl.toml --early build/flow/results/asap7/manacor_rfc/resynth_ctrl/1_2_yosys.v; }
 step_handover-reach()  { make handover-reach REACH_JOBS="$reach_jobs" REACH_OUT=$logs/handover-reach; }
 
 rm -f "$logs"/*.status "$logs"/*.out
 start=$SECONDS
 
 # Model and vectors, then four lanes side by side: the function checks of
-# the slice and of the ECO'd top's patched RTL, the slice through global
+# the slice and of the final top's patched RTL, the slice through global
 # placement followed by the top's start and ECO netlists on views of the
 # placed slice, and the slice's pass hand-over reachability
 run_lane model model-test check-vectors
 run_lane slice slice-function &
-run_lane top eco-source top-function &
-run_lane flow slice-place slice-early slice-floorplan slice-views top-synth top-early top-resynth eco-early &
+run_lane top ctrl-source top-function &
+run_lane flow slice-place slice-early slice-floorplan slice-views top-synth top-early top-resynth ctrl-early &
 run_lane reach handover-reach &
 wait
 
-for name in model-test check-vectors slice-function eco-source top-function \
-            slice-place slice-early slice-floorplan slice-views top-synth top-early top-resynth eco-early \
+for name in model-test check-vectors slice-function ctrl-source top-function \
+            slice-place slice-early slice-floorplan slice-views top-synth top-early top-resynth ctrl-early \
             handover-reach; do
   report "$name"
 done
