@@ -440,9 +440,10 @@ A BIST run is started and read through the TAP as follows, with
 test_mode = 0 and scan_en = 0 and every clock at its functional rate.
 
 1. Hold trst_n low, or send five tck cycles with tap_tms = 1, to reach
-   Test-Logic-Reset. trst_n must rise with tap_tms = 1 or with tck
-   stopped, so that the controller stays in Test-Logic-Reset whichever
-   tck edge first sees the release.
+   Test-Logic-Reset, which drops any earlier request and its held result.
+   trst_n must rise with tap_tms = 1 or with tck stopped, so that the
+   controller stays in Test-Logic-Reset whichever tck edge first sees the
+   release. Test-Logic-Reset after step 2 drops the request again.
 2. Load the instruction BIST_START (1000). The request is raised on
    Update-IR and held in the tck domain.
 3. The request crosses to clk through a two-flop synchronizer. Input closes

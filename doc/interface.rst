@@ -91,7 +91,7 @@ edge (the fifth where the synchronizer takes the request an edge late) after
 the rising tck edge that leaves Update-IR with BIST_START, pix_ready is 1 only
 to complete a block that is already partly transferred.
 It stays 0 from the end of that block until the next core reset, unless
-trst_n drops the request before the run starts. Every block whose first beat
+Test-Logic-Reset drops the request before the run starts. Every block whose first beat
 was transferred leaves on cmp_* before the run starts, because the run waits
 until the request has been seen on clk for four cycles and the datapath has
 drained.
@@ -237,9 +237,11 @@ BIST result is not cleared, so a core reset cannot change what the TAP reads.
 5.3 Register reset alone
 ------------------------
 
-aresetn clears the AXI4-Lite slave and CTRL. All AXI ready and valid outputs
-are 0 from the fourth rising aclk edge at which aresetn is low until the
-third edge after it rises, and an access that was in progress is abandoned
+aresetn clears the AXI4-Lite slave and CTRL. axi_bvalid and axi_rvalid fall
+with aresetn, without an aclk edge, and are 0 at every aclk edge at which
+aresetn is low. The other AXI ready and valid outputs are 0 from the fourth
+rising aclk edge at which aresetn is low, and all of them stay 0 until the
+third edge after it rises. An access that was in progress is abandoned
 without a response. The datapath keeps running, and passes that start after
 the reset use the reset value of CTRL.cand_enable.
 
@@ -247,9 +249,12 @@ the reset use the reset value of CTRL.cand_enable.
 -------------------
 
 trst_n puts the TAP controller in Test-Logic-Reset with IDCODE selected, with
-or without tck running, and drops a BIST request. A BIST run that has already
-started on the core clock completes, but its result is discarded and the TAP
-reads done as 0. The discarded run holds no result when it ends. A request
+or without tck running. Test-Logic-Reset, reached by trst_n or by five tck
+cycles with tap_tms at 1, drops a BIST request and clears the TAP's held done
+and fail bits. A request dropped before its run starts leaves no run and
+reopens the input. A BIST run that has already started on the core clock
+completes, but its result is discarded, the TAP reads done as 0, and the next
+core reset reopens the input. The discarded run holds no result when it ends. A request
 raised while it still runs receives that run's result, and a later request
 starts a run of its own.
 
