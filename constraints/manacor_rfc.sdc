@@ -57,9 +57,9 @@ switch $mode {
     set_case_analysis 0 [get_ports scan_en]
   }
   shift {
-    # Scan shift at 100 MHz through every chain
+    # Scan shift at 100 MHz through every chain. scan_en changes only on the
+    # shift clock and is timed as data here, with its port budget.
     set_case_analysis 1 [get_ports test_mode]
-    set_case_analysis 1 [get_ports scan_en]
   }
   capture {
     # At-speed capture: the tester drives the resets past their synchronizers
@@ -68,13 +68,11 @@ switch $mode {
   }
 }
 
-# In the flow's own mode scan_en stays free, so that repair sees the shift
-# paths, but it only changes between shift and capture, which the test
-# protocol separates by slow shift cycles. The flow gives it the shift period
-# of 11 clk cycles and keeps its hold check at the launch edge; sign-off
-# times it at 100 MHz in the shift mode. Both counts are in clk cycles
-# (-start), since scan_en also reaches the aclk registers, where a setup
-# count in aclk cycles put the hold edge 8.9 ns late.
+# In the flow's own mode scan_en stays free as well, so that repair sees its
+# paths. The flow's clocks run at speed, so scan_en gets the shift period as
+# 11 clk cycles (9.78 ns), with its hold check kept at the launch edge. Both
+# counts are in clk cycles (-start), since scan_en also reaches the aclk
+# registers, where a setup count in aclk cycles put the hold edge 8.9 ns late.
 if {$mode eq "flow"} {
   set_multicycle_path -setup -start 11 -from [get_ports scan_en]
   set_multicycle_path -hold -start 10 -from [get_ports scan_en]
@@ -159,14 +157,32 @@ set_output_delay {*}$outside -min 0 [get_ports tap_tdo]
 # Asynchronous resets
 # ============================================================================
 
-# rst_n and aresetn reach only the first stage of their reset synchronizers
-# (and, in test mode, the reset register behind them). Their arrival is
-# bounded to two periods of the domain; hold is meaningless for an
-# asynchronous pin.
+# rst_n and aresetn reach the first stage of their reset synchronizers (and,
+# in test mode, the reset register behind them), and aresetn also gates
+# axi_rvalid and axi_bvalid. Their arrival is bounded to two periods of the
+# domain; hold is meaningless for an asynchronous pin.
 set_max_delay -ignore_clock_latency [expr {2 * $clk_period}] -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 set_max_delay -ignore_clock_latency [expr {2 * $aclk_period}] -from [get_ports aresetn]
 set_false_path -hold -from [get_ports aresetn]
+
+# Valid outputs that aresetn gates
+set reset_valids {}
+foreach pin [get_fanout -from [get_ports aresetn] -endpoints_only -flat] {
+  if {[get_full_name $pin] in {axi_rvalid axi_bvalid}} {
+    lappend reset_valids [get_full_name $pin]
+  }
+}
+
+# The valids fall with aresetn while the master is in reset as well (AMBA
+# AXI and ACE Protocol Specification, section A3.1.2), so no running logic
+# samples the fall. It is bounded to one aclk period less their 800 ps
+# output budget (977.6 ps at speed), so that they are low at the master's
+# registers from the first aclk edge a period after aresetn falls. A netlist
+# without the path gets no bound, since an exception must match a path.
+if {[llength $reset_valids]} {
+  set_max_delay -ignore_clock_latency $aclk_period -from [get_ports aresetn] -to [get_ports $reset_valids]
+}
 
 # trst_n clears the TAP controller, its instruction register and the tck
 # side of the BIST handshake asynchronously; its release is bounded to the

@@ -33,25 +33,17 @@ set_clock_uncertainty -hold 8 [get_clocks clk]
 
 # test_mode drives nothing inside a slice, and bist_mode is registered at
 # its pin, so the functional, capture and BIST modes differ only at the top.
-# scan_en is the scan flops' select and the clock gates' test enable.
-switch $mode {
-  func -
-  capture -
-  bist {
-    # Scan flops take functional data
-    set_case_analysis 0 [get_ports scan_en]
-  }
-  shift {
-    # Scan shift at 100 MHz through every chain
-    set_case_analysis 1 [get_ports scan_en]
-  }
+# scan_en is the scan flops' select and the clock gates' test enable. It
+# changes only on the shift clock, so shift mode times it as data at 10 ns,
+# into every SE pin, with the port budget below.
+if {$mode in {func capture bist}} {
+  # Scan flops take functional data
+  set_case_analysis 0 [get_ports scan_en]
 }
 
-# In the flow's own mode scan_en stays free, so that repair sees the shift
-# paths, but it only changes between shift and capture, which the test
-# protocol separates by slow shift cycles. The flow gives it the shift period
-# of 11 clk cycles and keeps its hold check at the launch edge; sign-off
-# times it at 100 MHz in the shift mode.
+# In the flow's own mode scan_en stays free as well, so that repair sees its
+# paths. The flow's clk runs at speed, so scan_en gets the shift period as
+# 11 clk cycles (9.78 ns), with its hold check kept at the launch edge.
 if {$mode eq "flow"} {
   set_multicycle_path -setup 11 -from [get_ports scan_en]
   set_multicycle_path -hold 10 -from [get_ports scan_en]
