@@ -88,11 +88,11 @@
       "+test=hold",
       "+test=frames",
       "+test=reset_core",
-      "+test=reset_axi",
+      "+test=reset_axi +axi_reset_valid",
       "+test=reset_tap +stuck_ram=u_sram +stuck_bit=5 +stuck_value=0 +expect_fail=ffff",
       "+test=reset_all",
-      "+test=axi",
-      "+test=bist +race",
+      "+test=axi +axi_address_bits",
+      "+test=bist +race +tap_reset_request",
       "+test=bist_stuck +stuck_ram=u_slice_5*u_row_buffer* +stuck_bit=17 +stuck_value=1 +race",
       "+test=random +seed=2"
     ]

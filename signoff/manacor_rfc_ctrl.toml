@@ -81,7 +81,7 @@ needs   = ["build/flow/results/asap7/manacor_rfc/base/5_1_grt.odb"]
 [[fault]]
 patch = "tests/cases/faults/bist_start_unwaited.patch"
 build = "make ctrl-source"
-fails = "bench:run/test=bist,race"
+fails = "bench:run/test=bist,race,tap_reset_request"
 
 [[fault]]
 name    = "bist_start_unwaited_race"
@@ -89,6 +89,23 @@ patch   = "tests/cases/faults/bist_start_unwaited.patch"
 build   = "make ctrl-source"
 command = "make bist-rtl BIST_RTL_RUNS=race"
 says    = "not out on cmp_* before rst_n"
+
+# Each control mend taken out of its patch alone: the bench run that
+# carries its test must fail.
+[[fault]]
+patch = "tests/cases/faults/tap_reset_request_kept.patch"
+build = "make ctrl-source"
+fails = "bench:run/test=bist,race,tap_reset_request"
+
+[[fault]]
+patch = "tests/cases/faults/axi_address_bits_decoded.patch"
+build = "make ctrl-source"
+fails = "bench:run/test=axi,axi_address_bits"
+
+[[fault]]
+patch = "tests/cases/faults/axi_valid_reset_late.patch"
+build = "make ctrl-source"
+fails = "bench:run/test=reset_axi,axi_reset_valid"
 
 # The bump list for sign-off left as it was before the grid it belongs to:
 # the check that regenerates it from the grid must find it differs.
