@@ -1,5 +1,5 @@
 diff --git a/tb/manacor_rfc_tb.sv b/tb/manacor_rfc_tb.sv
-index 41782ea..ef5f799 100644
+index 41782ea..68181de 100644
 --- a/tb/manacor_rfc_tb.sv
 +++ b/tb/manacor_rfc_tb.sv
 @@ -158,6 +158,7 @@ module manacor_rfc_tb;
@@ -55,7 +55,18 @@ index 41782ea..ef5f799 100644
    typedef enum int {CHANNEL_AW, CHANNEL_W, CHANNEL_B, CHANNEL_AR, CHANNEL_R} channel_t;
  
    function automatic bit channel_fires(channel_t channel);
-@@ -2567,7 +2578,8 @@ module manacor_rfc_tb;
+@@ -2124,6 +2135,10 @@ module manacor_rfc_tb;
+ 
+     bist_start();
+     bist_wait(60, want, "run after the trst_n trials");
++
++    // Test-Logic-Reset by TMS clears the held result, fail bits included, as trst_n does
++    tap_tms_reset(1'b0, "reset_tap, held result");
++    check_tap_status(18'h0, "reset_tap, held result after Test-Logic-Reset");
+   endtask
+ 
+   // ==========================================================================
+@@ -2567,7 +2582,8 @@ module manacor_rfc_tb;
  
    // From the fifth clk edge after the rising tck edge that leaves Update-IR with BIST_START, pix_ready
    // may be 1 only inside a partly transferred block, until rst_n falls. A start inside rst_n is watched
@@ -65,7 +76,7 @@ index 41782ea..ef5f799 100644
    task automatic watch_bist_input();
      longint first_edge;
      int     beats;
-@@ -2590,7 +2602,7 @@ module manacor_rfc_tb;
+@@ -2590,7 +2606,7 @@ module manacor_rfc_tb;
          end
          forever begin
            @(clk_sample);
@@ -74,7 +85,7 @@ index 41782ea..ef5f799 100644
              break;
            if (clk_edges + 1 >= first_edge && beats == 0 && pix_ready !== 1'b0)
              fail($sformatf("pix_ready %b at a block boundary, %0d clk edges after the BIST request",
-@@ -2966,10 +2978,433 @@ module manacor_rfc_tb;
+@@ -2966,10 +2982,433 @@ module manacor_rfc_tb;
      note($sformatf("%0d blocks out in all, %0d lost", outputs_total, lost_total));
    endtask
  
@@ -508,7 +519,7 @@ index 41782ea..ef5f799 100644
    initial begin
      real watchdog_us;
  
-@@ -3090,6 +3525,9 @@ module manacor_rfc_tb;
+@@ -3090,6 +3529,9 @@ module manacor_rfc_tb;
        "bist":       watchdog_us = 60.0;
        "bist_stuck": watchdog_us = 120.0;
        "bist_race":  watchdog_us = 80.0;
@@ -518,7 +529,7 @@ index 41782ea..ef5f799 100644
        default: begin
          fail($sformatf("unknown run +test=%s", test_name));
          finish_run();
-@@ -3102,6 +3540,14 @@ module manacor_rfc_tb;
+@@ -3102,6 +3544,14 @@ module manacor_rfc_tb;
        fail($sformatf("+race goes with test=bist or test=bist_stuck, not test=%s", test_name));
      if (race_after)
        watchdog_us = watchdog_us + 80.0;
@@ -533,7 +544,7 @@ index 41782ea..ef5f799 100644
      watchdog_us = watchdog_us * clk_period_ns / 0.8888;
      if ($value$plusargs("watchdog_us=%f", watchdog_us))
        note($sformatf("watchdog set to %0.1f us", watchdog_us));
-@@ -3131,6 +3577,9 @@ module manacor_rfc_tb;
+@@ -3131,6 +3581,9 @@ module manacor_rfc_tb;
        "bist":       test_bist();
        "bist_stuck": test_bist_stuck();
        "bist_race":  test_bist_race();
@@ -543,7 +554,7 @@ index 41782ea..ef5f799 100644
        default: begin
        end
      endcase
-@@ -3139,6 +3588,15 @@ module manacor_rfc_tb;
+@@ -3139,6 +3592,15 @@ module manacor_rfc_tb;
        power_up_resets();
        test_bist_race();
      end
