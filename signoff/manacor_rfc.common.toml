@@ -147,13 +147,14 @@ from   = ["u_bist_sequencer.fail"]
 to     = ["u_tap.status_fail_q"]
 reason = "fail bits are held while done is high and loaded by the TAP on the synchronized done"
 
-# In capture the reset synchronizers are bypassed, so that the tester drives
-# the reset registers directly through rst_n and aresetn.
+# In test mode the reset synchronizers are bypassed, so that the tester
+# drives the reset registers directly through rst_n and aresetn. Shift mode
+# leaves scan_en free, which the check reads as 0, as in capture.
 [[crossing]]
 scheme = "other"
 from   = ["rst_n", "aresetn"]
-modes  = ["capture"]
-reason = "test_mode selects the raw reset around its synchronizer; the tester holds rst_n and aresetn steady through each capture cycle"
+modes  = ["shift", "capture"]
+reason = "test_mode selects the raw reset around its synchronizer; the tester holds rst_n and aresetn high through shift and steady through each capture cycle"
 
 [[crossing]]
 scheme = "reset"
