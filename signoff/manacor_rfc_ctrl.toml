@@ -29,6 +29,19 @@ start  = "build/flow/results/asap7/manacor_rfc/grid_eco/6_final.odb"
 keep   = ["placement", "pins", "pin_order", "outline", "clock_tree"]
 
 # ============================================================================
+# Unread inputs
+# ============================================================================
+
+# Bits 1:0 of an address are ignored (interface specification, section 4.1).
+# The read decode took axi_araddr[1:0] alone, and its gate now reads a tie
+# cell; axi_awaddr[1:0] still load the start's address register, whose
+# outputs only the scan chain reads.
+[[allow]]
+what   = "unread_input"
+names  = ["axi_araddr[0]", "axi_araddr[1]"]
+reason = "bits 1:0 of a register address are ignored"
+
+# ============================================================================
 # Faults of the project's own checks
 # ============================================================================
 
