@@ -109,8 +109,9 @@ eco_cone_within $read_low_bits {u_axi_regs.*}
 # axi_bvalid and axi_rvalid fall with aresetn
 # ============================================================================
 
-# The raw reset, after its input buffer, gates each valid in front of its
-# port; the slave's own handshakes keep the valid before the gate.
+# The raw reset, after its input buffer, gates each valid ahead of its
+# output buffer, which stays at the port; the slave's own handshakes keep
+# the valid before the gate.
 set reset_port_net [[[ord::get_db_block] findBTerm aresetn] getNet]
 set reset_buffers {}
 foreach iterm [$reset_port_net getITerms] {
@@ -127,14 +128,15 @@ utl::info FLW 953 "func_eco: net [$reset_n getName] is port aresetn through [[li
 foreach port {axi_bvalid axi_rvalid} {
   set port_net [[[ord::get_db_block] findBTerm $port] getNet]
   set driver [$port_net getFirstOutput]
-  if {$driver eq "NULL"} {
-    eco_fail "$port has no driver"
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    eco_fail "$port is not driven by an output buffer"
   }
-  set driver_name [[$driver getInst] getName]
-  set kept [eco_net eco_${port}_kept]
-  foreach iterm [$port_net getITerms] {
-    eco_move_pin [[$iterm getInst] getName] [[$iterm getMTerm] getName] $kept
+  if {[ctrl_loads $port_net] ne {}} {
+    eco_fail "$port also drives [ctrl_loads $port_net]"
   }
-  eco_add_cell eco_${port}_reset_gate AND2x2_ASAP7_75t_R $driver_name \
-    [list A $kept B $reset_n Y $port_net]
+  set port_buffer [[$driver getInst] getName]
+  set gated [eco_net eco_${port}_gated]
+  eco_add_cell eco_${port}_reset_gate AND2x2_ASAP7_75t_R $port_buffer \
+    [list A [eco_pin_net $port_buffer A] B $reset_n Y $gated]
+  eco_move_pin $port_buffer A $gated
 }
