@@ -30,7 +30,11 @@ that covers each; every check that those rows name passed in release
 1.1's run r29 on the rebuilt ECO'd top (runs/r29_release.rst). A reading
 of release 1.1 found its static IR margin too thin (H11); release 1.2
 fixes it by a metal-only grid change on the routed top, and H11.1 to H11.6
-give what such a change can break and the check that covers each. The
+give what such a change can break and the check that covers each. A
+reading of release 1.2 found three faults in the top's RTL and scan_en
+untimed at sign-off (H12); they are mended in the RTL and the constraints
+and carried into the routed top as a second functional ECO, and H13.1 to
+H13.5 give what that ECO can break and the check that covers each. The
 findings, their fixes and the test or run that covers each are given in
 the following table. Bench runs are named by their plusargs.
 
@@ -367,6 +371,50 @@ H11.5  A signal wire's parasitics change under a    medium    the wider M8 strap
                                                                                                         within 2% of the recorded run)
 H11.6  Metal density or width over the rules on     medium    2.0 um is the technology LEF's widest on  signoff routing (technology LEF rules) and
        the wider straps                                       M8 and M9, with 2.0 um between straps     drc (the kit's deck) on the new GDS
+H12    Release 1.2's control interface had three    medium    eco/ctrl/ctrl_faults.patch, carried into  the rows H12.1 to H12.4 and H13
+       RTL faults and untimed scan_en, given in               the routed top by an ECO (H13), and
+       H12.1 to H12.4                                         the constraints of both levels
+H12.1  Test-Logic-Reset reached by TMS kept a BIST  medium    Test-Logic-Reset clears the request and   bench test=bist +race +tap_reset_request
+       request and the TAP's held result, so a                the held done and fail bits, as trst_n    (request dropped before its run and after
+       run could go ahead and, with tck stopped               does                                      its start, with tck stopped, with blocks
+       after it, leave the pixel input closed                                                           held) and test=reset_tap, which fail
+       through every core reset                                                                         without the mend (fault
+                                                                                                        tap_reset_request_kept)
+H12.2  An address with bits 1:0 not 0 answered      medium    the read decode, the write decode and     bench test=axi +axi_address_bits (every
+       SLVERR, though the interface ignores them              the CTRL write select compare bits 11:2   register at offsets 1 to 3, both channel
+                                                              alone                                     orders), which fails without the mend
+                                                                                                        (fault axi_address_bits_decoded)
+H12.3  axi_bvalid and axi_rvalid stayed 1 on the    medium    both valids are gated by aresetn itself   bench test=reset_axi +axi_reset_valid
+       first three aclk edges at which aresetn was            in front of their ports, and their        (eight fall phases, both valids, at every
+       low, against AMBA AXI's rule for a slave               release stays synchronized; the path      aclk edge and just after the fall), which
+       in reset                                               from aresetn has its own bound            fails without the mend (fault
+                                                                                                        axi_valid_reset_late); signoff timing of
+                                                                                                        the bound
+H12.4  scan_en held by case analysis in every       medium    shift mode keeps case analysis on         signoff slack and clocks in shift mode at
+       sign-off mode, so no path from it was                  test_mode alone, so scan_en is timed as   both levels (scan_en into every SE pin and
+       timed at either level, nor in the hand-off             data at 10 ns against its port budget;    clock gate test enable); the hand-off SDC
+       SDC                                                    the flow's own mode is unchanged          of the shift mode
+H13    The control interface ECO edits release      medium    make top-ctrl-eco: flow/func_eco.tcl      the rows below
+       1.2's signed-off top in place, so it can               runs eco/ctrl/ctrl_faults.tcl, 23 cells
+       break what H13.1 to H13.5 list                         in free sites, no register added, only
+                                                              the touched nets routed again
+H13.1  A start cell moved, resized or removed, or   medium    every start cell locked while the new     signoff frozen against release 1.2's
+       a clock cell or sink changed                           cells are legalized; no flop is added,    database: placement, pins, pin_order,
+                                                              so the clock tree keeps its sinks         outline and clock_tree (goals
+                                                                                                        cells_moved, cells_resized and
+                                                                                                        cells_removed at 0)
+H13.2  A tapped net is not the signal the edit      high      each tapped net is traced to its          signoff equiv against the resynthesized
+       means, or a moved input reaches logic                  register or port through buffers alone,   RTL; signoff gatesim; the stage's log
+       outside the change                                     the address gates' loads are listed and   (each tap, pin and net)
+                                                              checked, and their outputs must reach
+                                                              the register slave alone
+H13.3  A scan chain broken: aw_addr_q[1:0] lose     medium    the two flops stay on their chains; only  make scan-sim on the final netlist
+       their decode load but stay chained                     their decode input moves to a tie cell
+H13.4  A net left open or shorted by the reroute    high      the stage stops on an open net or a       the stage's own log (0 violations);
+                                                              routing violation                         signoff routing, drc and lvs
+H13.5  Timing of the new gates: the TAP's D pins,   medium    the TAP's clear gates sit beside their    signoff slack in every mode at every
+       the valids' path to their ports, and the               flops on tck; the valid gates beside      corner, with the aresetn bound; make
+       new path from aresetn                                  their output buffers                      flat-timing across the levels
 =====  ===========================================  ========  ========================================  ==========================================
 
 2. Checked and found to hold
