@@ -54,11 +54,11 @@ rfc_slice,cell_area_um2,4415.64
 rfc_slice,core_area_um2,9983.51
 rfc_slice,die_area_um2,10422
 rfc_slice,excepted_endpoints,0
-rfc_slice,exceptions,2
+rfc_slice,exceptions,1
 rfc_slice,hold_slack_ns,0.009089
 rfc_slice,period_ns,0.8888
 rfc_slice,power_mw,23.3279
 rfc_slice,setup_slack_ns,0.023938
 rfc_slice,synth_cells,27327
-rfc_slice,timed_endpoints,46296
+rfc_slice,timed_endpoints,51996
 rfc_slice,wire_length_um,124492
