@@ -6,15 +6,128 @@
 Manacor-RFC releases
 ====================
 
-Release 1.1 is the last release: release 1.0.1 with the BIST start race
-(review table, H8) fixed in the RTL and carried into the routed top as a
-functional ECO. Releases 1.0.1 and 1.0 stay listed below with their
+Release 1.2 is the last release: release 1.1 with the M8 and M9 bump
+straps of the routed top widened by a metal-only change, which brings the
+static drop at 1.25 times the worse workload to 2.54% and 2.47% (review
+table, H11). Releases 1.1, 1.0.1 and 1.0 stay listed below with their
 commits and rebuild commands.
 
-1. Release 1.1
+1. Release 1.2
 ==============
 
 1.1 The release
+---------------
+
+Release 1.2 is commit 866d6ab of this repository. Run r32 built it with
+one ``make signoff RUN=r32 SIGNOFF_FLAGS=--release`` in a fresh clone of
+that commit placed beside the locked specification, with build/ empty,
+on a machine of this kind (15 cores, 47 GB), in 298 minutes, and make
+exited with status 0. The target rebuilt release 1.1's slice and routed top
+from the frozen RTL and scripts, ran the grid change on that top, signed
+off the slice and the changed top, ran the functional ECO's own frozen and
+equiv checks, built the hand-off views from the changed top and ran every
+own check, which all passed. The clone's tree was clean after it. The run
+is recorded in runs/r32_release.rst.
+
+.. code-block:: text
+
+   SIGNOFF PASS rfc_slice: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   SIGNOFF PASS manacor_rfc_grid: 32 passed; not applicable: antenna, rebuilt
+
+Both runs applied the release bars, and the lock check compared the
+locked limits (``signoff lock`` in the clone: LOCK PASS). The slice's
+databases and views, release 1.1's routed top (func_eco/6_final.odb,
+SHA-256 10d731c9...) and the changed top (grid_eco/6_final.odb,
+70a8db15...) are the same files as runs r29 and r30. At the changed top,
+frozen (netlist, placement, clock tree, pins, pin order, outline, M1 to M7
+with V1 to V6, the two supply nets named as the exception) and equiv
+pass, and the functional ECO's frozen and equiv pass on its own database.
+
+1.2 What changed since 1.1
+--------------------------
+
+- The M8 and M9 bump straps of the top are 2.0 um wide in place of 1.6 um,
+  at the same pitch and offset, with their cuts drawn again onto the M7
+  straps that stay (review table, H11). The change is metal-only, made on
+  release 1.1's routed top by make top-grid-eco (flow/grid_eco.tcl, 4
+  threads pinned); no cell, signal wire or clock buffer changes. Metal on
+  M8 and M9 grows by 25%, V7 cuts by 24% and V8 cuts by 56%.
+- The top's sign-off configuration is signoff/manacor_rfc_grid.toml: the
+  top's locked limits, the functional ECO's design and reference netlist,
+  the bump feed points generated from the new grid
+  (signoff/manacor_rfc_grid.bumps.toml, make top-grid-sources, checked by
+  make top-grid-sources-check), [frozen] against release 1.1's database,
+  goals holding every cell count at 0 and the rerouted nets at the two
+  supply nets, and the faults of the own checks with the new
+  grid_bumps_stale. make signoff runs signoff/manacor_rfc_eco.toml's
+  frozen and equiv checks on the functional ECO's own database.
+- make ir-drop holds the levels' summed drop at 1.25 times the worse
+  workload to 2.70% on each rail, and to below 3% with each SRAM's power
+  raised to an access in every cycle (the stricter reading). make
+  ir-breakdown breaks the top's drop down by layer, and make ir-map draws
+  it.
+- The resynthesized netlist is the same file in every build folder, and
+  make bist-rtl reads the functional ECO's own design file.
+- The release run prints make's exit status.
+
+1.3 The grid change's figures
+-----------------------------
+
+From run r32's reports, with release 1.1's (run r29) beside them:
+
+=====================================  ==============  ==============
+Figure                                 1.1 (r29)       1.2 (r32)
+=====================================  ==============  ==============
+signoff ir, top, 1 x functional        1.94%           1.63%
+IR at 1.25 x, levels added, VDD / VSS  2.94% / 2.92%   2.54% / 2.47%
+the same, stricter reading             3.27% / 3.28%   2.82% / 2.78%
+setup slack, SS, every mode            +3.9 ps         +3.8 ps
+hold slack, FF, every mode             +9.8 ps         +9.9 ps
+flat timing, setup / hold              +2.9 / +3.8 ps  +2.8 / +3.6 ps
+power, top with slices                 195.56 mW       195.56 mW
+cells added, moved, resized, removed   --              0, 0, 0, 0
+nets rerouted                          --              2 (VDD, VSS)
+=====================================  ==============  ==============
+
+The slice's figures are release 1.1's, on the same files. The breakdown
+of the drop before and after the change is in runs/r30_grid_eco.rst.
+
+1.4 What stands open in 1.2
+---------------------------
+
+signoff/pending is empty at both levels. The following stand open, each
+listed in the README and, where it has one, in its review table row.
+
+- The drop is solved with the bumps as ideal sources (no package or bump
+  resistance), M8 and M9 at M7's sheet resistance, and no current-density
+  limit, since the kit gives none. The breakdown's shares depend on the
+  order in which layers are made ideal.
+- The weaknesses of release 1.1 stand (section 2.4): the race runs' single
+  tck phase, flow/func_eco.tcl's repeated code, the argued mutant
+  survivors and the typical-only SRAM views.
+
+1.5 How to rebuild 1.2
+----------------------
+
+As release 1.0 (section 4.5), at commit 866d6ab and with RUN=r32:
+
+.. code-block:: sh
+
+   git clone <repository> manacor && cd manacor
+   git checkout 866d6ab
+   mkdir -p /var/cache/manacor-build && ln -s /var/cache/manacor-build build
+   make signoff RUN=r32 SIGNOFF_FLAGS=--release; echo "make exit status: $?"
+
+Call it without -j. The slice is built at 8 threads, the start layout and
+its post-route ECO at 7, the functional ECO at 8 and the grid change at 4
+(pinned in Makefile.eco); these are the defaults. For the lock check to
+compare, the clone must lie beside the locked specification; elsewhere the
+check is not applicable.
+
+2. Release 1.1
+==============
+
+2.1 The release
 ---------------
 
 Release 1.1 is commit 15833c8 of this repository. Run r29 built it with
@@ -44,7 +157,7 @@ and equiv (the layout against the resynthesized patched RTL) pass, and the
 faults check sees the bench's race run and the gate-level race run fail
 on release 1.0.1's start condition.
 
-1.2 What changed since 1.0.1
+2.2 What changed since 1.0.1
 ----------------------------
 
 - The BIST start race (review table, H8) is fixed. The sequencer starts
@@ -85,14 +198,14 @@ on release 1.0.1's start condition.
 - The hand-off, doc/pins.rst and the test protocol come from the ECO'd
   top (the top's chains are 372 to 376 flops).
 - Release 1.1 also holds the work that landed after release 1.0.1 and
-  before the ECO (section 2.1): the slice's extra bench checks the pass
+  before the ECO (section 3.1): the slice's extra bench checks the pass
   hand-over in every run, make handover-reach proves it by reachability
   (run r27, in CI), and the slice's fault back_end_slow ran at a release
   for the first time in r29.
 - CI runs the ECO configuration's function checks on the patched RTL with
   the race runs, and the early sign-off of the resynthesized netlist.
 
-1.3 The ECO's figures
+2.3 The ECO's figures
 ---------------------
 
 From the frozen check of run r29 against the start database, and the
@@ -117,9 +230,9 @@ lines and branches             100% and 100%        100% and 100%
 BIST request to done           2,587 cycles         2,591 cycles
 =============================  ===================  ===================
 
-The slice's figures are release 1.0.1's (section 2), on the same files.
+The slice's figures are release 1.0.1's (section 3), on the same files.
 
-1.4 What stands open in 1.1
+2.4 What stands open in 1.1
 ---------------------------
 
 signoff/pending is empty at both levels. The following stand open, each
@@ -145,10 +258,10 @@ listed in the README and, where it has one, in its review table row.
   that its extra bench does not check, seeds 1 and 2 alone in the random
   run, the unloaded winner cost output and the typical-only SRAM views.
 
-1.5 How to rebuild 1.1
+2.5 How to rebuild 1.1
 ----------------------
 
-As release 1.0 (section 3.5), at commit 15833c8 and with RUN=r29:
+As release 1.0 (section 4.5), at commit 15833c8 and with RUN=r29:
 
 .. code-block:: sh
 
@@ -163,10 +276,10 @@ ECO at 8 (FUNC_ECO_CORES, pinned in Makefile.eco); these are the
 defaults. For the lock check to compare, the clone must lie beside the
 locked specification; elsewhere the check is not applicable.
 
-2. Release 1.0.1
+3. Release 1.0.1
 ================
 
-2.1 The release
+3.1 The release
 ---------------
 
 Release 1.0.1 is commit 1ab8369 of this repository. Run r26 built it with
@@ -184,7 +297,7 @@ with fixed header dates. The run is recorded in runs/r26_release.rst.
    SIGNOFF PASS rfc_slice: 30 passed; not applicable: frozen, antenna, rebuilt, levels
    SIGNOFF PASS manacor_rfc: 31 passed; not applicable: frozen, antenna, rebuilt
 
-Its figures are release 1.0's (section 3.3), with the top's control
+Its figures are release 1.0's (section 4.3), with the top's control
 mutants at 95.0% (survivor 108 is caught by the axi run). The commits
 after 1ab8369 change the documents and records, the slice's extra bench,
 which a release does not count, and the slice's configuration entries
@@ -192,9 +305,9 @@ that go with it: every run of the extra bench checks the pass hand-over
 from inside the pass control, its handover run replays the worst output
 bursts found, and the fault back_end_slow (run by scripts/slice_bench.py)
 shows the check failing (review table, H1.5). CI ran them; the fault ran
-in a release run first in release 1.1's run r29 (section 1).
+in a release run first in release 1.1's run r29 (section 2).
 
-2.2 What changed since 1.0
+3.2 What changed since 1.0
 --------------------------
 
 Release 1.0.1 keeps the layouts of release 1.0: the RTL, the constraints
@@ -235,7 +348,7 @@ tests, views, the build's bookkeeping and CI, as follows.
   hand-off beside the own checks (run r26: 215 minutes against 306 for
   release 1.0).
 
-2.3 What stands open in 1.0.1
+3.3 What stands open in 1.0.1
 ------------------------------
 
 The following stand open, each with its row in the review table.
@@ -267,10 +380,10 @@ The following stand open, each with its row in the review table.
 - The SRAMs have typical views alone, so figures through them are
   estimates.
 
-2.4 How to rebuild 1.0.1
+3.4 How to rebuild 1.0.1
 ------------------------
 
-As release 1.0 (section 3.5), at commit 1ab8369 and with RUN=r26:
+As release 1.0 (section 4.5), at commit 1ab8369 and with RUN=r26:
 
 .. code-block:: sh
 
@@ -282,10 +395,10 @@ As release 1.0 (section 3.5), at commit 1ab8369 and with RUN=r26:
 Call it without -j. For the lock check to compare, the clone must lie
 beside the locked specification; elsewhere the check is not applicable.
 
-3. Release 1.0
+4. Release 1.0
 ==============
 
-3.1 The release
+4.1 The release
 ---------------
 
 Release 1.0 is commit 0c20676 of this repository. Run r24 built it
@@ -297,7 +410,7 @@ The commits after 0c20676 up to 2e21ab6 change only the records and the
 documents that give its figures; the later ones belong to releases 1.0.1 and 1.1.
 The run is recorded in runs/r24_release.rst.
 
-3.2 What 1.0 holds
+4.2 What 1.0 holds
 ------------------
 
 ================================  ==========================================================
@@ -323,7 +436,7 @@ Own checks                        scripts/, Makefile.checks, Makefile.signoff-ch
                                   Makefile.bist
 ================================  ==========================================================
 
-3.3 Figures of run r24
+4.3 Figures of run r24
 ----------------------
 
 Both levels gave SIGNOFF PASS with the release bars, with signoff/pending
@@ -376,7 +489,7 @@ floorplan-final                        PASS: slice 32 checks, top 25 checks
 The README's targets table gives every target of the requirements with
 these figures, and runs/r24_release.rst the tools' lines.
 
-3.4 What stands open in 1.0
+4.4 What stands open in 1.0
 ---------------------------
 
 signoff/pending is empty: no target is open at either level. The
@@ -412,7 +525,7 @@ following weaknesses are known and stand in this release.
   from (flat, the mean includes the slices' registers, 7.0 ps earlier at
   FF; record of runs r21 to r23, section 6). Both pass.
 
-3.5 How to rebuild 1.0
+4.5 How to rebuild 1.0
 ----------------------
 
 The rebuild needs the installed ``signoff`` command, OpenROAD-flow-scripts
