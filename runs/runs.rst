@@ -67,7 +67,15 @@ same files as r29's), since on this machine it could not end within a
 session; continued in its build folder, no longer as a release, it
 signed the slice off and rebuilt the top's start layout as r29's files.
 Its row gives the slice's sign-off figures, and it is recorded in
-r31_release.
+r31_release. r32 is release 1.2: one make signoff from a fresh clone of
+866d6ab beside the locked specification with build/ empty, on a faster
+machine of the same kind, which rebuilt r29's slice and ECO'd top and
+r30's grid change file for file; it is recorded in r32_release. r33 is
+the control interface ECO (make top-ctrl-eco) on r32's routed top in a
+working build, with the slice's sign-off under its new constraints; the
+slice's row gives its sign-off figures, and the top's the ECO stage's own
+extraction, since the top's sign-off run had not ended when it was
+recorded in r33_ctrl_eco.
 
 =====  ===========  ==========  ========  ========  ========  ========  =====  ==========  ========
 Run    Level        Stage       WNS       TNS       Hold      Overflow  DRC    Area (um2)  Commit
@@ -107,4 +115,8 @@ r29    rfc_slice    routed      +23.9     0         +9.1      --        0      4
 r29    manacor_rfc  func. ECO   +3.9      0         +9.8      --        0      2,405       15833c8
 r30    manacor_rfc  grid ECO    +3.8      0         +9.9      --        0      2,405       866d6ab
 r31    rfc_slice    routed      +23.9     0         +9.1      --        0      4,416       866d6ab
+r32    rfc_slice    routed      +23.9     0         +9.1      --        0      4,416       866d6ab
+r32    manacor_rfc  grid ECO    +3.8      0         +9.9      --        0      2,405       866d6ab
+r33    rfc_slice    routed      +23.9     0         +9.1      --        0      4,416       58a9858
+r33    manacor_rfc  ctrl. ECO   +3.8      0         +10.0     --        0      --          58a9858
 =====  ===========  ==========  ========  ========  ========  ========  =====  ==========  ========

@@ -10,127 +10,139 @@ in exactly 512 bits, so motion search can fetch any block with one 64-byte
 burst. Eight identical slices (`rfc_slice`, hardened once and placed eight
 times) each run a four-lane, two-state Viterbi trellis over the candidate
 quantizer steps. The top (`manacor_rfc`) holds the input distributor, the
-output merger, the AXI4-Lite registers, the IEEE 1149.1 TAP and the memory
-BIST sequencer.
+output merger, the AXI4-Lite registers, a TAP with an IEEE 1149.1
+controller, and the memory BIST sequencer.
 
 ![Routed top at releases 1.0 and 1.0.1: eight slices, the distributor in the west strip, the merger in the east strip](runs/pictures/manacor_rfc_routed.png)
 
 The picture shows the routed top of releases 1.0 and 1.0.1 (runs r24 and
-r26, whose top is run r23's layout rebuilt file for file), the start of
-release 1.1's functional ECO, with the eight slices in two
-rows facing the centre channel, the distributor in the west strip, the
-merger in the east strip and the keep-out on the south edge. The
-functional ECO of release 1.1 (runs r28 and r29) adds ten cells beside
-the BIST sequencer, north of slice 5, and changes nothing else
-(runs/pictures/manacor_rfc_func_eco.png). The routed slice is in
-runs/pictures/rfc_slice_routed.png.
+r26, whose top is run r23's layout rebuilt file for file), with the eight
+slices in two rows facing the centre channel, the distributor in the west
+strip, the merger in the east strip and the keep-out on the south edge.
+Every later change keeps it: the functional ECO of release 1.1 adds ten
+cells beside the BIST sequencer, north of slice 5
+(runs/pictures/manacor_rfc_func_eco.png), the grid change of release 1.2
+draws only the M8 and M9 straps again, and the control interface ECO adds
+23 cells beside the TAP and the register slave in the north strip
+(runs/pictures/manacor_rfc_ctrl_eco.png: the north strip from x = 195 to
+325 um, the ECO's cells in magenta, the TAP in green and the register
+slave in violet). The routed slice is in runs/pictures/rfc_slice_routed.png.
 
 ## Targets and results
 
-The design is release 1.1: release 1.0.1 with one functional ECO of the
-top, the BIST start wait that fixes review row H8 (runs/r28_func_eco.rst).
-The ECO leaves rtl/ and tb/ as they were frozen, applies its RTL and bench
-patches (eco/) to a copy, and edits the routed top of release 1.0.1 in
-place with make top-func-eco.
+The design is release 1.2, commit 866d6ab: release 1.1 (release 1.0.1's
+layouts with the functional ECO of the BIST start wait, review row H8)
+with the M8 and M9 bump straps of the routed top widened from 1.6 to
+2.0 um by a metal-only change (make top-grid-eco, review row H11), since
+three quarters of the top's static drop built up on them
+(runs/r30_grid_eco.rst). The ECOs leave rtl/ and tb/ as they were frozen,
+apply their RTL and bench patches (eco/) to a copy, and edit the routed top
+in place.
 
-Release 1.2 is under way: a metal-only change of the top's power grid
-(make top-grid-eco, review row H11) widens the M8 and M9 bump straps of
-release 1.1's routed top from 1.6 to 2.0 um, since three quarters of the
-top's static drop built up on them (runs/r30_grid_eco.rst, section 1).
-Run r30 made it in a working build from release 1.1's files and signed the
-changed top off (signoff/manacor_rfc_grid.toml); the own IR check, now held
-to 2.70% on each rail and to below 3% under the stricter reading of the
-SRAM power, gives 2.54% (VDD) and 2.47% (VSS), 2.82% and 2.78% stricter,
-against 2.94%, 2.92%, 3.27% and 3.28% on release 1.1. make signoff now
-ends on the changed top. Release 1.2's run from a fresh clone of 866d6ab
-(run r31, runs/r31_release.rst) rebuilt the slice and its views as the
-same files as r29's and was then stopped: on this machine the slice's
-flow took 107 minutes against 33 in run r29, so the whole run would take
-about 12 hours, longer than a working session here. Continued in its
-build folder, no longer as a release, it signed the slice off (SIGNOFF
-PASS with the release bars) and rebuilt the top's start layout as r29's
-database. Release 1.2 is therefore not made, and the table below still
-gives release 1.1's figures but for the IR rows, which give both.
-
-Release 1.1 is commit 15833c8 (doc/release.rst, section 1). One `make
-signoff` from a fresh clone of it beside the locked specification, with
-build/ empty (run r29, runs/r29_release.rst), rebuilt release 1.0.1's
-slice and routed top file for file (SHA-256, the same files as run r26),
-ran the functional ECO on that top (the same database as run r28, made in
-a working build), and gave SIGNOFF PASS at rfc_slice and at
-manacor_rfc_eco (signoff/manacor_rfc_eco.toml, the locked limits of the
+One `make signoff` from a fresh clone of 866d6ab beside the locked
+specification, with build/ empty (run r32, runs/r32_release.rst), rebuilt
+release 1.1's slice and routed top file for file (SHA-256, the same files
+as run r29), ran the grid change on that top (the same database as run
+r30, made in a working build), and gave SIGNOFF PASS at rfc_slice and at
+manacor_rfc_grid (signoff/manacor_rfc_grid.toml, the locked limits of the
 top) with the release bars (`--release`) and the lock check comparing the
-locked limits (LOCK PASS), with frozen and equiv against the
-resynthesized patched RTL passing and signoff/pending empty. It then built
-the hand-off views from the ECO'd top and ran every own check, which all
-passed; the clone's tree was clean after it. The following table gives
-each target of the requirements against its figure, with the check and
-the run that measured it.
+locked limits (LOCK PASS), with frozen and equiv passing at the changed
+top and at the functional ECO's own database, and signoff/pending empty.
+It then built the hand-off views from the changed top and ran every own
+check, which all passed; make exited with status 0, and the clone's
+tree was clean after it. The following table gives each target of the
+requirements against its figure, with the check and the run that measured
+it.
+
+After release 1.2 the tree holds the control interface change (review
+rows H12 and H13), which is not yet a release: Test-Logic-Reset reached by
+TMS drops a BIST request and the TAP's held result, the register decode
+ignores address bits 1:0, and axi_bvalid and axi_rvalid fall with aresetn
+(eco/ctrl/ctrl_faults.patch); and sign-off times scan_en in shift mode at
+both levels (constraints/). make top-ctrl-eco carries the RTL change into
+release 1.2's routed top (eco/ctrl/ctrl_faults.tcl, 23 cells, no register
+added), and make signoff now ends on that top
+(signoff/manacor_rfc_ctrl.toml). Run r33 (runs/r33_ctrl_eco.rst) made it in
+a working build on run r32's databases: the ECO added 23 cells with 0
+routing violations and left the top's slack as it was (+3.8 ps setup,
++10.0 ps hold at the stage's own extraction), the slice signed off under
+its new constraints (SIGNOFF PASS, 29 passed), and the top's whole
+sign-off run was still running when this was written, with every item
+that had reported passing (frozen, equiv, crossings, electrical, slack,
+clocks, lvs among them). The top is therefore not signed off with the
+change, and the table keeps release 1.2's figures.
 
 | Target                        | Limit                        | Measured                                                                         | Source                         | Run, commit                         |
 |-------------------------------|------------------------------|----------------------------------------------------------------------------------|--------------------------------|-------------------------------------|
-| Core clock at SS              | 888.8 ps, slack >= 0         | slice +23.9 ps every mode; top +3.9 ps every mode                                | signoff                        | r29 15833c8                         |
-| Hold at FF                    | >= 0                         | slice +9.1 ps, top +9.8 ps, every mode                                           | signoff                        | r29 15833c8                         |
-| Throughput                    | <= 16 cycles a block         | 16.0 cycles a block (bench workload)                                             | bench                          | r29 15833c8                         |
-| Latency, idle design          | fixed                        | 958 clk cycles, checked on every slice                                           | bench test=frames              | r29 15833c8                         |
-| Cells, slice                  | about 25,000                 | 27,327 synthesized, 29,554 placed with tree and repair                           | signoff size                   | r29 15833c8                         |
-| Cells, top                    | about 12,000                 | 11,200 synthesized (patched RTL), 17,451 placed, slices aside                    | signoff size                   | r29 15833c8 (1.0.1: 11,507, 17,441) |
+| Core clock at SS              | 888.8 ps, slack >= 0         | slice +23.9 ps every mode; top +3.8 ps every mode                                | signoff                        | r32 866d6ab                         |
+| Hold at FF                    | >= 0                         | slice +9.1 ps, top +9.9 ps, every mode                                           | signoff                        | r32 866d6ab                         |
+| Throughput                    | <= 16 cycles a block         | 16.0 cycles a block (bench workload)                                             | bench                          | r32 866d6ab                         |
+| Latency, idle design          | fixed                        | 958 clk cycles, checked on every slice                                           | bench test=frames              | r32 866d6ab                         |
+| Cells, slice                  | about 25,000                 | 27,327 synthesized, 29,554 placed with tree and repair                           | signoff size                   | r32 866d6ab                         |
+| Cells, top                    | about 12,000                 | 11,200 synthesized (patched RTL), 17,451 placed, slices aside                    | signoff size                   | r32 866d6ab (1.0.1: 11,507, 17,441) |
 | NUM_CANDIDATES                | 2 to 4, nearest size         | 2                                                                                | r01                            | r01 4492d14                         |
-| SLVT share                    | <= 25% of cells              | slice 20.8%, top 18.7%                                                           | slvt-share                     | r29 15833c8                         |
-| Slice utilization             | 54%                          | 55.1% final; 51.6% placed (make test's placed slice)                             | floorplan check                | r29 15833c8; CI 5a153bf             |
-| Channels between slices       | <= 12 um                     | widest 11.98 um between slices, centre channel 11.88 um                          | floorplan check                | r29 15833c8                         |
-| Outline                       | 2:1, freeze outline          | 525.96 x 262.98 um (138,317 um2), slice 10,422 um2                               | floorplan check, signoff goals | r29 15833c8                         |
-| Scan chains                   | <= 400 flops, within 5%      | slice 16 x 354-355, top 128 x 372-376                                            | scan-sim                       | r29 15833c8                         |
-| Static IR drop (sign-off)     | slice 0.3%, top 2.1%         | slice 0.21%, top 1.94% on the worse rail (13.6 mV); grid change: top 1.63% (11.4 mV)| signoff ir                     | r29 15833c8; r30 866d6ab          |
-| Static IR at 1.25 x workload  | <= 3% a rail, levels added; own bar 2.70% | top+slice 2.94% VDD, 2.92% VSS (BIST); grid change: 2.54% VDD, 2.47% VSS, stricter reading 2.82% and 2.78% | ir-drop | r29 15833c8; r30 866d6ab |
-| Port register skew            | 44.4 ps (5% of period)       | within the limit at both levels, every corner (top 26.8 ps, slice 23.3 ps)      | signoff clocks                 | r29 15833c8                         |
-| Clock slew at TT              | 60 ps                        | within the limit on every register clock pin at both levels                      | signoff clocks                 | r29 15833c8                         |
-| Cross-level clock skew        | 44.4 ps                      | slices within 9.9 ps of the top at SS and FF, SRAMs within 30.0 ps               | clock-skew                     | r29 15833c8                         |
-| Flat timing across the levels | slack >= 0                   | setup +2.9 ps at SS, hold +3.8 ps at FF, every mode                              | flat-timing                    | r29 15833c8                         |
-| Slice views against the slice | within 3 ps                  | every clock-to-output arc within 0.0 ps at SS, FF and TT                         | view-arcs                      | r29 15833c8                         |
-| Top views against the top     | within 3 ps                  | every clock-to-output arc and input constraint within 0.0 ps at SS, FF and TT    | view-arcs                      | r29 15833c8                         |
-| scan_in setup exception       | proved where it applies      | func, capture, bist: 128 ports reach 128 SI pins, SE held at 0; fails in shift   | scan-in-exception              | r29 15833c8                         |
-| Centre channel congestion     | no overflow                  | 0 overflow in the channel's global route                                         | congestion-map                 | r29 15833c8                         |
-| Reset, four-state             | no unknown control out       | pass at both levels (the top on the patched RTL)                                 | reset-sim                      | r29 15833c8                         |
-| Memory BIST, whole netlist    | all 16 pass, stuck bit found | pass 16 of 16, stuck bit on its macro alone, 2,591 cycles; start race: blocks on edges 1 to 3 out before rst_n | bist-netlist | r29 15833c8                         |
-| DRC and LVS                   | clean                        | clean at both levels                                                             | signoff drc, lvs               | r29 15833c8                         |
-| Coverage                      | 90% lines and branches       | 100% and 100% at both levels (the top on the patched RTL)                       | signoff coverage               | r29 15833c8                         |
+| SLVT share                    | <= 25% of cells              | slice 20.8%, top 18.7%                                                           | slvt-share                     | r32 866d6ab                         |
+| Slice utilization             | 54%                          | 55.1% final; 51.6% placed (make test's placed slice)                             | floorplan check                | r32 866d6ab; CI 5a153bf             |
+| Channels between slices       | <= 12 um                     | widest 11.98 um between slices, centre channel 11.88 um                          | floorplan check                | r32 866d6ab                         |
+| Outline                       | 2:1, freeze outline          | 525.96 x 262.98 um (138,317 um2), slice 10,422 um2                               | floorplan check, signoff goals | r32 866d6ab                         |
+| Scan chains                   | <= 400 flops, within 5%      | slice 16 x 354-355, top 128 x 372-376                                            | scan-sim                       | r32 866d6ab                         |
+| Static IR drop (sign-off)     | slice 0.3%, top 2.1%         | slice 0.21%, top 1.63% on the worse rail (11.4 mV); 1.94% (13.6 mV) before the grid change | signoff ir            | r32 866d6ab; r29 15833c8            |
+| Static IR at 1.25 x workload  | <= 3% a rail, levels added; own bar 2.70% | top+slice 2.54% VDD, 2.47% VSS (BIST), stricter reading 2.82% and 2.78%; 2.94% and 2.92% before the grid change | ir-drop | r32 866d6ab; r29 15833c8 |
+| Port register skew            | 44.4 ps (5% of period)       | within the limit at both levels, every corner (top 26.7 ps, slice 23.3 ps)      | signoff clocks                 | r32 866d6ab                         |
+| Clock slew at TT              | 60 ps                        | within the limit on every register clock pin at both levels                      | signoff clocks                 | r32 866d6ab                         |
+| Cross-level clock skew        | 44.4 ps                      | slices within 9.9 ps of the top at SS and FF, SRAMs within 29.9 ps               | clock-skew                     | r32 866d6ab                         |
+| Flat timing across the levels | slack >= 0                   | setup +2.8 ps at SS, hold +3.6 ps at FF, every mode                              | flat-timing                    | r32 866d6ab                         |
+| Slice views against the slice | within 3 ps                  | every clock-to-output arc within 0.0 ps at SS, FF and TT                         | view-arcs                      | r32 866d6ab                         |
+| Top views against the top     | within 3 ps                  | every clock-to-output arc and input constraint within 0.0 ps at SS, FF and TT    | view-arcs                      | r32 866d6ab                         |
+| scan_in setup exception       | proved where it applies      | func, capture, bist: 128 ports reach 128 SI pins, SE held at 0; fails in shift   | scan-in-exception              | r32 866d6ab                         |
+| Centre channel congestion     | no overflow                  | 0 overflow in the channel's global route                                         | congestion-map                 | r32 866d6ab                         |
+| Reset, four-state             | no unknown control out       | pass at both levels (the top on the patched RTL)                                 | reset-sim                      | r32 866d6ab                         |
+| Memory BIST, whole netlist    | all 16 pass, stuck bit found | pass 16 of 16, stuck bit on its macro alone, 2,591 cycles; start race: blocks on edges 1 to 3 out before rst_n | bist-netlist | r32 866d6ab                         |
+| DRC and LVS                   | clean                        | clean at both levels                                                             | signoff drc, lvs               | r32 866d6ab                         |
+| Coverage                      | 90% lines and branches       | 100% and 100% at both levels (the top on the patched RTL)                       | signoff coverage               | r32 866d6ab                         |
 | Pass hand-over (slice)        | back end over before the next pass ends | every reachable state, every request timing, each pair of pass sizes: smallest margin 31 cycles | handover-reach | r27 5a153bf |
-| Mutants                       | 85% and 70%                  | slice 90% and 90% (87% at a release, without its extra bench), top 97% and 95%   | signoff mutants                | r29 15833c8; CI 5a153bf             |
-| Sign-off                      | SIGNOFF PASS both levels     | SIGNOFF PASS at rfc_slice and manacor_rfc_eco, frozen and equiv passing at the top, with the release bars and LOCK PASS | signoff | r29 15833c8                         |
+| Mutants                       | 85% and 70%                  | slice 90% and 90% (87% at a release, without its extra bench), top 97% and 95%   | signoff mutants                | r32 866d6ab; CI 5a153bf             |
+| Sign-off                      | SIGNOFF PASS both levels     | SIGNOFF PASS at rfc_slice and manacor_rfc_grid, frozen and equiv passing at the changed top and at the functional ECO, with the release bars and LOCK PASS | signoff | r32 866d6ab                         |
 
-Every figure marked r29 comes from the release run of 1.1
-(runs/r29_release.rst) at commit 15833c8: the sign-off command's reports
-of rfc_slice and manacor_rfc_eco and the own checks named; the latency of
+Every figure marked r32 comes from the release run of 1.2
+(runs/r32_release.rst) at commit 866d6ab: the sign-off command's reports
+of rfc_slice and manacor_rfc_grid and the own checks named; the latency of
 958 cycles is from the top's bench in that run (test=frames: 8 lone
 blocks, first output beat 958 cycles after the eighth input beat). Run
-r28 (runs/r28_func_eco.rst), the ECO's working build, gave the same
-figures for the ECO'd top, and release 1.0.1's run r26 the same figures
-for the slice and for the top before the ECO, but for those that the ECO
-changes (the top's cells, scan chains, hold slack, flat hold and BIST
-cycles; doc/release.rst, section 1.3). Figures marked CI come from .ci/run
-on a fresh clone of the commit named; run r27 is the reachability lane of such a run
-(runs/r27_handover_reach.rst). NUM_CANDIDATES was chosen at the first synthesis (r01).
-The run records are listed in runs/runs.rst.
+r30 (runs/r30_grid_eco.rst), the grid change's working build, gave the
+same figures for the changed top, and release 1.1's run r29 the same
+figures for the slice and for the top before the grid change but for
+those that the change moves (the IR rows, the top's setup and hold slack
+and flat timing; doc/release.rst, section 1.3). Figures marked CI come
+from .ci/run on a fresh clone of the commit named; run r27 is the
+reachability lane of such a run (runs/r27_handover_reach.rst).
+NUM_CANDIDATES was chosen at the first synthesis (r01). The run records
+are listed in runs/runs.rst.
 
 ## Releases
 
-Release 1.1 is commit 15833c8, the last release: release 1.0.1's
-layouts with the functional ECO of the BIST start wait. doc/release.rst
-(section 1) lists what changed, the ECO's figures, what stands open and
-how to rebuild it; runs/r29_release.rst records the run that built and
-signed it off, in a fresh clone placed beside the locked specification:
+Release 1.2 is commit 866d6ab, the last release: release 1.1's layouts
+with the grid change of the top. doc/release.rst (section 1) lists what
+changed, the change's figures, what stands open and how to rebuild it;
+runs/r32_release.rst records the run that built and signed it off, in a
+fresh clone placed beside the locked specification:
 
-    git checkout 15833c8
+    git checkout 866d6ab
     ln -s /var/cache/manacor-build build     # an empty folder outside the clone
-    make signoff RUN=r29 SIGNOFF_FLAGS=--release
+    make signoff RUN=r32 SIGNOFF_FLAGS=--release; echo "make exit status: $?"
 
-The run took 3 hours 38 minutes on 15 cores (slice 8 threads, start
-layout 7, functional ECO 8, sign-off 8), with the slice's sign-off beside
-the top's layout and the hand-off beside the own checks.
+The run took 4 hours 58 minutes on 15 cores (slice 8 threads, start layout 7,
+functional ECO 8, grid change 4, sign-off 8), with the slice's sign-off
+beside the top's layout and the hand-off beside the own checks, while
+other work shared the machine.
+
+Release 1.1 is commit 15833c8, release 1.0.1's layouts with the
+functional ECO of the BIST start wait (doc/release.rst, section 2; run
+r29, runs/r29_release.rst), rebuilt with the same command at that commit
+and RUN=r29 in 3 hours 38 minutes.
 
 Release 1.0.1 is commit 1ab8369, on release 1.0's layouts.
-doc/release.rst (section 2) lists what changed, what stands open and how
+doc/release.rst (section 3) lists what changed, what stands open and how
 to rebuild it; runs/r26_release.rst records the run that built and signed it off, in
 a fresh clone placed beside the locked specification:
 
@@ -142,7 +154,7 @@ The run took 3 hours 35 minutes on 15 cores (slice 8 threads, top 7,
 sign-off 8), with the slice's sign-off beside the top's layout and the
 hand-off beside the own checks.
 
-Release 1.0 is commit 0c20676 (doc/release.rst, section 3), built and
+Release 1.0 is commit 0c20676 (doc/release.rst, section 4), built and
 signed off by run r24 (runs/r24_release.rst) with the same command at
 that commit and RUN=r24, in 5 hours 6 minutes.
 
@@ -181,11 +193,12 @@ Closed:
   hand-overs under back-pressure at each phase, and a second bench on the
   slice's own ports that checks the pass hand-over from inside the pass
   control in every run; coverage 100% at both levels
-- both levels signed off: release 1.1 (run r29, SIGNOFF PASS at
-  rfc_slice and manacor_rfc_eco with the release bars and LOCK PASS from a
-  fresh clone, frozen and equiv passing at the top, the tree clean after
-  it), whose slice and start database are release 1.0.1's (run r26) files
-  and so release 1.0's (run r24)
+- both levels signed off: release 1.2 (run r32, SIGNOFF PASS at
+  rfc_slice and manacor_rfc_grid with the release bars and LOCK PASS from
+  a fresh clone, frozen and equiv passing at the changed top and at the
+  functional ECO, make's exit status 0, the tree clean after it),
+  whose slice, start database and functional ECO are release 1.1's (run
+  r29) files, and its start database release 1.0's (run r24)
 - top clock structure: trunk to the hub, a symmetric spine to the eight
   slice pins, one delayed root per group of top registers with one more
   delay cell after the balance, and long leaves split at the tree stage
@@ -198,7 +211,7 @@ Closed:
   the pin wire, the fast view on the early ones, held to the routed level
   by make view-arcs at SS, FF and TT
 - hand-off views (make handoff) with a manifest, and the pin table of
-  doc/pins.rst, from the ECO'd top and the slice of run r29
+  doc/pins.rst, from the changed top and the slice of run r32
   (the top's chain through the BIST sequencer is four flops longer, 376)
 - a stage is redone only when its inputs change: the slice's views read
   the routed database without a flow step, and final GDS files carry fixed
@@ -210,17 +223,27 @@ Closed:
   (smallest margin 31 cycles), which shows the pass control's survivors 98
   and 101 unobservable (review table, H1.5); the fault back_end_slow_reach
   makes it fail
-- static IR margin (run r30, review row H11): the drop broken down by
-  layer (make ir-breakdown), the M8 and M9 bump straps widened by a
-  metal-only change of the routed top (make top-grid-eco), frozen against
-  release 1.1's database (netlist, placement, clock tree, pins, outline,
-  M1 to M7 with their cuts, the new cuts' M7 enclosures on VDD and VSS
-  excepted), and the bump list generated from the new grid and checked
-  (make top-grid-sources-check); make ir-drop at most 2.70% as stated and
-  below 3% under the stricter reading on each rail
-- the resynthesized netlist names the patched sequencer as
-  build/eco/source wherever build/ lies, and make bist-rtl simulates the
-  ECO design's own file list
+- static IR margin (release 1.2, runs r30 and r32, review row H11): the
+  drop broken down by layer (make ir-breakdown), the M8 and M9 bump
+  straps widened by a metal-only change of the routed top (make
+  top-grid-eco), frozen against release 1.1's database (netlist,
+  placement, clock tree, pins, outline, M1 to M7 with their cuts, the new
+  cuts' M7 enclosures on VDD and VSS excepted), and the bump list
+  generated from the new grid and checked (make top-grid-sources-check);
+  make ir-drop at most 2.70% as stated and below 3% under the stricter
+  reading on each rail
+- the control interface's RTL faults (review row H12): each mend has a
+  bench run that fails without it (faults tap_reset_request_kept,
+  axi_address_bits_decoded, axi_valid_reset_late), and the whole bench,
+  mutants (96.7% and 95.0%) and coverage (100%) pass on the patched RTL
+- scan_en timed at sign-off in shift mode at both levels, into every scan
+  flop's SE pin and every clock gate's test enable, against its port
+  budget at the 10 ns shift clock (slice: 5,700 endpoints, setup +4.95 ns,
+  hold +24.4 ps at FF), carried by the shift mode's hand-off SDC; the
+  slice signed off under it (run r33, SIGNOFF PASS, 29 passed)
+- the resynthesized netlists name the patched sources as
+  build/eco/source and build/eco/ctrl_source wherever build/ lies, and
+  make bist-rtl simulates the final design's own file list
 - own checks that give their verdicts: flat timing, both levels' views
   against the levels (make view-arcs), cross-level skew, IR on both rails
   at 1.25 times the worse of the functional and BIST workloads, scan
@@ -230,12 +253,11 @@ Closed:
 Open, and why (signoff/pending is empty, so no target is open; the
 following weaknesses stand):
 
-- release 1.2's run from a fresh clone, which rebuilds the grid change
-  from an empty build and signs it off with the release bars, has not
-  been made: run r31 was stopped after the slice, since on this machine
-  the run would take about three times run r29's 218 minutes, more
-  than a session lasts; the grid change's figures are run r30's, in a
-  working build
+- the control interface ECO's sign-off at the top (run r33's whole run
+  had not ended; runs/r33_ctrl_eco.rst, section 3); a release
+  run from a fresh clone has not rebuilt the ECO, and the own checks and
+  the hand-off on the ECO'd top are those named in runs/r33_ctrl_eco.rst
+
 - flow/func_eco.tcl repeats flow/eco.tcl's figures procedure, route
   arguments and extraction tail, since eco.tcl belongs to the frozen
   start layout
@@ -291,7 +313,7 @@ The test command, which CI runs, is
 
 It runs the reference model's tests, checks the committed vectors, runs
 `signoff run --only lock,design,bench,mutants,coverage` on the slice and on
-the ECO'd top's patched RTL (make eco-source first), takes the slice
+the final top's patched RTL (make ctrl-source first), takes the slice
 through global placement, writes its views, synthesizes the top's frozen
 RTL and its patched RTL, runs `signoff run --early` on the slice and on
 both top netlists, holds the placed slice to the floorplan and scan
@@ -323,7 +345,10 @@ Other targets are listed in the following table.
 | `make eco-source`   | the frozen RTL and bench with eco/*.patch applied, in build/eco/source |
 | `make top-resynth`  | the patched RTL through the top's synthesis script (equiv's reference) |
 | `make top-func-eco` | the functional ECO (eco/bist_start.tcl) on the routed top |
-| `make top-grid-eco` | the grid change (flow/grid_eco.tcl) on the functional ECO's top: the top's final layout |
+| `make top-grid-eco` | the grid change (flow/grid_eco.tcl) on the functional ECO's top: release 1.2's layout |
+| `make ctrl-source`  | the frozen RTL and bench with eco/*.patch and eco/ctrl/*.patch applied, in build/eco/ctrl_source |
+| `make top-resynth-ctrl` | that RTL through the top's synthesis script (the final top's equiv reference) |
+| `make top-ctrl-eco` | the control interface ECO (eco/ctrl/ctrl_faults.tcl) on the grid change's top: the top's final layout |
 | `make top-grid-sources` | the bump feed points of the new grid, into signoff/manacor_rfc_grid.bumps.toml (`-check` compares) |
 | `make ir-breakdown` | the top's drop by layer, solved again with layers made ideal, after make ir-drop |
 | `make ir-map`       | picture of the top's drop on both rails, after make ir-drop |
@@ -331,7 +356,7 @@ Other targets are listed in the following table.
 | `make handoff RUN=rNN` | GDS, LEF, Liberty, netlist, SPEF and SDC of each level, with a manifest |
 | `make pin-table RUN=rNN` | pin order and scan chains of both levels (doc/pins.rst) |
 | `make bist-netlist` | memory BIST through the TAP and the BIST start race on the whole final netlist |
-| `make bist-rtl`     | the same runs on the ECO design's RTL (designs/manacor_rfc_eco.json) |
+| `make bist-rtl`     | the same runs on the final design's RTL (designs/manacor_rfc_ctrl.json) |
 | `make scan-sim`     | scan shift simulation through every chain             |
 | `make reset-sim`    | four-state reset simulation of both levels            |
 | `make own-checks`   | flat timing, skew, both levels' views, scan_in exception, SLVT, IR, congestion, floorplan |
@@ -354,7 +379,7 @@ C++17 compiler (g++, for the reachability search).
 | Folder         | Contents                                                 |
 |----------------|----------------------------------------------------------|
 | rtl/           | SystemVerilog RTL, one module per file (frozen, release 1.0.1's) |
-| eco/           | the functional ECO: RTL and bench patches, layout change script |
+| eco/           | the functional ECOs: RTL and bench patches and layout change scripts (eco/ctrl: the control interface) |
 | tb/            | testbenches of the top and the slice, SRAM models        |
 | model/         | Python reference model and test content generator       |
 | tests/cases/   | test content, expected codes, fault inputs (faults/)     |
