@@ -130,8 +130,21 @@ had reported all passed:
    PASS  exceptions   3 of 3 items passed
    PASS  sdc          40 of 40 items passed
 
-bench, coverage, mutants, gatesim, routing, ir, drc, goals, faults and
-record had not reported, so the top is not signed off by this record.
+Of the later items, bench failed, and coverage, mutants, gatesim,
+routing, ir, drc, goals, faults and record had not reported, so the top
+is not signed off by this record:
+
+.. code-block:: text
+
+   FAIL  bench        16 of 17 items passed
+           fail run/test=reset_axi,axi_reset_valid: BENCH FAIL, after: 289.9 ns  ERROR  write response dropped or changed before bready
+
+The run compiled a patched bench made before the bench patch was in the
+tree (build/eco/ctrl_source was last written by make top-resynth-ctrl,
+which ran before it; make signoff writes it again in the same step), so
+the bench held the valids to the old rule against the mended RTL. The
+bench on the current sources passed 17 of 17 outside the whole run, and
+CI's function lane runs it; the whole run has to be repeated.
 frozen holds placement, pins, pin order, outline and the clock tree to
 release 1.2's database; equiv proves the layout against the resynthesized
 patched RTL (make top-resynth-ctrl), in which aw_addr_q[1:0] no longer
@@ -158,15 +171,39 @@ On the ECO'd top's final netlist and the patched RTL:
 
 The gate-level BIST runs go through the TAP, Test-Logic-Reset by TMS
 first, and read the result after the core reset as before. make
-own-checks (flat timing, cross-level skew, views against the levels, the
-scan_in exception, SLVT, IR, congestion and floorplan) was running, and
-the hand-off of the ECO'd top was not built.
+own-checks gave the following; its IR picture was not drawn and the
+hand-off of the ECO'd top was not built.
+
+.. code-block:: text
+
+   flat_timing func/slow setup: worst slack 2.8 ps, total 0.0 ps, 0 endpoints failing, scan_lockup_in_3/Q to u_slice_0/u_ingest/final_word_q$_SDFFE_PN0P_/SI
+   flat_timing shift/fast hold: worst slack 3.7 ps, total 0.0 ps, 0 endpoints failing, pix_data[148] to u_distributor.capture_data_q[148]$_DFFE_PP_/D
+   flat_timing: PASS   (every mode and corner, scan_en timed in shift)
+   clock_skew func/fast u_slice_0 registers against top: -9.9 ps (limit 44.4)
+   slvt_share manacor_rfc: 3259 of 17474 cells SLVT, 18.7% (limit 25%)
+   scan_in_exception: PASS
+   congestion_map channel overflow: 0 tracks
+   check_floorplan: 32 checks, 0 failed
+   ir_drop: PASS
+   view_arcs manacor_rfc fast setup: aresetn setup_rising rise_constraint to aclk: view -225.4 ps, top 904.5 ps
+   view_arcs manacor_rfc fast setup: aresetn setup_rising fall_constraint to aclk: view -217.2 ps, top 918.2 ps
+   view_arcs: FAIL manacor_rfc fast setup: 2 arcs off the top by more than 3 ps or missing
+   view_arcs: FAIL manacor_rfc slow setup: 2 arcs off the top by more than 3 ps or missing
+
+The top's setup views hold aresetn's setup to aclk about 1.1 ns away from
+the top's own figure, at SS and FF, where release 1.2's views held it
+within 0.0 ps. aresetn now has two bounds, two aclk periods to its
+synchronizers and one period to the two valids, and the view writer
+(scripts/handoff_liberty.tcl) was not changed for the second; the cause
+was not found in this run, and the views are not fit for hand-off until
+it is.
 
 5. What is not checked
 ======================
 
-* The top's whole sign-off run had not ended (section 3), and make
-  own-checks and the hand-off on the ECO'd top had not run to their end.
+* The top's whole sign-off run had not ended and its bench failed on a
+  stale copy of the bench (section 3); the views against the top fail
+  on aresetn (section 4); the hand-off of the ECO'd top was not built.
 * No release run from a fresh clone has rebuilt the ECO, and no second
   run of the stage has shown it repeats at its pinned 8 threads.
 * The bound from aresetn to the valids is checked by sign-off's slack on

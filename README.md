@@ -50,9 +50,7 @@ locked limits (LOCK PASS), with frozen and equiv passing at the changed
 top and at the functional ECO's own database, and signoff/pending empty.
 It then built the hand-off views from the changed top and ran every own
 check, which all passed; make exited with status 0, and the clone's
-tree was clean after it. The following table gives each target of the
-requirements against its figure, with the check and the run that measured
-it.
+tree was clean after it.
 
 After release 1.2 the tree holds the control interface change (review
 rows H12 and H13), which is not yet a release: Test-Logic-Reset reached by
@@ -67,10 +65,14 @@ a working build on run r32's databases: the ECO added 23 cells with 0
 routing violations and left the top's slack as it was (+3.8 ps setup,
 +10.0 ps hold at the stage's own extraction), the slice signed off under
 its new constraints (SIGNOFF PASS, 29 passed), and the top's whole
-sign-off run was still running when this was written, with every item
-that had reported passing (frozen, equiv, crossings, electrical, slack,
-clocks, lvs among them). The top is therefore not signed off with the
-change, and the table keeps release 1.2's figures.
+sign-off run, still running when this was written, had passed frozen,
+equiv, crossings, electrical, slack, clocks and lvs and failed bench on a
+copy of the bench made before the bench patch. The own checks on the
+ECO'd top pass but for the views against the top, which hold aresetn's
+setup to aclk 1.1 ns away from the top's (runs/r33_ctrl_eco.rst, section
+4). The top is therefore not signed off with the change. The following table gives each target of the requirements
+against its figure in release 1.2, with the check and the run that
+measured it.
 
 | Target                        | Limit                        | Measured                                                                         | Source                         | Run, commit                         |
 |-------------------------------|------------------------------|----------------------------------------------------------------------------------|--------------------------------|-------------------------------------|
@@ -250,11 +252,14 @@ Closed:
   shift, four-state reset, memory BIST through the TAP on the whole final
   netlist, SLVT, floorplan and congestion
 
-Open, and why (signoff/pending is empty, so no target is open; the
-following weaknesses stand):
+Open, and why (signoff/pending is empty: release 1.2 meets every
+target, the control interface change is not yet signed off at the top,
+and the following weaknesses stand):
 
-- the control interface ECO's sign-off at the top (run r33's whole run
-  had not ended; runs/r33_ctrl_eco.rst, section 3); a release
+- the control interface ECO's sign-off at the top: run r33's whole run
+  had not ended and must be repeated, since its bench read a stale copy,
+  and the top's setup views miss aresetn's setup to aclk by 1.1 ns
+  (make view-arcs fails; runs/r33_ctrl_eco.rst, sections 3 and 4); a release
   run from a fresh clone has not rebuilt the ECO, and the own checks and
   the hand-off on the ECO'd top are those named in runs/r33_ctrl_eco.rst
 
