@@ -130,21 +130,24 @@ had reported all passed:
    PASS  exceptions   3 of 3 items passed
    PASS  sdc          40 of 40 items passed
 
-Of the later items, bench failed, and coverage, mutants, gatesim,
-routing, ir, drc, goals, faults and record had not reported, so the top
-is not signed off by this record:
+routing passed too (6 of 6). bench and gatesim failed on one run, and
+drc, goals, faults and record had not reported, so the top is not signed
+off by this record:
 
 .. code-block:: text
 
    FAIL  bench        16 of 17 items passed
            fail run/test=reset_axi,axi_reset_valid: BENCH FAIL, after: 289.9 ns  ERROR  write response dropped or changed before bready
+           fail synth/test=reset_axi,axi_reset_valid: fails from seed1, seed2, seed3, ones (gatesim)
+           fail final/test=reset_axi,axi_reset_valid: fails from seed1, seed2, seed3, ones (gatesim)
 
 The run compiled a patched bench made before the bench patch was in the
 tree (build/eco/ctrl_source was last written by make top-resynth-ctrl,
 which ran before it; make signoff writes it again in the same step), so
-the bench held the valids to the old rule against the mended RTL. The
-bench on the current sources passed 17 of 17 outside the whole run, and
-CI's function lane runs it; the whole run has to be repeated.
+the bench held the valids to the old rule against the mended RTL and
+netlists. The bench on the current sources passed 17 of 17 outside the
+whole run, and CI's function lane runs it; the whole run has to be
+repeated after make ctrl-source.
 frozen holds placement, pins, pin order, outline and the clock tree to
 release 1.2's database; equiv proves the layout against the resynthesized
 patched RTL (make top-resynth-ctrl), in which aw_addr_q[1:0] no longer
