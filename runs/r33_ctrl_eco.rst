@@ -111,8 +111,9 @@ and exceptions (1).
 
 The top's whole run (``signoff run signoff/manacor_rfc_ctrl.toml -j 8
 --record``, after the parasitics and power run and the top's timing
-views) was still running when this record was written. The items that
-had reported all passed:
+views) was ended at 00:54 UTC, after 50 minutes, to give CI the machine,
+since its bench had failed for the reason below. The items that had
+reported before the bench all passed:
 
 .. code-block:: text
 
@@ -131,8 +132,8 @@ had reported all passed:
    PASS  sdc          40 of 40 items passed
 
 routing passed too (6 of 6). bench and gatesim failed on one run, and
-drc, goals, faults and record had not reported, so the top is not signed
-off by this record:
+coverage, mutants, ir, drc, goals, faults and record never reported, so
+the top is not signed off by this record:
 
 .. code-block:: text
 

@@ -65,9 +65,9 @@ a working build on run r32's databases: the ECO added 23 cells with 0
 routing violations and left the top's slack as it was (+3.8 ps setup,
 +10.0 ps hold at the stage's own extraction), the slice signed off under
 its new constraints (SIGNOFF PASS, 29 passed), and the top's whole
-sign-off run, still running when this was written, had passed frozen,
-equiv, crossings, electrical, slack, clocks and lvs and failed bench on a
-copy of the bench made before the bench patch. The own checks on the
+sign-off run passed frozen, equiv, crossings, electrical, slack, clocks,
+lvs and routing, failed bench on a copy of the bench made before the
+bench patch, and was ended before drc and faults. The own checks on the
 ECO'd top pass but for the views against the top, which hold aresetn's
 setup to aclk 1.1 ns away from the top's (runs/r33_ctrl_eco.rst, section
 4). The top is therefore not signed off with the change. The following table gives each target of the requirements
@@ -257,12 +257,11 @@ target, the control interface change is not yet signed off at the top,
 and the following weaknesses stand):
 
 - the control interface ECO's sign-off at the top: run r33's whole run
-  had not ended and must be repeated, since its bench read a stale copy,
-  and the top's setup views miss aresetn's setup to aclk by 1.1 ns
-  (make view-arcs fails; runs/r33_ctrl_eco.rst, sections 3 and 4); a release
-  run from a fresh clone has not rebuilt the ECO, and the own checks and
-  the hand-off on the ECO'd top are those named in runs/r33_ctrl_eco.rst
-
+  must be repeated, since its bench read a stale copy and it was ended
+  before drc and faults, and the top's setup views miss aresetn's setup
+  to aclk by 1.1 ns (make view-arcs fails; runs/r33_ctrl_eco.rst,
+  sections 3 and 4); the hand-off of the ECO'd top is not built, and no
+  release run from a fresh clone has rebuilt the ECO
 - flow/func_eco.tcl repeats flow/eco.tcl's figures procedure, route
   arguments and extraction tail, since eco.tcl belongs to the frozen
   start layout
