@@ -123,6 +123,10 @@ signoff-eco-checks-%:
 # The own checks read the final top's views as the top's.
 views_level = $(patsubst %_ctrl,%,$(patsubst %_grid,%,$(patsubst %_eco,%,$(1))))
 
+# The final top's bench, equiv and faults read the patched copy of the
+# sources, so it is written again before that level's runs
+signoff-level-manacor_rfc_ctrl: ctrl-source
+
 signoff-level-%:
 	mkdir -p build/signoff
 	rm -f build/signoff/$*.failed
