@@ -153,6 +153,34 @@ foreach port [get_ports [all_outputs]] {
     $paths finish
   }
 }
+
+# Combinational arcs from an input to an output are moved the same way, to
+# the top's own late delay at the view's input edge and the smallest load,
+# in every view: the top's constraints time no hold from the only such
+# input (aresetn to the AXI valids), so it has no early delay to give.
+set through {}
+foreach port [get_ports [all_outputs]] {
+  set name [get_full_name $port]
+  foreach start [get_fanin -to $port -startpoints_only -flat] {
+    if {![$start is_top_level_port] || [get_property $start direction] ne "input"} {
+      continue
+    }
+    set input [get_full_name $start]
+    if {$input in $clock_ports} {
+      continue
+    }
+    foreach transition {rise fall} {
+      foreach end [find_timing_paths -from [get_ports $input] -${transition}_to $port -path_delay max -group_path_count 100 -endpoint_path_count 4 -unique_paths_to_endpoint] {
+        set points [get_property $end points]
+        set delay [expr {[get_property [lindex $points end] arrival] - [get_property [lindex $points 0] arrival]}]
+        set key [list $name $input combinational cell_$transition]
+        if {![dict exists $through $key] || $delay > [dict get $through $key]} {
+          dict set through $key $delay
+        }
+      }
+    }
+  }
+}
 write_timing_model -library_name manacor_rfc_$corner -cell_name manacor_rfc $view.setup
 
 # ============================================================================
@@ -169,6 +197,7 @@ set type ""
 set related ""
 set table ""
 set moved 0
+set moved_through 0
 while {[gets $setup line] >= 0} {
   if {[gets $hold hold_line] < 0 || [regsub -all {[-\d.]+} $line N] ne [regsub -all {[-\d.]+} $hold_line N]} {
     error "handoff_liberty.tcl: hold and setup models differ in form at \"$line\""
@@ -195,6 +224,17 @@ while {[gets $setup line] >= 0} {
     set line $head[join [lmap value $entries {format %.5f [expr {$value + $shift}]}] ","]$tail
     incr moved
   }
+  if {$type eq "combinational" && $table in {cell_rise cell_fall} &&
+      [regexp {^(\s*values\(")([^"]*)("\);.*)$} $line -> head values tail]} {
+    set key [list $pin $related $type $table]
+    if {![dict exists $through $key]} {
+      error "handoff_liberty.tcl: $pin has a $table arc from $related but no measured delay"
+    }
+    set entries [split [string map {" " ""} $values] ,]
+    set shift [expr {[dict get $through $key] - [lindex $entries 0]}]
+    set line $head[join [lmap value $entries {format %.5f [expr {$value + $shift}]}] ","]$tail
+    incr moved_through
+  }
   puts $merged $line
   if {[regexp {^(\s*)direction : input;} $line -> indent] && $pin ni $clock_ports} {
     puts $merged "${indent}max_transition : $slew_limit;"
@@ -209,5 +249,9 @@ close $merged
 if {$moved != [dict size $anchor]} {
   error "handoff_liberty.tcl: $moved clock-to-output tables moved for [dict size $anchor] measured arrivals"
 }
+if {$moved_through != [dict size $through]} {
+  error "handoff_liberty.tcl: $moved_through combinational tables moved for [dict size $through] measured delays"
+}
 puts "handoff: $moved clock-to-output tables anchored at the $arcs arrival at $first_load fF"
+puts "handoff: $moved_through combinational tables anchored at the late delay at $first_load fF"
 file delete $view.hold $view.setup

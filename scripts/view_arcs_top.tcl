@@ -16,8 +16,13 @@
 # from its own clock and launching edge. Each session checks its input
 # constraints by clock and capturing edge, computed as the timer's own path
 # ends give them: data delay from the pin, capture clock latency and the
-# register's check. A view arc more than VIEW_TOLERANCE ps off, a view arc
-# that the top lacks and a top arc that the view lacks all fail.
+# register's check. The setup session checks every combinational arc from
+# an input to an output, which the view takes from its setup session, at
+# the view's input edge: the late delay in every view, since the top's
+# constraints time no hold from the only such input (aresetn). A view arc more than VIEW_TOLERANCE ps off, a
+# view arc that the top lacks and a top arc that the view lacks all fail.
+# The clock tree path arcs (the clocks' insertion) are not compared here;
+# an arc of any other type fails as unread.
 
 proc fail {what} {
   puts "view_arcs: FAIL $what"
@@ -58,6 +63,7 @@ set lines [split [read $channel] \n]
 close $channel
 set outputs {}
 set inputs {}
+set combinational {}
 set limits {}
 set load ""
 set pin ""
@@ -77,7 +83,10 @@ foreach line $lines {
     set type ""
     set related ""
   }
-  regexp {timing_type : (\w+);} $line -> type
+  if {[regexp {timing_type : (\w+);} $line -> type] &&
+      ![regexp {^(rising_edge|falling_edge|(setup|hold)_(rising|falling)|combinational|(max|min)_clock_tree_path)$} $type]} {
+    fail "$label: $pin has a $type arc, which this check does not read"
+  }
   regexp {related_pin : "([^"]+)";} $line -> related
   if {[regexp {^\s*(\w+)\((\w+)\) \{} $line -> table]} {
     set index ""
@@ -93,6 +102,13 @@ foreach line $lines {
       fail "$label: $pin $table from $related starts at $index fF, not at $load"
     }
     dict set outputs [list $pin $related $type] $table $value
+  } elseif {$type eq "combinational" && $table in {cell_rise cell_fall}} {
+    if {$load eq ""} {
+      set load $index
+    } elseif {$index != $load} {
+      fail "$label: $pin $table from $related starts at $index fF, not at $load"
+    }
+    dict set combinational [list $pin $related] $table $value
   } elseif {[regexp {^(setup|hold)_(rising|falling)$} $type -> check] && $table in {rise_constraint fall_constraint}} {
     if {$check eq $edge} {
       dict set inputs [list $pin $related $type] $table $value
@@ -102,7 +118,7 @@ foreach line $lines {
 if {[dict size $outputs] == 0 || [dict size $inputs] == 0} {
   fail "$label: no clock-to-output arc or no $edge constraint found in $::env(VIEW_LIB)"
 }
-puts "view_arcs $label: [dict size $outputs] clock-to-output arcs and [dict size $inputs] $edge arcs in the view, smallest load $load fF"
+puts "view_arcs $label: [dict size $outputs] clock-to-output arcs, [dict size $combinational] combinational arcs and [dict size $inputs] $edge arcs in the view, smallest load $load fF"
 
 # ============================================================================
 # The top at the view's conditions
@@ -262,10 +278,13 @@ if {$edge eq "hold"} {
 # less the data delay plus the check, the worst over every endpoint. Each
 # clock launches every data input in turn, and only ends that it captures
 # count, so that the exceptions between clocks stay out as they do in the
-# view. The ports' output budgets stay, and ends at ports are skipped.
+# view. The ports' output budgets stay, and ends at ports are skipped,
+# whether an output delay or a max-delay bound ends them; the input and
+# output of each are kept for the combinational arcs.
 set side [expr {$edge eq "setup" ? "max" : "min"}]
 set data_inputs [get_ports [all_inputs -no_clocks]]
 set constraints {}
+set port_paths {}
 foreach clock [all_clocks] {
   set clock_name [get_name $clock]
   set_input_delay 0 -clock $clock $data_inputs
@@ -274,7 +293,14 @@ foreach clock [all_clocks] {
     foreach transition {rise fall} {
       set ends [find_timing_paths -${transition}_from $port -path_delay $side -group_path_count 1000000 -endpoint_path_count 4]
       foreach end $ends {
-        if {[$end is_unconstrained] || [$end is_output_delay] || [get_name [$end target_clk]] ne $clock_name} {
+        if {[$end is_unconstrained]} {
+          continue
+        }
+        if {[[$end pin] is_top_level_port]} {
+          dict set port_paths [list [get_full_name [$end pin]] $name] 1
+          continue
+        }
+        if {[$end is_output_delay] || [get_name [$end target_clk]] ne $clock_name} {
           continue
         }
         set points [get_property $end points]
@@ -309,6 +335,51 @@ dict for {arc tables} $inputs {
   }
 }
 puts [format "view_arcs %s: inputs, view minus top %s constraint at most %+.1f ps (%s)" $label $edge $worst $worst_arc]
+
+# ============================================================================
+# Combinational arcs (setup session)
+# ============================================================================
+
+# The late delay from the input to the output by output edge, at the
+# view's input edge and smallest load, as the timer gives it with the input
+# at 0
+if {$edge eq "setup"} {
+  set input_worst $worst
+  set worst 0.0
+  set worst_arc ""
+  set own_side max
+  dict for {arc tables} $combinational {
+    if {![dict exists $port_paths $arc]} {
+      lappend misses "[lindex $arc 0] from [lindex $arc 1]: the view has the combinational arc, the top does not"
+    }
+  }
+  dict for {arc found} $port_paths {
+    lassign $arc name input
+    if {![dict exists $combinational $arc]} {
+      lappend misses "$name from $input: the top has a path from the input to the output, the view no combinational arc"
+      continue
+    }
+    foreach table {cell_rise cell_fall} {
+      if {![dict exists $combinational $arc $table]} {
+        lappend misses "$name $table from $input: no table in the view"
+        continue
+      }
+      set transition [expr {$table eq "cell_rise" ? "rise" : "fall"}]
+      set delays {}
+      foreach end [find_timing_paths -from [get_ports $input] -${transition}_to [get_ports $name] -path_delay $own_side -group_path_count 100 -endpoint_path_count 4 -unique_paths_to_endpoint] {
+        set points [get_property $end points]
+        lappend delays [expr {[get_property [lindex $points end] arrival] - [get_property [lindex $points 0] arrival]}]
+      }
+      if {[llength $delays] == 0} {
+        lappend misses "$name $table from $input: the view has the arc, the top no path for that edge"
+        continue
+      }
+      set own [tcl::mathfunc::max {*}$delays]
+      compare "$name $table from $input" [dict get $combinational $arc $table] $own
+    }
+  }
+  puts [format "view_arcs %s: combinational arcs, view minus top late delay at most %+.1f ps (%s)" $label $worst $worst_arc]
+}
 
 if {[llength $misses]} {
   foreach miss [lrange $misses 0 9] {

@@ -80,6 +80,19 @@ needs   = ["build/flow/results/asap7/manacor_rfc/ctrl_eco/6_final.odb", "build/s
            "build/signoff-views/manacor_rfc/parasitics/SS.spef", "build/signoff-views/manacor_rfc/parasitics/FF.spef",
            "build/signoff-views/manacor_rfc/parasitics/TT.spef", "build/flow/top-timing-views/manacor_rfc_fast.lib"]
 
+# The top's combinational arcs (aresetn to the AXI valids) as
+# write_timing_model gives them, without the wire to the pin: the slow
+# view's arcs are then 4 ps short of the top's delay.
+[[fault]]
+patch   = "tests/cases/faults/top_view_through_unanchored.patch"
+build   = "make top-timing-views"
+command = "make view-arcs-top-slow"
+says    = "view_arcs: FAIL manacor_rfc slow setup"
+needs   = ["build/flow/results/asap7/manacor_rfc/ctrl_eco/6_final.odb", "build/signoff-views/manacor_rfc/layout/final.v",
+           "build/flow/views/rfc_slice_slow.lib", "build/flow/views/rfc_slice_fast.lib", "build/flow/views/rfc_slice_typical.lib",
+           "build/signoff-views/manacor_rfc/parasitics/SS.spef", "build/signoff-views/manacor_rfc/parasitics/FF.spef",
+           "build/signoff-views/manacor_rfc/parasitics/TT.spef", "build/flow/top-timing-views/manacor_rfc_slow.lib"]
+
 [[fault]]
 name    = "channel_overflow"
 build   = "openroad -no_splash -exit tests/cases/faults/channel_overflow.tcl"
