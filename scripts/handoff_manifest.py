@@ -97,8 +97,10 @@ def main():
                         previous_name = line.split("of run ", 1)[1].split(" ", 1)[0]
                     if line.startswith("#") or line.startswith("path\t"):
                         continue
+                    # Eight columns, and a ninth (new, unchanged or changed)
+                    # where that manifest was itself marked against another
                     fields = line.rstrip("\n").split("\t")
-                    if len(fields) != 8:
+                    if len(fields) not in (8, 9) or (len(fields) == 9 and fields[8] not in ("new", "unchanged", "changed")):
                         fail(f"line not understood in {arguments.previous}: {line.strip()}")
                     previous[fields[0]] = fields[6]
         except OSError as error:
