@@ -34,7 +34,7 @@ give what such a change can break and the check that covers each. A
 reading of release 1.2 found three faults in the top's RTL and scan_en
 untimed at sign-off (H12); they are mended in the RTL and the constraints
 and carried into the routed top as a second functional ECO, and H13.1 to
-H13.5 give what that ECO can break and the check that covers each. The
+H13.6 give what that ECO can break and the check that covers each. The
 findings, their fixes and the test or run that covers each are given in
 the following table. Bench runs are named by their plusargs.
 
@@ -396,7 +396,7 @@ H12.4  scan_en held by case analysis in every       medium    shift mode keeps c
        SDC                                                    the flow's own mode is unchanged          of the shift mode
 H13    The control interface ECO edits release      medium    make top-ctrl-eco: flow/func_eco.tcl      the rows below
        1.2's signed-off top in place, so it can               runs eco/ctrl/ctrl_faults.tcl, 23 cells
-       break what H13.1 to H13.5 list                         in free sites, no register added, only
+       break what H13.1 to H13.6 list                         in free sites, no register added, only
                                                               the touched nets routed again
 H13.1  A start cell moved, resized or removed, or   medium    every start cell locked while the new     signoff frozen against release 1.2's
        a clock cell or sink changed                           cells are legalized; no flop is added,    database: placement, pins, pin_order,
@@ -415,6 +415,11 @@ H13.4  A net left open or shorted by the reroute    high      the stage stops on
 H13.5  Timing of the new gates: the TAP's D pins,   medium    the TAP's clear gates sit beside their    signoff slack in every mode at every
        the valids' path to their ports, and the               flops on tck; the valid gates beside      corner, with the aresetn bound; make
        new path from aresetn                                  their output buffers                      flat-timing across the levels
+H13.6  The top's timing views misstate the new      medium    scripts/handoff_liberty.tcl moves each    make view-arcs at SS, FF and TT, which
+       path from aresetn to the two valids, or                combinational arc to the top's own late   compares every combinational arc and
+       read its bound as a setup arc                          delay with the pin wire; make view-arcs   fails on a top path that the view lacks;
+                                                              leaves every path end at a port out of    fault top_view_through_unanchored
+                                                              the input constraints
 =====  ===========================================  ========  ========================================  ==========================================
 
 2. Checked and found to hold
