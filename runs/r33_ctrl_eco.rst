@@ -200,7 +200,8 @@ within 0.0 ps. aresetn now has two bounds, two aclk periods to its
 synchronizers and one period to the two valids, and the view writer
 (scripts/handoff_liberty.tcl) was not changed for the second; the cause
 was not found in this run, and the views are not fit for hand-off until
-it is.
+it is. Run r34 found it in the check, not in the views
+(runs/r34_ctrl_signoff.rst, section 3).
 
 5. What is not checked
 ======================

@@ -75,7 +75,10 @@ the control interface ECO (make top-ctrl-eco) on r32's routed top in a
 working build, with the slice's sign-off under its new constraints; the
 slice's row gives its sign-off figures, and the top's the ECO stage's own
 extraction, since the top's sign-off run had not ended when it was
-recorded in r33_ctrl_eco.
+recorded in r33_ctrl_eco. r34 is the control interface ECO's top signed
+off in r33's build: the ECO stage run again to the same files, the top's
+whole sign-off run, the own checks and the hand-off; its slack is the
+sign-off command's, and it is recorded in r34_ctrl_signoff.
 
 =====  ===========  ==========  ========  ========  ========  ========  =====  ==========  ========
 Run    Level        Stage       WNS       TNS       Hold      Overflow  DRC    Area (um2)  Commit
@@ -119,4 +122,5 @@ r32    rfc_slice    routed      +23.9     0         +9.1      --        0      4
 r32    manacor_rfc  grid ECO    +3.8      0         +9.9      --        0      2,405       866d6ab
 r33    rfc_slice    routed      +23.9     0         +9.1      --        0      4,416       58a9858
 r33    manacor_rfc  ctrl. ECO   +3.8      0         +10.0     --        0      --          58a9858
+r34    manacor_rfc  ctrl. ECO   +3.8      0         +9.8      --        0      2,406       dca173c
 =====  ===========  ==========  ========  ========  ========  ========  =====  ==========  ========
