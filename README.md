@@ -30,7 +30,7 @@ slave in violet). The routed slice is in runs/pictures/rfc_slice_routed.png.
 
 ## Targets and results
 
-The design is release 1.2, commit 866d6ab: release 1.1 (release 1.0.1's
+The last release is 1.2, commit 866d6ab: release 1.1 (release 1.0.1's
 layouts with the functional ECO of the BIST start wait, review row H8)
 with the M8 and M9 bump straps of the routed top widened from 1.6 to
 2.0 um by a metal-only change (make top-grid-eco, review row H11), since
@@ -53,73 +53,77 @@ check, which all passed; make exited with status 0, and the clone's
 tree was clean after it.
 
 After release 1.2 the tree holds the control interface change (review
-rows H12 and H13), which is not yet a release: Test-Logic-Reset reached by
-TMS drops a BIST request and the TAP's held result, the register decode
-ignores address bits 1:0, and axi_bvalid and axi_rvalid fall with aresetn
-(eco/ctrl/ctrl_faults.patch); and sign-off times scan_en in shift mode at
-both levels (constraints/). make top-ctrl-eco carries the RTL change into
-release 1.2's routed top (eco/ctrl/ctrl_faults.tcl, 23 cells, no register
-added), and make signoff now ends on that top
-(signoff/manacor_rfc_ctrl.toml). Run r33 (runs/r33_ctrl_eco.rst) made it in
-a working build on run r32's databases: the ECO added 23 cells with 0
-routing violations and left the top's slack as it was (+3.8 ps setup,
-+10.0 ps hold at the stage's own extraction), the slice signed off under
-its new constraints (SIGNOFF PASS, 29 passed), and the top's whole
-sign-off run passed frozen, equiv, crossings, electrical, slack, clocks,
-lvs and routing, failed bench on a copy of the bench made before the
-bench patch, and was ended before drc and faults. The own checks on the
-ECO'd top pass but for the views against the top, which hold aresetn's
-setup to aclk 1.1 ns away from the top's (runs/r33_ctrl_eco.rst, section
-4). The top is therefore not signed off with the change. The following table gives each target of the requirements
-against its figure in release 1.2, with the check and the run that
-measured it.
+rows H12 and H13), which is signed off in a working build but not yet a
+release: Test-Logic-Reset reached by TMS drops a BIST request and the
+TAP's held result, the register decode ignores address bits 1:0, and
+axi_bvalid and axi_rvalid fall with aresetn (eco/ctrl/ctrl_faults.patch);
+and sign-off times scan_en in shift mode at both levels (constraints/).
+make top-ctrl-eco carries the RTL change into release 1.2's routed top
+(eco/ctrl/ctrl_faults.tcl, 23 cells, no register added), and make signoff
+now ends on that top (signoff/manacor_rfc_ctrl.toml, the locked limits of
+the top). Run r33 (runs/r33_ctrl_eco.rst) made the ECO in a working build
+on run r32's databases, with 0 routing violations, and signed the slice
+off under its new constraints (SIGNOFF PASS, 29 passed). Run r34
+(runs/r34_ctrl_signoff.rst), in the same build, ran the ECO stage again
+to the same files (SHA-256), gave SIGNOFF PASS at the ECO'd top
+(manacor_rfc_ctrl: 31 passed, with frozen against release 1.2's database,
+equiv against the resynthesized patched RTL and faults 12 of 12; without
+the release bars, since it is no release run), passed every own check on
+it and built its hand-off. No release run from a fresh clone has rebuilt
+the change yet.
+
+The following table gives each target of the requirements against its
+figure in the final design, with the check and the run that measured it:
+runs r33 (the slice's sign-off) and r34 (the top's sign-off at commit
+dca173c, the own checks and hand-off at 21bda9e) for the control
+interface change, and release 1.2's run r32 where the change leaves the
+figure as r32 measured it and no later run measured it again.
 
 | Target                        | Limit                        | Measured                                                                         | Source                         | Run, commit                         |
 |-------------------------------|------------------------------|----------------------------------------------------------------------------------|--------------------------------|-------------------------------------|
-| Core clock at SS              | 888.8 ps, slack >= 0         | slice +23.9 ps every mode; top +3.8 ps every mode                                | signoff                        | r32 866d6ab                         |
-| Hold at FF                    | >= 0                         | slice +9.1 ps, top +9.9 ps, every mode                                           | signoff                        | r32 866d6ab                         |
-| Throughput                    | <= 16 cycles a block         | 16.0 cycles a block (bench workload)                                             | bench                          | r32 866d6ab                         |
-| Latency, idle design          | fixed                        | 958 clk cycles, checked on every slice                                           | bench test=frames              | r32 866d6ab                         |
-| Cells, slice                  | about 25,000                 | 27,327 synthesized, 29,554 placed with tree and repair                           | signoff size                   | r32 866d6ab                         |
-| Cells, top                    | about 12,000                 | 11,200 synthesized (patched RTL), 17,451 placed, slices aside                    | signoff size                   | r32 866d6ab (1.0.1: 11,507, 17,441) |
+| Core clock at SS              | 888.8 ps, slack >= 0         | slice +23.9 ps every mode; top +3.8 ps every mode                                | signoff                        | r33 58a9858; r34 dca173c            |
+| Hold at FF                    | >= 0                         | slice +9.1 ps, top +9.8 ps, every mode                                           | signoff                        | r33 58a9858; r34 dca173c            |
+| Throughput                    | <= 16 cycles a block         | 16.0 cycles a block (bench workload)                                             | bench                          | r34 dca173c                         |
+| Latency, idle design          | fixed                        | 958 clk cycles, checked on every slice                                           | bench test=frames              | r34 dca173c                         |
+| Cells, slice                  | about 25,000                 | 27,327 synthesized, 29,554 placed with tree and repair                           | signoff size                   | r33 58a9858                         |
+| Cells, top                    | about 12,000                 | 11,202 synthesized (patched RTL), 17,474 placed, slices aside                    | signoff size                   | r34 dca173c (1.0.1: 11,507, 17,441) |
 | NUM_CANDIDATES                | 2 to 4, nearest size         | 2                                                                                | r01                            | r01 4492d14                         |
-| SLVT share                    | <= 25% of cells              | slice 20.8%, top 18.7%                                                           | slvt-share                     | r32 866d6ab                         |
-| Slice utilization             | 54%                          | 55.1% final; 51.6% placed (make test's placed slice)                             | floorplan check                | r32 866d6ab; CI 5a153bf             |
-| Channels between slices       | <= 12 um                     | widest 11.98 um between slices, centre channel 11.88 um                          | floorplan check                | r32 866d6ab                         |
-| Outline                       | 2:1, freeze outline          | 525.96 x 262.98 um (138,317 um2), slice 10,422 um2                               | floorplan check, signoff goals | r32 866d6ab                         |
-| Scan chains                   | <= 400 flops, within 5%      | slice 16 x 354-355, top 128 x 372-376                                            | scan-sim                       | r32 866d6ab                         |
-| Static IR drop (sign-off)     | slice 0.3%, top 2.1%         | slice 0.21%, top 1.63% on the worse rail (11.4 mV); 1.94% (13.6 mV) before the grid change | signoff ir            | r32 866d6ab; r29 15833c8            |
-| Static IR at 1.25 x workload  | <= 3% a rail, levels added; own bar 2.70% | top+slice 2.54% VDD, 2.47% VSS (BIST), stricter reading 2.82% and 2.78%; 2.94% and 2.92% before the grid change | ir-drop | r32 866d6ab; r29 15833c8 |
-| Port register skew            | 44.4 ps (5% of period)       | within the limit at both levels, every corner (top 26.7 ps, slice 23.3 ps)      | signoff clocks                 | r32 866d6ab                         |
-| Clock slew at TT              | 60 ps                        | within the limit on every register clock pin at both levels                      | signoff clocks                 | r32 866d6ab                         |
-| Cross-level clock skew        | 44.4 ps                      | slices within 9.9 ps of the top at SS and FF, SRAMs within 29.9 ps               | clock-skew                     | r32 866d6ab                         |
-| Flat timing across the levels | slack >= 0                   | setup +2.8 ps at SS, hold +3.6 ps at FF, every mode                              | flat-timing                    | r32 866d6ab                         |
-| Slice views against the slice | within 3 ps                  | every clock-to-output arc within 0.0 ps at SS, FF and TT                         | view-arcs                      | r32 866d6ab                         |
-| Top views against the top     | within 3 ps                  | every clock-to-output arc and input constraint within 0.0 ps at SS, FF and TT    | view-arcs                      | r32 866d6ab                         |
-| scan_in setup exception       | proved where it applies      | func, capture, bist: 128 ports reach 128 SI pins, SE held at 0; fails in shift   | scan-in-exception              | r32 866d6ab                         |
-| Centre channel congestion     | no overflow                  | 0 overflow in the channel's global route                                         | congestion-map                 | r32 866d6ab                         |
-| Reset, four-state             | no unknown control out       | pass at both levels (the top on the patched RTL)                                 | reset-sim                      | r32 866d6ab                         |
-| Memory BIST, whole netlist    | all 16 pass, stuck bit found | pass 16 of 16, stuck bit on its macro alone, 2,591 cycles; start race: blocks on edges 1 to 3 out before rst_n | bist-netlist | r32 866d6ab                         |
-| DRC and LVS                   | clean                        | clean at both levels                                                             | signoff drc, lvs               | r32 866d6ab                         |
-| Coverage                      | 90% lines and branches       | 100% and 100% at both levels (the top on the patched RTL)                       | signoff coverage               | r32 866d6ab                         |
+| SLVT share                    | <= 25% of cells              | slice 20.8%, top 18.7%                                                           | slvt-share                     | r34 21bda9e                         |
+| Slice utilization             | 54%                          | 55.1% final; 51.6% placed (make test's placed slice)                             | floorplan check                | r34 21bda9e; CI 5a153bf             |
+| Channels between slices       | <= 12 um                     | widest 11.98 um between slices, centre channel 11.88 um                          | floorplan check                | r34 21bda9e                         |
+| Outline                       | 2:1, freeze outline          | 525.96 x 262.98 um (138,317 um2), slice 10,422 um2                               | floorplan check, signoff goals | r34 21bda9e                         |
+| Scan chains                   | <= 400 flops, within 5%      | slice 16 x 354-355, top 128 x 372-376                                            | scan-sim                       | r34 21bda9e                         |
+| Static IR drop (sign-off)     | slice 0.3%, top 2.1%         | slice 0.21%, top 1.63% on the worse rail (11.4 mV); 1.94% (13.6 mV) before the grid change | signoff ir            | r33 58a9858; r34 dca173c; r29 15833c8 |
+| Static IR at 1.25 x workload  | <= 3% a rail, levels added; own bar 2.70% | top+slice 2.54% VDD, 2.47% VSS (BIST), stricter reading 2.82% and 2.78%; 2.94% and 2.92% before the grid change | ir-drop | r34 21bda9e; r29 15833c8 |
+| Port register skew            | 44.4 ps (5% of period)       | within the limit at both levels, every corner (top 26.6 ps, slice 23.3 ps)      | signoff clocks                 | r33 58a9858; r34 dca173c            |
+| Clock slew at TT              | 60 ps                        | within the limit on every register clock pin at both levels (top 40.3 ps, slice 41.1 ps) | signoff clocks          | r33 58a9858; r34 dca173c            |
+| Cross-level clock skew        | 44.4 ps                      | slices within 10.0 ps of the top at SS and FF, SRAMs within 29.8 ps              | clock-skew                     | r34 21bda9e                         |
+| Flat timing across the levels | slack >= 0                   | setup +2.8 ps at SS, hold +3.7 ps at FF, every mode (scan_en timed in shift)      | flat-timing                    | r34 21bda9e                         |
+| Slice views against the slice | within 3 ps                  | every clock-to-output arc within 0.0 ps at SS, FF and TT                         | view-arcs                      | r34 21bda9e                         |
+| Top views against the top     | within 3 ps                  | every clock-to-output, combinational arc and input constraint within 0.0 ps at SS, FF and TT | view-arcs          | r34 21bda9e                         |
+| scan_in setup exception       | proved where it applies      | func, capture, bist: 128 ports reach 128 SI pins, SE held at 0; fails in shift   | scan-in-exception              | r34 21bda9e                         |
+| Centre channel congestion     | no overflow                  | 0 overflow in the channel's global route                                         | congestion-map                 | r34 21bda9e                         |
+| Reset, four-state             | no unknown control out       | pass at both levels (the top on the patched RTL)                                 | reset-sim                      | r34 21bda9e                         |
+| Memory BIST, whole netlist    | all 16 pass, stuck bit found | pass 16 of 16, stuck bit on its macro alone, 2,591 cycles; start race: blocks on edges 1 to 3 out before rst_n | bist-netlist | r34 21bda9e                         |
+| DRC and LVS                   | clean                        | clean at both levels                                                             | signoff drc, lvs               | r33 58a9858; r34 dca173c            |
+| Coverage                      | 90% lines and branches       | 100% and 100% at both levels (the top on the patched RTL)                       | signoff coverage               | r33 58a9858; r34 dca173c            |
 | Pass hand-over (slice)        | back end over before the next pass ends | every reachable state, every request timing, each pair of pass sizes: smallest margin 31 cycles | handover-reach | r27 5a153bf |
-| Mutants                       | 85% and 70%                  | slice 90% and 90% (87% at a release, without its extra bench), top 97% and 95%   | signoff mutants                | r32 866d6ab; CI 5a153bf             |
-| Sign-off                      | SIGNOFF PASS both levels     | SIGNOFF PASS at rfc_slice and manacor_rfc_grid, frozen and equiv passing at the changed top and at the functional ECO, with the release bars and LOCK PASS | signoff | r32 866d6ab                         |
+| Mutants                       | 85% and 70%                  | slice 90% and 90% (87% at a release, without its extra bench), top 97% and 95%   | signoff mutants                | r33 58a9858; r34 dca173c; CI 5a153bf |
+| Sign-off                      | SIGNOFF PASS both levels     | SIGNOFF PASS at rfc_slice (r33) and manacor_rfc_ctrl (r34), frozen and equiv passing at the ECO'd top, LOCK PASS; release 1.2 (r32) passed with the release bars, and the grid change's and functional ECO's own frozen and equiv on the same databases | signoff | r33 58a9858; r34 dca173c; r32 866d6ab |
 
-Every figure marked r32 comes from the release run of 1.2
-(runs/r32_release.rst) at commit 866d6ab: the sign-off command's reports
-of rfc_slice and manacor_rfc_grid and the own checks named; the latency of
-958 cycles is from the top's bench in that run (test=frames: 8 lone
-blocks, first output beat 958 cycles after the eighth input beat). Run
-r30 (runs/r30_grid_eco.rst), the grid change's working build, gave the
-same figures for the changed top, and release 1.1's run r29 the same
-figures for the slice and for the top before the grid change but for
-those that the change moves (the IR rows, the top's setup and hold slack
-and flat timing; doc/release.rst, section 1.3). Figures marked CI come
-from .ci/run on a fresh clone of the commit named; run r27 is the
-reachability lane of such a run (runs/r27_handover_reach.rst).
-NUM_CANDIDATES was chosen at the first synthesis (r01). The run records
-are listed in runs/runs.rst.
+Figures marked r34 come from run r34 (runs/r34_ctrl_signoff.rst): the
+sign-off command's report of manacor_rfc_ctrl, run at commit dca173c, and
+the own checks named, run at 21bda9e; the latency of 958 cycles is from
+the top's bench in that run (test=frames: 8 lone blocks, first output
+beat 958 cycles after the eighth input beat). Figures marked r33 come
+from the slice's sign-off report in run r33 (runs/r33_ctrl_eco.rst), the
+same layout as release 1.2's. Figures marked r32 come from the release
+run of 1.2 (runs/r32_release.rst) at commit 866d6ab, and those marked r29
+from release 1.1's run r29 (the top before the grid change;
+doc/release.rst, section 1.3). Figures marked CI come from .ci/run on a fresh clone of the
+commit named; run r27 is the reachability lane of such a run
+(runs/r27_handover_reach.rst). NUM_CANDIDATES was chosen at the first
+synthesis (r01). The run records are listed in runs/runs.rst.
 
 ## Releases
 
@@ -200,7 +204,10 @@ Closed:
   a fresh clone, frozen and equiv passing at the changed top and at the
   functional ECO, make's exit status 0, the tree clean after it),
   whose slice, start database and functional ECO are release 1.1's (run
-  r29) files, and its start database release 1.0's (run r24)
+  r29) files, and its start database release 1.0's (run r24); and the
+  control interface change in a working build: the slice under its new
+  constraints (run r33, SIGNOFF PASS, 29 passed) and the ECO'd top (run
+  r34, SIGNOFF PASS at manacor_rfc_ctrl, 31 passed, LOCK PASS)
 - top clock structure: trunk to the hub, a symmetric spine to the eight
   slice pins, one delayed root per group of top registers with one more
   delay cell after the balance, and long leaves split at the tree stage
@@ -210,11 +217,15 @@ Closed:
   parasitics and the sign-off helper's mean clock arrival
 - timing views of both levels written at the level's conditions, a hold
   and a setup session a corner, anchored at the level's own arrivals with
-  the pin wire, the fast view on the early ones, held to the routed level
-  by make view-arcs at SS, FF and TT
+  the pin wire, the fast view on the early ones, and the top's two
+  combinational arcs (aresetn to the AXI valids) at its late delay, held
+  to the routed level by make view-arcs at SS, FF and TT (faults
+  top_view_one_session and top_view_through_unanchored)
 - hand-off views (make handoff) with a manifest, and the pin table of
-  doc/pins.rst, from the changed top and the slice of run r32
-  (the top's chain through the BIST sequencer is four flops longer, 376)
+  doc/pins.rst, from the ECO'd top of run r34 and the slice of run r33
+  (runs/r34_handoff_manifest.tsv: 13 views unchanged against release
+  1.2's, the top's LEF among them; the top's chain through the BIST
+  sequencer is four flops longer than release 1.0.1's, 376)
 - a stage is redone only when its inputs change: the slice's views read
   the routed database without a flow step, and final GDS files carry fixed
   header dates; make signoff leaves the tree clean
@@ -237,12 +248,17 @@ Closed:
 - the control interface's RTL faults (review row H12): each mend has a
   bench run that fails without it (faults tap_reset_request_kept,
   axi_address_bits_decoded, axi_valid_reset_late), and the whole bench,
-  mutants (96.7% and 95.0%) and coverage (100%) pass on the patched RTL
+  mutants (96.7% and 95.0%) and coverage (100%) pass on the patched RTL;
+  carried into release 1.2's routed top by a functional ECO (make
+  top-ctrl-eco, review row H13): 23 cells, no start cell moved, resized
+  or removed, 0 routing violations, the same files from a second run at
+  its pinned 8 threads (run r34)
 - scan_en timed at sign-off in shift mode at both levels, into every scan
   flop's SE pin and every clock gate's test enable, against its port
   budget at the 10 ns shift clock (slice: 5,700 endpoints, setup +4.95 ns,
-  hold +24.4 ps at FF), carried by the shift mode's hand-off SDC; the
-  slice signed off under it (run r33, SIGNOFF PASS, 29 passed)
+  hold +24.4 ps at FF), carried by the shift mode's hand-off SDC; both
+  levels signed off under it (runs r33 and r34; the top times 2,349 more
+  endpoints than release 1.2, 29,165)
 - the resynthesized netlists name the patched sources as
   build/eco/source and build/eco/ctrl_source wherever build/ lies, and
   make bist-rtl simulates the final design's own file list
@@ -252,16 +268,17 @@ Closed:
   shift, four-state reset, memory BIST through the TAP on the whole final
   netlist, SLVT, floorplan and congestion
 
-Open, and why (signoff/pending is empty: release 1.2 meets every
-target, the control interface change is not yet signed off at the top,
-and the following weaknesses stand):
+Open, and why (signoff/pending is empty: release 1.2 and the control
+interface change meet every target, and the following weaknesses stand):
 
-- the control interface ECO's sign-off at the top: run r33's whole run
-  must be repeated, since its bench read a stale copy and it was ended
-  before drc and faults, and the top's setup views miss aresetn's setup
-  to aclk by 1.1 ns (make view-arcs fails; runs/r33_ctrl_eco.rst,
-  sections 3 and 4); the hand-off of the ECO'd top is not built, and no
-  release run from a fresh clone has rebuilt the ECO
+- the control interface change is no release: no release run from a
+  fresh clone has rebuilt the ECO and signed it off with the release
+  bars (runs r33 and r34 are working builds on release 1.2's databases)
+- the top's views give the two combinational arcs from aresetn the late
+  delay in the fast view too, since the top's constraints time no hold
+  from aresetn; no simulation with the layout's delays shows the valids
+  low at the master's aclk edge a period after aresetn falls (sign-off's
+  slack checks the bound)
 - flow/func_eco.tcl repeats flow/eco.tcl's figures procedure, route
   arguments and extraction tail, since eco.tcl belongs to the frozen
   start layout
