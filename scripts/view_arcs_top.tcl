@@ -19,10 +19,11 @@
 # register's check. The setup session checks every combinational arc from
 # an input to an output, which the view takes from its setup session, at
 # the view's input edge: the late delay in every view, since the top's
-# constraints time no hold from the only such input (aresetn). A view arc more than VIEW_TOLERANCE ps off, a
-# view arc that the top lacks and a top arc that the view lacks all fail.
-# The clock tree path arcs (the clocks' insertion) are not compared here;
-# an arc of any other type fails as unread.
+# constraints time no hold from the only such input (aresetn). A view arc
+# more than VIEW_TOLERANCE ps off, a view arc that the top lacks and a top
+# arc that the view lacks all fail. The clock tree path arcs (the clocks'
+# insertion) are not compared here; an arc of any other type fails as
+# unread.
 
 proc fail {what} {
   puts "view_arcs: FAIL $what"
@@ -344,10 +345,8 @@ puts [format "view_arcs %s: inputs, view minus top %s constraint at most %+.1f p
 # view's input edge and smallest load, as the timer gives it with the input
 # at 0
 if {$edge eq "setup"} {
-  set input_worst $worst
   set worst 0.0
   set worst_arc ""
-  set own_side max
   dict for {arc tables} $combinational {
     if {![dict exists $port_paths $arc]} {
       lappend misses "[lindex $arc 0] from [lindex $arc 1]: the view has the combinational arc, the top does not"
@@ -366,7 +365,7 @@ if {$edge eq "setup"} {
       }
       set transition [expr {$table eq "cell_rise" ? "rise" : "fall"}]
       set delays {}
-      foreach end [find_timing_paths -from [get_ports $input] -${transition}_to [get_ports $name] -path_delay $own_side -group_path_count 100 -endpoint_path_count 4 -unique_paths_to_endpoint] {
+      foreach end [find_timing_paths -from [get_ports $input] -${transition}_to [get_ports $name] -path_delay max -group_path_count 100 -endpoint_path_count 4 -unique_paths_to_endpoint] {
         set points [get_property $end points]
         lappend delays [expr {[get_property [lindex $points end] arrival] - [get_property [lindex $points 0] arrival]}]
       }
