@@ -188,7 +188,14 @@ write_timing_model -library_name manacor_rfc_$corner -cell_name manacor_rfc $vie
 # ============================================================================
 
 # Hold checks come from the hold model and everything else from the setup
-# model. Both models must hold the same groups in the same order.
+# model. Both models must hold the same groups in the same order. A table
+# that is moved keeps its shape: each entry moves by the same amount, so
+# that the first gives the measured figure.
+proc ::moved_values {head values tail first} {
+  set entries [split [string map {" " ""} $values] ,]
+  set shift [expr {$first - [lindex $entries 0]}]
+  return $head[join [lmap value $entries {format %.5f [expr {$value + $shift}]}] ","]$tail
+}
 set hold [open $view.hold]
 set setup [open $view.setup]
 set merged [open $view w]
@@ -213,27 +220,22 @@ while {[gets $setup line] >= 0} {
   if {[string match hold_* $type]} {
     set line $hold_line
   }
-  if {$type in {rising_edge falling_edge} && $table in {cell_rise cell_fall} &&
+  if {$type in {rising_edge falling_edge combinational} && $table in {cell_rise cell_fall} &&
       [regexp {^(\s*values\(")([^"]*)("\);.*)$} $line -> head values tail]} {
     set key [list $pin $related $type $table]
-    if {![dict exists $anchor $key]} {
-      error "handoff_liberty.tcl: $pin has a $type $table arc from $related but no measured arrival"
+    if {$type ne "combinational"} {
+      if {![dict exists $anchor $key]} {
+        error "handoff_liberty.tcl: $pin has a $type $table arc from $related but no measured arrival"
+      }
+      set line [::moved_values $head $values $tail [dict get $anchor $key]]
+      incr moved
+    } else {
+      if {![dict exists $through $key]} {
+        error "handoff_liberty.tcl: $pin has a $table arc from $related but no measured delay"
+      }
+      set line [::moved_values $head $values $tail [dict get $through $key]]
+      incr moved_through
     }
-    set entries [split [string map {" " ""} $values] ,]
-    set shift [expr {[dict get $anchor $key] - [lindex $entries 0]}]
-    set line $head[join [lmap value $entries {format %.5f [expr {$value + $shift}]}] ","]$tail
-    incr moved
-  }
-  if {$type eq "combinational" && $table in {cell_rise cell_fall} &&
-      [regexp {^(\s*values\(")([^"]*)("\);.*)$} $line -> head values tail]} {
-    set key [list $pin $related $type $table]
-    if {![dict exists $through $key]} {
-      error "handoff_liberty.tcl: $pin has a $table arc from $related but no measured delay"
-    }
-    set entries [split [string map {" " ""} $values] ,]
-    set shift [expr {[dict get $through $key] - [lindex $entries 0]}]
-    set line $head[join [lmap value $entries {format %.5f [expr {$value + $shift}]}] ","]$tail
-    incr moved_through
   }
   puts $merged $line
   if {[regexp {^(\s*)direction : input;} $line -> indent] && $pin ni $clock_ports} {

@@ -96,20 +96,17 @@ foreach line $lines {
   if {![regexp {^\s*values\("([^,"]+)} $line -> value]} {
     continue
   }
-  if {$type in {rising_edge falling_edge} && $table in {cell_rise cell_fall}} {
+  if {$type in {rising_edge falling_edge combinational} && $table in {cell_rise cell_fall}} {
     if {$load eq ""} {
       set load $index
     } elseif {$index != $load} {
       fail "$label: $pin $table from $related starts at $index fF, not at $load"
     }
-    dict set outputs [list $pin $related $type] $table $value
-  } elseif {$type eq "combinational" && $table in {cell_rise cell_fall}} {
-    if {$load eq ""} {
-      set load $index
-    } elseif {$index != $load} {
-      fail "$label: $pin $table from $related starts at $index fF, not at $load"
+    if {$type eq "combinational"} {
+      dict set combinational [list $pin $related] $table $value
+    } else {
+      dict set outputs [list $pin $related $type] $table $value
     }
-    dict set combinational [list $pin $related] $table $value
   } elseif {[regexp {^(setup|hold)_(rising|falling)$} $type -> check] && $table in {rise_constraint fall_constraint}} {
     if {$check eq $edge} {
       dict set inputs [list $pin $related $type] $table $value
@@ -179,6 +176,12 @@ set spef [file join $::env(VIEW_WORK) manacor_rfc_$corner.spef]
 exec sed {1,40s/^\*DIVIDER .*/*DIVIDER \//} $::env(VIEW_SPEF) > $spef
 read_spef $spef
 file delete $spef
+
+# A path's delay from its first point to its end, in ps
+proc data_delay {end} {
+  set points [get_property $end points]
+  return [expr {[get_property [lindex $points end] arrival] - [get_property [lindex $points 0] arrival]}]
+}
 
 # Worst signed offset, its arc, and the misses
 set worst 0.0
@@ -304,8 +307,7 @@ foreach clock [all_clocks] {
         if {[$end is_output_delay] || [get_name [$end target_clk]] ne $clock_name} {
           continue
         }
-        set points [get_property $end points]
-        set data [expr {[get_property [lindex $points end] arrival] - [get_property [lindex $points 0] arrival]}]
+        set data [data_delay $end]
         set latency [sta::time_sta_ui [$end target_clk_delay]]
         set check [sta::time_sta_ui [$end margin]]
         set margin [expr {$side eq "max" ? $data - $latency + $check : $latency - $data + $check}]
@@ -366,8 +368,7 @@ if {$edge eq "setup"} {
       set transition [expr {$table eq "cell_rise" ? "rise" : "fall"}]
       set delays {}
       foreach end [find_timing_paths -from [get_ports $input] -${transition}_to [get_ports $name] -path_delay max -group_path_count 100 -endpoint_path_count 4 -unique_paths_to_endpoint] {
-        set points [get_property $end points]
-        lappend delays [expr {[get_property [lindex $points end] arrival] - [get_property [lindex $points 0] arrival]}]
+        lappend delays [data_delay $end]
       }
       if {[llength $delays] == 0} {
         lappend misses "$name $table from $input: the view has the arc, the top no path for that edge"
