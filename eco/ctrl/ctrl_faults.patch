@@ -94,13 +94,14 @@ diff --git a/rtl/rfc_tap.sv b/rtl/rfc_tap.sv
 index 8f7a6a3..606124c 100644
 --- a/rtl/rfc_tap.sv
 +++ b/rtl/rfc_tap.sv
-@@ -198,7 +198,12 @@ module rfc_tap
+@@ -198,7 +198,13 @@ module rfc_tap
      end else begin
        done_seen_q <= done_synced;
  
 -      if (start) begin
-+      // Test-Logic-Reset drops a request and its held result, as trst_n does
-+      if (state_q == TEST_LOGIC_RESET) begin
++      // Test-Logic-Reset drops a request and its held result, as trst_n does,
++      // from the tck edge that enters it
++      if (state_q == TEST_LOGIC_RESET || state_next == TEST_LOGIC_RESET) begin
 +        request_q     <= 1'b0;
 +        status_done_q <= 1'b0;
 +        status_fail_q <= '0;

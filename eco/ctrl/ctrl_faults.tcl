@@ -47,13 +47,20 @@ proc ctrl_loads {net} {
 
 # Names keep their bus brackets escaped, as the database holds them. The
 # controller is one-hot after synthesis, and state_q[0] is
-# Test-Logic-Reset, the state that trst_n sets. Its QN is 0 there, so each
-# cleared register takes its old D input ANDed with it.
+# Test-Logic-Reset, the state that trst_n sets. Its QN is 0 in the state,
+# and its D is 1 on the tck edge that enters it or stays in it, so each
+# cleared register takes its old D input ANDed with QN and with D inverted.
 set reset_state {u_tap.state_q\[0\]$_DFF_PN1_}
 ctrl_port_net [[eco_pin_net $reset_state SETN] getName] trst_n
+set entering_n [eco_net eco_tap_entering_reset_n]
+eco_add_cell eco_tap_entering_reset_inverter INVx1_ASAP7_75t_R $reset_state \
+  [list A [eco_pin_net $reset_state D] Y $entering_n]
+set outside_gated [eco_net eco_tap_outside_reset_gated]
+eco_add_cell eco_tap_outside_reset_gate AND2x2_ASAP7_75t_R $reset_state \
+  [list A [eco_pin_net $reset_state QN] B $entering_n Y $outside_gated]
 set outside_reset [eco_net eco_tap_outside_reset]
 eco_add_cell eco_tap_outside_reset_buffer BUFx4f_ASAP7_75t_R $reset_state \
-  [list A [eco_pin_net $reset_state QN] Y $outside_reset]
+  [list A $outside_gated Y $outside_reset]
 
 set cleared [list {u_tap.bist_request$_DFFE_PN0P_} {u_tap.status_done_q$_DFFE_PN0P_}]
 for {set bit 0} {$bit < 16} {incr bit} {
