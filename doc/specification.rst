@@ -351,20 +351,21 @@ both domains. tck crosses to clk through two-flop synchronizers.
 
 Each domain has its own reset. rst_n and aresetn are synchronized in both
 assertion and release by two plain flip-flops and a reset register of their
-domain, and every control flip-flop of the domain resets synchronously from that
-register. Registers that hold only data behind a valid flag, such as the
-staging buffer, the lane words and the pipeline data, have no reset. Ports are therefore gated only by register outputs, and no output to
-running logic changes except at a clock edge. The synchronized reset gates
-every ready and valid output of its domain and forces every clock gate of
-the domain open. axi_bvalid and axi_rvalid are also gated by aresetn itself,
-so that they fall as it is asserted, as AMBA AXI requires of a slave in
-reset (AMBA AXI and ACE Protocol Specification, section A3.1.2); their
-release stays synchronized. trst_n clears the TAP controller, the instruction
-register and the TAP's BIST request and status asynchronously, and
-Test-Logic-Reset clears the request and status on tck as well, since IEEE
-1149.1 disables the test logic in that state. What each
-reset alone does, and its minimum length, are given in the interface
-specification.
+domain, and every control flip-flop of the domain resets synchronously from
+that register. Registers that hold only data behind a valid flag, such as
+the staging buffer, the lane words and the pipeline data, have no reset.
+Ports other than axi_bvalid and axi_rvalid are therefore gated only by
+register outputs, and no output to running logic changes except at a clock
+edge. The synchronized reset gates every ready and valid output of its
+domain and forces every clock gate of the domain open. axi_bvalid and
+axi_rvalid are also gated by aresetn itself, so that they fall as it is
+asserted, as AMBA AXI requires of a slave in reset (AMBA AXI and ACE
+Protocol Specification, section A3.1.2); their release stays synchronized.
+trst_n clears the TAP controller, the instruction register and the TAP's
+BIST request and status asynchronously, and Test-Logic-Reset clears the
+request and status on tck as well, since IEEE 1149.1 disables the test logic
+in that state. What each reset alone does, and its minimum length, are given
+in the interface specification.
 
 4.3 Modes
 ---------
