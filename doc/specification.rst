@@ -363,9 +363,10 @@ asserted, as AMBA AXI requires of a slave in reset (AMBA AXI and ACE
 Protocol Specification, section A3.1.2); their release stays synchronized.
 trst_n clears the TAP controller, the instruction register and the TAP's
 BIST request and status asynchronously, and Test-Logic-Reset clears the
-request and status on tck as well, since IEEE 1149.1 disables the test logic
-in that state. What each reset alone does, and its minimum length, are given
-in the interface specification.
+request and status on tck as well, from the rising edge that enters the
+state, since IEEE 1149.1 disables the test logic in that state. What each
+reset alone does, and its minimum length, are given in the interface
+specification.
 
 4.3 Modes
 ---------

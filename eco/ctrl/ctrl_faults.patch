@@ -100,8 +100,8 @@ index 8f7a6a3..606124c 100644
  
 -      if (start) begin
 +      // Test-Logic-Reset drops a request and its held result, as trst_n does,
-+      // from the tck edge that enters it
-+      if (state_q == TEST_LOGIC_RESET || state_next == TEST_LOGIC_RESET) begin
++      // from the tck edge that enters it, which only Select-IR-Scan takes
++      if (state_q == TEST_LOGIC_RESET || (state_q == SELECT_IR_SCAN && tms)) begin
 +        request_q     <= 1'b0;
 +        status_done_q <= 1'b0;
 +        status_fail_q <= '0;
