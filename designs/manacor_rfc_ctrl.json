@@ -87,7 +87,7 @@
       "+test=random +seed=1",
       "+test=hold",
       "+test=frames",
-      "+test=reset_core",
+      "+test=reset_core +tap_reset_entry",
       "+test=reset_axi +axi_reset_valid",
       "+test=reset_tap +stuck_ram=u_sram +stuck_bit=5 +stuck_value=0 +expect_fail=ffff",
       "+test=reset_all",

@@ -1,5 +1,5 @@
 diff --git a/tb/manacor_rfc_tb.sv b/tb/manacor_rfc_tb.sv
-index 41782ea..68181de 100644
+index 41782ea..70c33c6 100644
 --- a/tb/manacor_rfc_tb.sv
 +++ b/tb/manacor_rfc_tb.sv
 @@ -158,6 +158,7 @@ module manacor_rfc_tb;
@@ -85,7 +85,7 @@ index 41782ea..68181de 100644
              break;
            if (clk_edges + 1 >= first_edge && beats == 0 && pix_ready !== 1'b0)
              fail($sformatf("pix_ready %b at a block boundary, %0d clk edges after the BIST request",
-@@ -2966,10 +2982,433 @@ module manacor_rfc_tb;
+@@ -2966,10 +2982,521 @@ module manacor_rfc_tb;
      note($sformatf("%0d blocks out in all, %0d lost", outputs_total, lost_total));
    endtask
  
@@ -302,6 +302,93 @@ index 41782ea..68181de 100644
 +  endtask
 +
 +  // ==========================================================================
++  // Run: Test-Logic-Reset entered with tck stopping at once
++  // ==========================================================================
++
++  // One start state. The fifth rising tck edge with TMS at 1 enters Test-Logic-Reset, and tck stops
++  // after it, so that edge alone must drop the request held behind the blocks in the slices.
++  task automatic tap_reset_entry_case(input tap_state_t start, input string name, input logic [5:0] walk,
++                                      input int steps);
++    string  what;
++    bit     tdo;
++    longint rises;
++    what = {"Test-Logic-Reset from ", name};
++
++    // Every reset at its minimum length, trst_n rising with TMS at 1
++    source_remaining = 0;
++    tap_tms = 1'b1;
++    fork
++      pulse_tap_reset(TAP_RESET_NS);
++      pulse_core_reset(CORE_RESET_CYCLES);
++      pulse_axi_reset(AXI_RESET_CYCLES);
++    join
++    wait_live(what);
++
++    // Blocks held in the slices, so the run cannot start
++    stream_setup(40, 0, 100);
++    sink_hold = 1'b1;
++    wait_sent(40 * 200, {what, ", blocks before the request"});
++    tap_align();
++    bist_start();
++    clk_cycles(40);
++    check_status_bits(3'b111, 3'b010, {what, ", request pending"});
++    check_tap_status({2'b10, 16'h0}, {what, ", request pending"});
++
++    // Walk from Run-Test/Idle, then five cycles of TMS at 1
++    for (int step = 0; step < steps; step++)
++      tap_step(walk[step], 1'b0, tdo);
++    if (tap_state != start)
++      fail($sformatf("%s: TAP model in %s after the walk", what, tap_state.name()));
++    tap_tms_reset(1'b1, what);
++    rises = tck_rises;
++
++    // Held blocks leave
++    sink_hold = 1'b0;
++    clk_cycles(4000);
++    if (expected.size() != 0)
++      fail($sformatf("%s: %0d held blocks not out 4000 clk cycles after cmp_ready rose", what, expected.size()));
++    check_register(ADDR_STATUS, 32'h1, {what, ", STATUS after the held blocks left"});
++
++    // Input open after rst_n
++    pulse_core_reset(CORE_RESET_CYCLES);
++    wait_live({what, ", rst_n"});
++    stream_setup(NUM_SLICES, 0, 100);
++    wait_sent(NUM_SLICES * 400, {what, ", blocks after rst_n"});
++    wait_drained(8000, {what, ", blocks after rst_n"});
++    if (tck_rises != rises)
++      fail($sformatf("%s: %0d tck edges while tck was to stay stopped", what, tck_rises - rises));
++
++    // Both the TAP and the model select IDCODE on an edge in Test-Logic-Reset, so one cycle with TMS
++    // at 1 goes ahead of the status scan.
++    tck_run = 1'b1;
++    tap_step(1'b1, 1'b0, tdo);
++    check_tap_status(18'h0, {what, ", tck restarted"});
++    note($sformatf("%s: tck stopped, %0d blocks out after rst_n", what, blocks_out));
++  endtask
++
++  task automatic test_tap_reset_entry();
++    tap_state_t starts [6];
++    string      names [6];
++    logic [5:0] walks [6];
++    int         steps [6];
++
++    // TMS from Run-Test/Idle, first bit in bit 0
++    starts = '{CAPTURE_DR, SHIFT_DR, PAUSE_DR, CAPTURE_IR, SHIFT_IR, PAUSE_IR};
++    names  = '{"Capture-DR", "Shift-DR", "Pause-DR", "Capture-IR", "Shift-IR", "Pause-IR"};
++    walks  = '{6'b000001, 6'b000001, 6'b001001, 6'b000011, 6'b000011, 6'b010011};
++    steps  = '{2, 3, 5, 3, 4, 6};
++
++    fork
++      watch_bist_input();
++    join_none
++
++    // aresetn put CTRL back to every candidate, whatever the run before set
++    expect_first_only = 1'b0;
++    foreach (starts[index])
++      tap_reset_entry_case(starts[index], names[index], walks[index], steps[index]);
++  endtask
++
++  // ==========================================================================
 +  // Run: register addresses with bits 1:0 set
 +  // ==========================================================================
 +
@@ -513,28 +600,30 @@ index 41782ea..68181de 100644
    // Run selection
    // ==========================================================================
  
-+  localparam string MORE_RUNS [3]        = '{"tap_reset_request", "axi_address_bits", "axi_reset_valid"};
-+  localparam real   MORE_WATCHDOG_US [3] = '{60.0, 30.0, 30.0};
++  localparam string MORE_RUNS [4]        = '{"tap_reset_request", "axi_address_bits", "axi_reset_valid",
++                                             "tap_reset_entry"};
++  localparam real   MORE_WATCHDOG_US [4] = '{60.0, 30.0, 30.0, 80.0};
 +
    initial begin
      real watchdog_us;
  
-@@ -3090,6 +3529,9 @@ module manacor_rfc_tb;
+@@ -3090,6 +3617,10 @@ module manacor_rfc_tb;
        "bist":       watchdog_us = 60.0;
        "bist_stuck": watchdog_us = 120.0;
        "bist_race":  watchdog_us = 80.0;
 +      "tap_reset_request": watchdog_us = 60.0;
 +      "axi_address_bits":  watchdog_us = 30.0;
 +      "axi_reset_valid":   watchdog_us = 30.0;
++      "tap_reset_entry":   watchdog_us = 80.0;
        default: begin
          fail($sformatf("unknown run +test=%s", test_name));
          finish_run();
-@@ -3102,6 +3544,14 @@ module manacor_rfc_tb;
+@@ -3102,6 +3633,14 @@ module manacor_rfc_tb;
        fail($sformatf("+race goes with test=bist or test=bist_stuck, not test=%s", test_name));
      if (race_after)
        watchdog_us = watchdog_us + 80.0;
 +
-+    // The three runs of the control mends go behind another run, after a full reset
++    // The runs of the control mends go behind another run, after a full reset
 +    more_runs = {};
 +    foreach (MORE_RUNS[index])
 +      if ($test$plusargs(MORE_RUNS[index])) begin
@@ -544,17 +633,18 @@ index 41782ea..68181de 100644
      watchdog_us = watchdog_us * clk_period_ns / 0.8888;
      if ($value$plusargs("watchdog_us=%f", watchdog_us))
        note($sformatf("watchdog set to %0.1f us", watchdog_us));
-@@ -3131,6 +3581,9 @@ module manacor_rfc_tb;
+@@ -3131,6 +3670,10 @@ module manacor_rfc_tb;
        "bist":       test_bist();
        "bist_stuck": test_bist_stuck();
        "bist_race":  test_bist_race();
 +      "tap_reset_request": test_tap_reset_request();
 +      "axi_address_bits":  test_axi_address_bits();
 +      "axi_reset_valid":   test_axi_reset_valid();
++      "tap_reset_entry":   test_tap_reset_entry();
        default: begin
        end
      endcase
-@@ -3139,6 +3592,15 @@ module manacor_rfc_tb;
+@@ -3139,6 +3682,16 @@ module manacor_rfc_tb;
        power_up_resets();
        test_bist_race();
      end
@@ -564,6 +654,7 @@ index 41782ea..68181de 100644
 +      case (more_runs[index])
 +        "tap_reset_request": test_tap_reset_request();
 +        "axi_address_bits":  test_axi_address_bits();
++        "tap_reset_entry":   test_tap_reset_entry();
 +        default:             test_axi_reset_valid();
 +      endcase
 +    end
