@@ -123,6 +123,13 @@ patch = "tests/cases/faults/tap_reset_request_kept.patch"
 build = "make ctrl-source"
 fails = "bench:run/test=bist,race,tap_reset_request"
 
+# The request cleared one tck edge after Test-Logic-Reset is entered, as
+# before the mend, so it stays when tck stops on the entering edge.
+[[fault]]
+patch = "tests/cases/faults/tap_reset_entry_late.patch"
+build = "make ctrl-source"
+fails = "bench:run/test=reset_core,tap_reset_entry"
+
 [[fault]]
 patch = "tests/cases/faults/axi_address_bits_decoded.patch"
 build = "make ctrl-source"
