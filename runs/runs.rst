@@ -78,7 +78,10 @@ extraction, since the top's sign-off run had not ended when it was
 recorded in r33_ctrl_eco. r34 is the control interface ECO's top signed
 off in r33's build: the ECO stage run again to the same files, the top's
 whole sign-off run, the own checks and the hand-off; its slack is the
-sign-off command's, and it is recorded in r34_ctrl_signoff.
+sign-off command's, and it is recorded in r34_ctrl_signoff. r35 lays
+out the control interface ECO again, with Test-Logic-Reset clearing on
+the edge that enters it, and signs it off in the same build; it is
+recorded in r35_tap_reset_entry.
 
 =====  ===========  ==========  ========  ========  ========  ========  =====  ==========  ========
 Run    Level        Stage       WNS       TNS       Hold      Overflow  DRC    Area (um2)  Commit
@@ -123,4 +126,5 @@ r32    manacor_rfc  grid ECO    +3.8      0         +9.9      --        0      2
 r33    rfc_slice    routed      +23.9     0         +9.1      --        0      4,416       58a9858
 r33    manacor_rfc  ctrl. ECO   +3.8      0         +10.0     --        0      --          58a9858
 r34    manacor_rfc  ctrl. ECO   +3.8      0         +9.8      --        0      2,406       dca173c
+r35    manacor_rfc  ctrl. ECO   +3.8      0         +9.8      --        0      2,407       d3c2501
 =====  ===========  ==========  ========  ========  ========  ========  =====  ==========  ========

@@ -18,7 +18,7 @@ manacor_rfc,wire_length_um,294400
 manacor_rfc_ctrl,bench_cycles_per_block,16
 manacor_rfc_ctrl,bench_steady_end_ns,32021.7
 manacor_rfc_ctrl,bench_steady_start_ns,2014.4
-manacor_rfc_ctrl,cell_area_um2,2406.46
+manacor_rfc_ctrl,cell_area_um2,2406.59
 manacor_rfc_ctrl,core_area_um2,136618
 manacor_rfc_ctrl,die_area_um2,138317
 manacor_rfc_ctrl,excepted_endpoints,904
@@ -28,9 +28,9 @@ manacor_rfc_ctrl,max_delays_ns,40.2216
 manacor_rfc_ctrl,period_ns,0.8888
 manacor_rfc_ctrl,power_mw,195.557
 manacor_rfc_ctrl,setup_slack_ns,0.003778
-manacor_rfc_ctrl,synth_cells,11202
+manacor_rfc_ctrl,synth_cells,11543
 manacor_rfc_ctrl,timed_endpoints,29165
-manacor_rfc_ctrl,wire_length_um,294576
+manacor_rfc_ctrl,wire_length_um,294577
 manacor_rfc_eco,bench_cycles_per_block,16
 manacor_rfc_eco,bench_steady_end_ns,32021.7
 manacor_rfc_eco,bench_steady_start_ns,2014.4
