@@ -61,7 +61,7 @@ mutants: ctrl-source
 # Layouts repeat exactly only at the thread count that built them: the
 # slice was built at 8 threads, the top of run r20 and its ECO at 7, and
 # the functional ECO of run r28, the grid change of run r30 and the control
-# interface ECO of run r33 at the 8, 4 and 8 that Makefile.eco pins.
+# interface ECO of run r35 at the 8, 4 and 8 that Makefile.eco pins.
 SIGNOFF_CORES ?= 8
 SLICE_CORES   ?= 8
 TOP_CORES     ?= 7

@@ -34,7 +34,9 @@ give what such a change can break and the check that covers each. A
 reading of release 1.2 found three faults in the top's RTL and scan_en
 untimed at sign-off (H12); they are mended in the RTL and the constraints
 and carried into the routed top as a second functional ECO, and H13.1 to
-H13.6 give what that ECO can break and the check that covers each. The
+H13.6 give what that ECO can break and the check that covers each. A
+reading of that change found the Test-Logic-Reset mend one tck edge late
+(H12.5). The
 findings, their fixes and the test or run that covers each are given in
 the following table. Bench runs are named by their plusargs.
 
@@ -394,8 +396,14 @@ H12.4  scan_en held by case analysis in every       medium    shift mode keeps c
        sign-off mode, so no path from it was                  test_mode alone, so scan_en is timed as   both levels (scan_en into every SE pin and
        timed at either level, nor in the hand-off             data at 10 ns against its port budget;    clock gate test enable); the hand-off SDC
        SDC                                                    the flow's own mode is unchanged          of the shift mode
+H12.5  The mend of H12.1 cleared one tck edge       medium    the clear also acts on the edge that      bench test=reset_core +tap_reset_entry
+       after Test-Logic-Reset was entered, so                 enters the state, from Select-IR-Scan     (five TMS cycles from Capture-DR,
+       five TMS cycles from a state five steps                with TMS at 1; the layout change gates    Shift-DR, Pause-DR, Capture-IR, Shift-IR
+       away, with tck stopped after them, kept                the cleared registers with state_q[0]'s   and Pause-IR, tck stopped, blocks held),
+       the request and let the run go ahead                   D input as well as its output             which fails without the mend (fault
+                                                                                                        tap_reset_entry_late); signoff equiv
 H13    The control interface ECO edits release      medium    make top-ctrl-eco: flow/func_eco.tcl      the rows below
-       1.2's signed-off top in place, so it can               runs eco/ctrl/ctrl_faults.tcl, 23 cells
+       1.2's signed-off top in place, so it can               runs eco/ctrl/ctrl_faults.tcl, 25 cells
        break what H13.1 to H13.6 list                         in free sites, no register added, only
                                                               the touched nets routed again
 H13.1  A start cell moved, resized or removed, or   medium    every start cell locked while the new     signoff frozen against release 1.2's

@@ -23,12 +23,12 @@ release 1.0.1's routed top (run r26) with one functional ECO, the BIST
 start wait, which changes ten cells beside the BIST sequencer, and a grid
 change that widens the M8 and M9 bump straps and changes nothing else in
 the layout; run r32 built it from an empty build/ with one make signoff.
-The control interface ECO adds 23 cells beside the TAP and the register
-slave and moves no pin (runs r33 and r34). The slice is release 1.0.1's
-layout, unchanged, signed off again under the constraints that time
-scan_en in shift mode (run r33). The views and figures below come from
-runs r33 (the slice's sign-off) and r34 (the top's sign-off, own checks
-and hand-off) unless marked r32. The known weaknesses that concern
+The control interface ECO adds 25 cells beside the TAP and the register
+slave and moves no pin (run r35). The slice is release 1.0.1's layout,
+unchanged, signed off again under the constraints that time scan_en in
+shift mode (run r33). The views and figures below come from runs r33
+(the slice's sign-off) and r35 (the top's sign-off, own checks and
+hand-off) unless marked r32. The known weaknesses that concern
 integration are listed in section 9.
 
 2. Hand-off views
@@ -84,9 +84,9 @@ and axi_rvalid, are moved in the same way to the top's own late delay at
 the 160 ps edge, in the fast view too, since the top's constraints time
 no hold from aresetn (section 4.2 of the specification gives the rule for
 the two valids); at the smallest load axi_bvalid rises 189.9 ps after
-aresetn at SS and 104.5 ps at FF (run r34). make view-arcs holds every
+aresetn at SS and 104.5 ps at FF (run r35). make view-arcs holds every
 arc and input constraint of both levels' views to the routed level
-within 3 ps (0.0 ps in runs r26, r28, r29, r32 and r34). The
+within 3 ps (0.0 ps in runs r26, r28, r29, r32, r34 and r35). The
 three parasitic files of a level are one extraction, because ASAP7 has one
 RC rule set, and are named by corner so that every corner has its own file.
 
@@ -135,7 +135,7 @@ the hand-off is built again with the following command.
 
 .. code-block:: text
 
-   make handoff RUN=r34 SLICE_RUN=r33
+   make handoff RUN=r35 SLICE_RUN=r33
 
 The manifest is a tab-separated file with one line a view, giving the path,
 kind, level, corner or mode, run, size, SHA-256 and source. Its first lines
@@ -297,25 +297,25 @@ Figure                                 Value                          Run    Sou
 =====================================  =============================  =====  ==================  ==========================
 Slice setup slack, SS, every mode      +23.9 ps                       r33    sign-off            estimate, typical SRAM
 Slice hold slack, FF, every mode       +9.1 ps                        r33    sign-off            estimate, typical SRAM
-Top setup slack, SS, every mode        +3.8 ps                        r34    sign-off            estimate, slice abstract
-Top hold slack, FF, every mode         +9.8 ps                        r34    sign-off            estimate, slice abstract
-Top clock insertion, clk, SS/TT/FF     533.3 / 398.9 / 321.5 ps       r34    hand-off latency    top registers only
-Top clock insertion, aclk, SS/TT/FF    526.7 / 380.8 / 294.8 ps       r34    hand-off latency    top registers only
-Top clock insertion, tck, SS/TT/FF     61.0 / 45.8 / 37.1 ps          r34    hand-off latency    top registers only
+Top setup slack, SS, every mode        +3.8 ps                        r35    sign-off            estimate, slice abstract
+Top hold slack, FF, every mode         +9.8 ps                        r35    sign-off            estimate, slice abstract
+Top clock insertion, clk, SS/TT/FF     533.3 / 398.9 / 321.5 ps       r35    hand-off latency    top registers only
+Top clock insertion, aclk, SS/TT/FF    526.7 / 380.8 / 294.8 ps       r35    hand-off latency    top registers only
+Top clock insertion, tck, SS/TT/FF     61.1 / 45.8 / 37.1 ps          r35    hand-off latency    top registers only
 Slice clock insertion, SS/TT/FF        229.5 / 169.6 / 135.4 ps       r32    slice views         slice registers
-Port register skew, top                26.6 ps, within 44.4 ps        r34    sign-off            measured
-Power, top with eight slices           195.6 mW                       r34    sign-off            estimate, typical SRAM
+Port register skew, top                26.6 ps, within 44.4 ps        r35    sign-off            measured
+Power, top with eight slices           195.6 mW                       r35    sign-off            estimate, typical SRAM
 Power, one slice                       23.3 mW                        r33    sign-off            estimate, typical SRAM
 IR drop at 1 x, slice (sign-off)       0.21% (1.45 mV)                r33    sign-off            func workload
-IR drop at 1 x, top (sign-off)         1.63% (11.4 mV), worse rail    r34    sign-off            func workload
-IR drop at 1.25 x, slice, VDD          0.27% (1.87 mV), BIST          r34    ir-drop own check   estimate, SRAM power
-IR drop at 1.25 x, top, VDD            2.28% (15.93 mV), BIST         r34    ir-drop own check   estimate, SRAM power
-IR drop at 1.25 x, levels added        2.54% / 2.47%, at most 2.70%   r34    ir-drop own check   estimate, SRAM power
+IR drop at 1 x, top (sign-off)         1.63% (11.4 mV), worse rail    r35    sign-off            func workload
+IR drop at 1.25 x, slice, VDD          0.27% (1.87 mV), BIST          r35    ir-drop own check   estimate, SRAM power
+IR drop at 1.25 x, top, VDD            2.28% (15.93 mV), BIST         r35    ir-drop own check   estimate, SRAM power
+IR drop at 1.25 x, levels added        2.54% / 2.47%, at most 2.70%   r35    ir-drop own check   estimate, SRAM power
 =====================================  =============================  =====  ==================  ==========================
 
 Run r32 rebuilt the slice of runs r12, r24, r26 and r29 and the changed
-top of run r30 file for file, with the same figures; runs r33 and r34
-signed that slice and the ECO'd top off, and r34's hand-off folder gives
+top of run r30 file for file, with the same figures; runs r33 and r35
+signed that slice and the ECO'd top off, and r35's hand-off folder gives
 the top's insertion figures. The slice's insertion is that of its views,
 which are release 1.2's files. They are the
 mean of the early and late arrival at the level's own registers, with the constraints' 5% derates, and the top's
@@ -334,7 +334,7 @@ SIGNOFF PASS at rfc_slice and at the changed top, manacor_rfc_grid, with
 the release bars and LOCK PASS, from a fresh clone with build/ empty, as
 releases 1.0 (run r24), 1.0.1 (run r26) and 1.1 (run r29) did on the
 layouts before it. The control interface change gives SIGNOFF PASS at
-rfc_slice (run r33) and at the ECO'd top, manacor_rfc_ctrl (run r34), in
+rfc_slice (run r33) and at the ECO'd top, manacor_rfc_ctrl (run r35), in
 a working build on release 1.2's databases, without the release bars; no
 release run has rebuilt it. The following weaknesses concern integration.
 
@@ -455,10 +455,12 @@ A BIST run is started and read through the TAP as follows, with
 test_mode = 0 and scan_en = 0 and every clock at its functional rate.
 
 1. Hold trst_n low, or send five tck cycles with tap_tms = 1, to reach
-   Test-Logic-Reset, which drops any earlier request and its held result.
-   trst_n must rise with tap_tms = 1 or with tck stopped, so that the
-   controller stays in Test-Logic-Reset whichever tck edge first sees the
-   release. Test-Logic-Reset after step 2 drops the request again.
+   Test-Logic-Reset, which drops any earlier request and its held result
+   on the rising tck edge that enters it, so tck may stop after the
+   fifth cycle. trst_n must rise with tap_tms = 1 or with tck stopped,
+   so that the controller stays in Test-Logic-Reset whichever tck edge
+   first sees the release. Test-Logic-Reset after step 2 drops the
+   request again.
 2. Load the instruction BIST_START (1000). The request is raised on
    Update-IR and held in the tck domain.
 3. The request crosses to clk through a two-flop synchronizer. Input closes
@@ -506,11 +508,11 @@ netlists of runs r12 and r14, from the request to done and from the TAP's
 Update-IR to the status read, stand in the run record Memory BIST runs on
 the whole final netlist (section 3). Run r20's netlists gave the same 2,587
 cycles from request to done (record of runs r19 to r21, section 7), before
-the start wait. The ECO'd top of runs r28, r29, r32 and r34 gives 2,591 cycles, and
+the start wait. The ECO'd top of runs r28, r29, r32, r34 and r35 gives 2,591 cycles, and
 with a block taken on the first to third clk edge after the request's tck
 edge it waits for that block to leave, 3,558 to 3,560 cycles in the race
-run of make bist-netlist (runs/r32_release.rst, section 5; run r34 the
-same).
+run of make bist-netlist (runs/r32_release.rst, section 5; runs r34 and
+r35 the same).
 
 The fail bits name the sixteen macros as given in the following table.
 Slice s stands in column s/2 from the west, the even slices in the south

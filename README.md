@@ -23,7 +23,7 @@ Every later change keeps it: the functional ECO of release 1.1 adds ten
 cells beside the BIST sequencer, north of slice 5
 (runs/pictures/manacor_rfc_func_eco.png), the grid change of release 1.2
 draws only the M8 and M9 straps again, and the control interface ECO adds
-23 cells beside the TAP and the register slave in the north strip
+25 cells beside the TAP and the register slave in the north strip
 (runs/pictures/manacor_rfc_ctrl_eco.png: the north strip from x = 195 to
 325 um, the ECO's cells in magenta, the TAP in green and the register
 slave in violet). The routed slice is in runs/pictures/rfc_slice_routed.png.
@@ -55,65 +55,67 @@ tree was clean after it.
 After release 1.2 the tree holds the control interface change (review
 rows H12 and H13), which is signed off in a working build but not yet a
 release: Test-Logic-Reset reached by TMS drops a BIST request and the
-TAP's held result, the register decode ignores address bits 1:0, and
-axi_bvalid and axi_rvalid fall with aresetn (eco/ctrl/ctrl_faults.patch);
-and sign-off times scan_en in shift mode at both levels (constraints/).
-make top-ctrl-eco carries the RTL change into release 1.2's routed top
-(eco/ctrl/ctrl_faults.tcl, 23 cells, no register added), and make signoff
-now ends on that top (signoff/manacor_rfc_ctrl.toml, the locked limits of
-the top). Run r33 (runs/r33_ctrl_eco.rst) made the ECO in a working build
-on run r32's databases, with 0 routing violations, and signed the slice
-off under its new constraints (SIGNOFF PASS, 29 passed). Run r34
-(runs/r34_ctrl_signoff.rst), in the same build, ran the ECO stage again
-to the same files (SHA-256), gave SIGNOFF PASS at the ECO'd top
-(manacor_rfc_ctrl: 31 passed, with frozen against release 1.2's database,
-equiv against the resynthesized patched RTL and faults 12 of 12; without
-the release bars, since it is no release run), passed every own check on
-it and built its hand-off. No release run from a fresh clone has rebuilt
-the change yet.
+TAP's held result from the rising tck edge that enters it, the register
+decode ignores address bits 1:0, and axi_bvalid and axi_rvalid fall with
+aresetn (eco/ctrl/ctrl_faults.patch); and sign-off times scan_en in
+shift mode at both levels (constraints/). make top-ctrl-eco carries the
+RTL change into release 1.2's routed top (eco/ctrl/ctrl_faults.tcl, 25
+cells, no register added), and make signoff now ends on that top
+(signoff/manacor_rfc_ctrl.toml, the locked limits of the top). Run r33
+(runs/r33_ctrl_eco.rst) signed the slice off under its new constraints
+(SIGNOFF PASS, 29 passed). Run r35 (runs/r35_tap_reset_entry.rst), in
+the same build, made the ECO on run r32's databases with 0 routing
+violations and again to the same files (SHA-256), gave SIGNOFF PASS at
+the ECO'd top (manacor_rfc_ctrl: 31 passed, with frozen against release
+1.2's database, equiv against the resynthesized patched RTL and faults
+13 of 13; without the release bars, since it is no release run), passed
+every own check on it and built its hand-off. The earlier layout of the
+change in runs r33 and r34 (23 cells) comes from eco/ctrl/ctrl_faults.tcl
+at commit 51187fc. No release run from a fresh clone has rebuilt the
+change yet.
 
 The following table gives each target of the requirements against its
 figure in the final design, with the check and the run that measured it:
-runs r33 (the slice's sign-off) and r34 (the top's sign-off at commit
-dca173c, the own checks and hand-off at 21bda9e) for the control
+runs r33 (the slice's sign-off) and r35 (the top's sign-off at commit
+d3c2501, the own checks and hand-off at 743fb39) for the control
 interface change, and release 1.2's run r32 where the change leaves the
 figure as r32 measured it and no later run measured it again.
 
 | Target                        | Limit                        | Measured                                                                         | Source                         | Run, commit                         |
 |-------------------------------|------------------------------|----------------------------------------------------------------------------------|--------------------------------|-------------------------------------|
-| Core clock at SS              | 888.8 ps, slack >= 0         | slice +23.9 ps every mode; top +3.8 ps every mode                                | signoff                        | r33 58a9858; r34 dca173c            |
-| Hold at FF                    | >= 0                         | slice +9.1 ps, top +9.8 ps, every mode                                           | signoff                        | r33 58a9858; r34 dca173c            |
-| Throughput                    | <= 16 cycles a block         | 16.0 cycles a block (bench workload)                                             | bench                          | r34 dca173c                         |
-| Latency, idle design          | fixed                        | 958 clk cycles, checked on every slice                                           | bench test=frames              | r34 dca173c                         |
+| Core clock at SS              | 888.8 ps, slack >= 0         | slice +23.9 ps every mode; top +3.8 ps every mode                                | signoff                        | r33 58a9858; r35 d3c2501            |
+| Hold at FF                    | >= 0                         | slice +9.1 ps, top +9.8 ps, every mode                                           | signoff                        | r33 58a9858; r35 d3c2501            |
+| Throughput                    | <= 16 cycles a block         | 16.0 cycles a block (bench workload)                                             | bench                          | r35 d3c2501                         |
+| Latency, idle design          | fixed                        | 958 clk cycles, checked on every slice                                           | bench test=frames              | r35 d3c2501                         |
 | Cells, slice                  | about 25,000                 | 27,327 synthesized, 29,554 placed with tree and repair                           | signoff size                   | r33 58a9858                         |
-| Cells, top                    | about 12,000                 | 11,202 synthesized (patched RTL), 17,474 placed, slices aside                    | signoff size                   | r34 dca173c (1.0.1: 11,507, 17,441) |
+| Cells, top                    | about 12,000                 | 11,543 synthesized (patched RTL), 17,476 placed, slices aside                    | signoff size                   | r35 d3c2501 (1.0.1: 11,507, 17,441) |
 | NUM_CANDIDATES                | 2 to 4, nearest size         | 2                                                                                | r01                            | r01 4492d14                         |
-| SLVT share                    | <= 25% of cells              | slice 20.8%, top 18.7%                                                           | slvt-share                     | r34 21bda9e                         |
-| Slice utilization             | 54%                          | 55.1% final; 51.6% placed (make test's placed slice)                             | floorplan check                | r34 21bda9e; CI 5a153bf             |
-| Channels between slices       | <= 12 um                     | widest 11.98 um between slices, centre channel 11.88 um                          | floorplan check                | r34 21bda9e                         |
-| Outline                       | 2:1, freeze outline          | 525.96 x 262.98 um (138,317 um2), slice 10,422 um2                               | floorplan check, signoff goals | r34 21bda9e                         |
-| Scan chains                   | <= 400 flops, within 5%      | slice 16 x 354-355, top 128 x 372-376                                            | scan-sim                       | r34 21bda9e                         |
-| Static IR drop (sign-off)     | slice 0.3%, top 2.1%         | slice 0.21%, top 1.63% on the worse rail (11.4 mV); 1.94% (13.6 mV) before the grid change | signoff ir            | r33 58a9858; r34 dca173c; r29 15833c8 |
-| Static IR at 1.25 x workload  | <= 3% a rail, levels added; own bar 2.70% | top+slice 2.54% VDD, 2.47% VSS (BIST), stricter reading 2.82% and 2.78%; 2.94% and 2.92% before the grid change | ir-drop | r34 21bda9e; r29 15833c8 |
-| Port register skew            | 44.4 ps (5% of period)       | within the limit at both levels, every corner (top 26.6 ps, slice 23.3 ps)      | signoff clocks                 | r33 58a9858; r34 dca173c            |
-| Clock slew at TT              | 60 ps                        | within the limit on every register clock pin at both levels (top 40.3 ps, slice 41.1 ps) | signoff clocks          | r33 58a9858; r34 dca173c            |
-| Cross-level clock skew        | 44.4 ps                      | slices within 10.0 ps of the top at SS and FF, SRAMs within 29.8 ps              | clock-skew                     | r34 21bda9e                         |
-| Flat timing across the levels | slack >= 0                   | setup +2.8 ps at SS, hold +3.7 ps at FF, every mode (scan_en timed in shift)      | flat-timing                    | r34 21bda9e                         |
-| Slice views against the slice | within 3 ps                  | every clock-to-output arc within 0.0 ps at SS, FF and TT                         | view-arcs                      | r34 21bda9e                         |
-| Top views against the top     | within 3 ps                  | every clock-to-output, combinational arc and input constraint within 0.0 ps at SS, FF and TT | view-arcs          | r34 21bda9e                         |
-| scan_in setup exception       | proved where it applies      | func, capture, bist: 128 ports reach 128 SI pins, SE held at 0; fails in shift   | scan-in-exception              | r34 21bda9e                         |
-| Centre channel congestion     | no overflow                  | 0 overflow in the channel's global route                                         | congestion-map                 | r34 21bda9e                         |
-| Reset, four-state             | no unknown control out       | pass at both levels (the top on the patched RTL)                                 | reset-sim                      | r34 21bda9e                         |
-| Memory BIST, whole netlist    | all 16 pass, stuck bit found | pass 16 of 16, stuck bit on its macro alone, 2,591 cycles; start race: blocks on edges 1 to 3 out before rst_n | bist-netlist | r34 21bda9e                         |
-| DRC and LVS                   | clean                        | clean at both levels                                                             | signoff drc, lvs               | r33 58a9858; r34 dca173c            |
-| Coverage                      | 90% lines and branches       | 100% and 100% at both levels (the top on the patched RTL)                       | signoff coverage               | r33 58a9858; r34 dca173c            |
+| SLVT share                    | <= 25% of cells              | slice 20.8%, top 18.6%                                                           | slvt-share                     | r35 743fb39                         |
+| Slice utilization             | 54%                          | 55.1% final; 51.6% placed (make test's placed slice)                             | floorplan check                | r35 743fb39; CI 5a153bf             |
+| Channels between slices       | <= 12 um                     | widest 11.98 um between slices, centre channel 11.88 um                          | floorplan check                | r35 743fb39                         |
+| Outline                       | 2:1, freeze outline          | 525.96 x 262.98 um (138,317 um2), slice 10,422 um2                               | floorplan check, signoff goals | r35 743fb39                         |
+| Scan chains                   | <= 400 flops, within 5%      | slice 16 x 354-355, top 128 x 372-376                                            | scan-sim                       | r35 743fb39                         |
+| Static IR drop (sign-off)     | slice 0.3%, top 2.1%         | slice 0.21%, top 1.63% on the worse rail (11.4 mV); 1.94% (13.6 mV) before the grid change | signoff ir            | r33 58a9858; r35 d3c2501; r29 15833c8 |
+| Static IR at 1.25 x workload  | <= 3% a rail, levels added; own bar 2.70% | top+slice 2.54% VDD, 2.47% VSS (BIST), stricter reading 2.82% and 2.78%; 2.94% and 2.92% before the grid change | ir-drop | r35 743fb39; r29 15833c8 |
+| Port register skew            | 44.4 ps (5% of period)       | within the limit at both levels, every corner (top 26.6 ps, slice 23.3 ps)      | signoff clocks                 | r33 58a9858; r35 d3c2501            |
+| Clock slew at TT              | 60 ps                        | within the limit on every register clock pin at both levels (top 40.3 ps, slice 41.1 ps) | signoff clocks          | r33 58a9858; r35 d3c2501            |
+| Cross-level clock skew        | 44.4 ps                      | slices within 10.0 ps of the top at SS and FF, SRAMs within 29.8 ps              | clock-skew                     | r35 743fb39                         |
+| Flat timing across the levels | slack >= 0                   | setup +2.8 ps at SS, hold +3.7 ps at FF, every mode (scan_en timed in shift)      | flat-timing                    | r35 743fb39                         |
+| Slice views against the slice | within 3 ps                  | every clock-to-output arc within 0.0 ps at SS, FF and TT                         | view-arcs                      | r35 743fb39                         |
+| Top views against the top     | within 3 ps                  | every clock-to-output, combinational arc and input constraint within 0.0 ps at SS, FF and TT | view-arcs          | r35 743fb39                         |
+| scan_in setup exception       | proved where it applies      | func, capture, bist: 128 ports reach 128 SI pins, SE held at 0; fails in shift   | scan-in-exception              | r35 743fb39                         |
+| Centre channel congestion     | no overflow                  | 0 overflow in the channel's global route                                         | congestion-map                 | r35 743fb39                         |
+| Reset, four-state             | no unknown control out       | pass at both levels (the top on the patched RTL)                                 | reset-sim                      | r35 743fb39                         |
+| Memory BIST, whole netlist    | all 16 pass, stuck bit found | pass 16 of 16, stuck bit on its macro alone, 2,591 cycles; start race: blocks on edges 1 to 3 out before rst_n | bist-netlist | r35 743fb39                         |
+| DRC and LVS                   | clean                        | clean at both levels                                                             | signoff drc, lvs               | r33 58a9858; r35 d3c2501            |
+| Coverage                      | 90% lines and branches       | 100% and 100% at both levels (the top on the patched RTL)                       | signoff coverage               | r33 58a9858; r35 d3c2501            |
 | Pass hand-over (slice)        | back end over before the next pass ends | every reachable state, every request timing, each pair of pass sizes: smallest margin 31 cycles | handover-reach | r27 5a153bf |
-| Mutants                       | 85% and 70%                  | slice 90% and 90% (87% at a release, without its extra bench), top 97% and 95%   | signoff mutants                | r33 58a9858; r34 dca173c; CI 5a153bf |
-| Sign-off                      | SIGNOFF PASS both levels     | SIGNOFF PASS at rfc_slice (r33) and manacor_rfc_ctrl (r34), frozen and equiv passing at the ECO'd top, LOCK PASS; release 1.2 (r32) passed with the release bars, and the grid change's and functional ECO's own frozen and equiv on the same databases | signoff | r33 58a9858; r34 dca173c; r32 866d6ab |
+| Mutants                       | 85% and 70%                  | slice 90% and 90% (87% at a release, without its extra bench), top 97% and 95%   | signoff mutants                | r33 58a9858; r35 d3c2501; CI 5a153bf |
+| Sign-off                      | SIGNOFF PASS both levels     | SIGNOFF PASS at rfc_slice (r33) and manacor_rfc_ctrl (r35), frozen and equiv passing at the ECO'd top, LOCK PASS; release 1.2 (r32) passed with the release bars, and the grid change's and functional ECO's own frozen and equiv on the same databases | signoff | r33 58a9858; r35 d3c2501; r32 866d6ab |
 
-Figures marked r34 come from run r34 (runs/r34_ctrl_signoff.rst): the
-sign-off command's report of manacor_rfc_ctrl, run at commit dca173c, and
-the own checks named, run at 21bda9e; the latency of 958 cycles is from
+Figures marked r35 come from run r35 (runs/r35_tap_reset_entry.rst): the
+sign-off command's report of manacor_rfc_ctrl, run at commit d3c2501, and
+the own checks named, run at 743fb39; the latency of 958 cycles is from
 the top's bench in that run (test=frames: 8 lone blocks, first output
 beat 958 cycles after the eighth input beat). Figures marked r33 come
 from the slice's sign-off report in run r33 (runs/r33_ctrl_eco.rst), the
@@ -207,7 +209,7 @@ Closed:
   r29) files, and its start database release 1.0's (run r24); and the
   control interface change in a working build: the slice under its new
   constraints (run r33, SIGNOFF PASS, 29 passed) and the ECO'd top (run
-  r34, SIGNOFF PASS at manacor_rfc_ctrl, 31 passed, LOCK PASS)
+  r35, SIGNOFF PASS at manacor_rfc_ctrl, 31 passed, LOCK PASS)
 - top clock structure: trunk to the hub, a symmetric spine to the eight
   slice pins, one delayed root per group of top registers with one more
   delay cell after the balance, and long leaves split at the tree stage
@@ -222,8 +224,8 @@ Closed:
   to the routed level by make view-arcs at SS, FF and TT (faults
   top_view_one_session and top_view_through_unanchored)
 - hand-off views (make handoff) with a manifest, and the pin table of
-  doc/pins.rst, from the ECO'd top of run r34 and the slice of run r33
-  (runs/r34_handoff_manifest.tsv: 13 views unchanged against release
+  doc/pins.rst, from the ECO'd top of run r35 and the slice of run r33
+  (runs/r35_handoff_manifest.tsv: 13 views unchanged against release
   1.2's, the top's LEF among them; the top's chain through the BIST
   sequencer is four flops longer than release 1.0.1's, 376)
 - a stage is redone only when its inputs change: the slice's views read
@@ -245,19 +247,22 @@ Closed:
   generated from the new grid and checked (make top-grid-sources-check);
   make ir-drop at most 2.70% as stated and below 3% under the stricter
   reading on each rail
-- the control interface's RTL faults (review row H12): each mend has a
-  bench run that fails without it (faults tap_reset_request_kept,
-  axi_address_bits_decoded, axi_valid_reset_late), and the whole bench,
+- the control interface's RTL faults (review rows H12.1 to H12.5): each
+  mend has a bench run that fails without it (faults
+  tap_reset_request_kept, tap_reset_entry_late, axi_address_bits_decoded,
+  axi_valid_reset_late), among them Test-Logic-Reset entered on the fifth
+  TMS cycle from each of the six states five steps away with tck stopped
+  after it (test=reset_core +tap_reset_entry), and the whole bench,
   mutants (96.7% and 95.0%) and coverage (100%) pass on the patched RTL;
   carried into release 1.2's routed top by a functional ECO (make
-  top-ctrl-eco, review row H13): 23 cells, no start cell moved, resized
+  top-ctrl-eco, review row H13): 25 cells, no start cell moved, resized
   or removed, 0 routing violations, the same files from a second run at
-  its pinned 8 threads (run r34)
+  its pinned 8 threads (run r35)
 - scan_en timed at sign-off in shift mode at both levels, into every scan
   flop's SE pin and every clock gate's test enable, against its port
   budget at the 10 ns shift clock (slice: 5,700 endpoints, setup +4.95 ns,
   hold +24.4 ps at FF), carried by the shift mode's hand-off SDC; both
-  levels signed off under it (runs r33 and r34; the top times 2,349 more
+  levels signed off under it (runs r33 and r35; the top times 2,349 more
   endpoints than release 1.2, 29,165)
 - the resynthesized netlists name the patched sources as
   build/eco/source and build/eco/ctrl_source wherever build/ lies, and
@@ -273,7 +278,7 @@ interface change meet every target, and the following weaknesses stand):
 
 - the control interface change is no release: no release run from a
   fresh clone has rebuilt the ECO and signed it off with the release
-  bars (runs r33 and r34 are working builds on release 1.2's databases)
+  bars (runs r33 and r35 are working builds on release 1.2's databases)
 - the top's views give the two combinational arcs from aresetn the late
   delay in the fast view too, since the top's constraints time no hold
   from aresetn; no simulation with the layout's delays shows the valids
