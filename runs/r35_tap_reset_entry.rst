@@ -10,9 +10,10 @@ Run r35 is a working run in the build folder of runs r33 and r34. It lays
 out the control interface ECO again, on release 1.2's routed top, with a
 mend of the TAP's Test-Logic-Reset clear, and signs the result off with
 the own checks and the hand-off. The slice is run r33's, unchanged. The
-ECO stage ran at commit 395d3d5 and the views, own checks and hand-off at
-743fb39, whose change script and layout are those of the final tree; the
-whole sign-off run ran at d3c2501.
+ECO stage ran at commit 395d3d5 and the views and own checks at 743fb39,
+whose change script and layout are those of the final tree; the whole
+sign-off run ran at d3c2501, and the hand-off was built again at 3152ff3
+on a clean tree.
 
 1. Cause and fix
 ================
@@ -153,7 +154,8 @@ run r34 but for the SLVT count (two cells more).
    ir_drop sum VSS: top bist 15.76 mV + slice bist 1.52 mV = 17.28 mV, 2.47% at 1.25x (at most 2.70%)
    ir_drop sum VDD stricter: 19.77 mV, 2.82%; VSS stricter: 19.43 mV, 2.78% (limit below 3.0%)
 
-The hand-off (make handoff RUN=r35 SLICE_RUN=r33) built all 33 views;
+The hand-off (make handoff RUN=r35 SLICE_RUN=r33), part of signoff-after
+and built again at 3152ff3 in 6 minutes, gave all 33 views;
 runs/r35_handoff_manifest.tsv holds its manifest, marked against release
 1.2's: 13 views unchanged, the top's LEF among them. Against run r34's
 hand-off, the top's GDS, netlist, parasitics, three Liberty views and

@@ -77,7 +77,7 @@ change yet.
 The following table gives each target of the requirements against its
 figure in the final design, with the check and the run that measured it:
 runs r33 (the slice's sign-off) and r35 (the top's sign-off at commit
-d3c2501, the own checks and hand-off at 743fb39) for the control
+d3c2501, the own checks at 743fb39, the hand-off at 3152ff3) for the control
 interface change, and release 1.2's run r32 where the change leaves the
 figure as r32 measured it and no later run measured it again.
 
