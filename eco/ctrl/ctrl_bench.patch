@@ -1,5 +1,5 @@
 diff --git a/tb/manacor_rfc_tb.sv b/tb/manacor_rfc_tb.sv
-index 41782ea..70c33c6 100644
+index 41782ea..56b1394 100644
 --- a/tb/manacor_rfc_tb.sv
 +++ b/tb/manacor_rfc_tb.sv
 @@ -158,6 +158,7 @@ module manacor_rfc_tb;
@@ -85,7 +85,7 @@ index 41782ea..70c33c6 100644
              break;
            if (clk_edges + 1 >= first_edge && beats == 0 && pix_ready !== 1'b0)
              fail($sformatf("pix_ready %b at a block boundary, %0d clk edges after the BIST request",
-@@ -2966,10 +2982,521 @@ module manacor_rfc_tb;
+@@ -2966,10 +2982,539 @@ module manacor_rfc_tb;
      note($sformatf("%0d blocks out in all, %0d lost", outputs_total, lost_total));
    endtask
  
@@ -604,21 +604,42 @@ index 41782ea..70c33c6 100644
 +                                             "tap_reset_entry"};
 +  localparam real   MORE_WATCHDOG_US [4] = '{60.0, 30.0, 30.0, 80.0};
 +
++  // Watchdog share of a control mend run, 0 for any other name
++  function automatic real more_watchdog_us(input string name);
++    foreach (MORE_RUNS[index])
++      if (MORE_RUNS[index] == name)
++        return MORE_WATCHDOG_US[index];
++    return 0.0;
++  endfunction
++
++  task automatic run_more(input string name);
++    case (name)
++      "tap_reset_request": test_tap_reset_request();
++      "axi_address_bits":  test_axi_address_bits();
++      "axi_reset_valid":   test_axi_reset_valid();
++      "tap_reset_entry":   test_tap_reset_entry();
++      default:             fail($sformatf("unknown control mend run %s", name));
++    endcase
++  endtask
++
    initial begin
      real watchdog_us;
  
-@@ -3090,6 +3617,10 @@ module manacor_rfc_tb;
-       "bist":       watchdog_us = 60.0;
+@@ -3091,8 +3636,11 @@ module manacor_rfc_tb;
        "bist_stuck": watchdog_us = 120.0;
        "bist_race":  watchdog_us = 80.0;
-+      "tap_reset_request": watchdog_us = 60.0;
-+      "axi_address_bits":  watchdog_us = 30.0;
-+      "axi_reset_valid":   watchdog_us = 30.0;
-+      "tap_reset_entry":   watchdog_us = 80.0;
        default: begin
-         fail($sformatf("unknown run +test=%s", test_name));
-         finish_run();
-@@ -3102,6 +3633,14 @@ module manacor_rfc_tb;
+-        fail($sformatf("unknown run +test=%s", test_name));
+-        finish_run();
++        watchdog_us = more_watchdog_us(test_name);
++        if (watchdog_us == 0.0) begin
++          fail($sformatf("unknown run +test=%s", test_name));
++          finish_run();
++        end
+       end
+     endcase
+ 
+@@ -3102,6 +3650,14 @@ module manacor_rfc_tb;
        fail($sformatf("+race goes with test=bist or test=bist_stuck, not test=%s", test_name));
      if (race_after)
        watchdog_us = watchdog_us + 80.0;
@@ -633,30 +654,23 @@ index 41782ea..70c33c6 100644
      watchdog_us = watchdog_us * clk_period_ns / 0.8888;
      if ($value$plusargs("watchdog_us=%f", watchdog_us))
        note($sformatf("watchdog set to %0.1f us", watchdog_us));
-@@ -3131,6 +3670,10 @@ module manacor_rfc_tb;
+@@ -3131,14 +3687,18 @@ module manacor_rfc_tb;
        "bist":       test_bist();
        "bist_stuck": test_bist_stuck();
        "bist_race":  test_bist_race();
-+      "tap_reset_request": test_tap_reset_request();
-+      "axi_address_bits":  test_axi_address_bits();
-+      "axi_reset_valid":   test_axi_reset_valid();
-+      "tap_reset_entry":   test_tap_reset_entry();
-       default: begin
-       end
+-      default: begin
+-      end
++      default:      run_more(test_name);
      endcase
-@@ -3139,6 +3682,16 @@ module manacor_rfc_tb;
+     if (race_after) begin
+       note("start race after the BIST run, from a full reset");
        power_up_resets();
        test_bist_race();
      end
 +    foreach (more_runs[index]) begin
 +      note($sformatf("%s after the %s run, from a full reset", more_runs[index], test_name));
 +      power_up_resets();
-+      case (more_runs[index])
-+        "tap_reset_request": test_tap_reset_request();
-+        "axi_address_bits":  test_axi_address_bits();
-+        "tap_reset_entry":   test_tap_reset_entry();
-+        default:             test_axi_reset_valid();
-+      endcase
++      run_more(more_runs[index]);
 +    end
      finish_run();
    end
