@@ -130,6 +130,14 @@ proved against has 25 ECO cells where r34's had 23. Mutants are 96.7% and
 95.0% with release 1.2's two survivors, and coverage is 100% of lines and
 branches.
 
+Commit b796ead, after the run, folds the bench patch's two dispatch
+cases of the control mend runs into one task and reads a run's
+standalone watchdog from the same table as its appended share. On it,
+``signoff run --only lock,design,bench`` passed (bench 17 of 17), and the
+run test=reset_core +tap_reset_entry with the fault tap_reset_entry_late
+applied, built and run by hand, failed with the same 12 errors. The
+whole run above, its faults item included, ran the earlier form.
+
 5. Own checks and hand-off
 ==========================
 

@@ -347,11 +347,12 @@ targets, and proves the slice's pass hand-over by reachability (make
 handover-reach). The function checks of the two levels and the
 reachability run beside the flow steps, each in its own log, and the test
 prints every step's log and verdict at the end, then `ci: N passed, N
-failed` as its last line. On a fresh clone of 06e632a with an empty
-HOME it gave ci: 14 passed, 0 failed in 1898 s at the default thread
+failed` as its last line. On a fresh clone of b796ead with an empty
+HOME it gave ci: 14 passed, 0 failed in 1892 s at the default thread
 counts (flow 8, function checks 6 each, 4 reachability searches at once;
-CI_THREADS, CI_FUNCTION_THREADS and CI_REACH_JOBS set them), alone on
-the machine; the final top's function lane (bench, coverage and mutants
+CI_THREADS, CI_FUNCTION_THREADS and CI_REACH_JOBS set them), with one
+Verilator build of the bench sharing the machine for 13 of its 32
+minutes; the final top's function lane (bench, coverage and mutants
 on the patched RTL) ends last, and the 20 minutes aimed at were not met.
 Alone on a machine of this kind, a fresh clone of 15833c8 (release 1.1)
 took 950 s.
