@@ -62,6 +62,9 @@ mutants: ctrl-source
 # slice was built at 8 threads, the top of run r20 and its ECO at 7, and
 # the functional ECO of run r28, the grid change of run r30 and the control
 # interface ECO of run r35 at the 8, 4 and 8 that Makefile.eco pins.
+# RUN names the run in the hand-off's manifest; without it, make signoff
+# names the run by the checkout's commit
+signoff_run   := $(or $(RUN),$(shell git rev-parse --short=12 HEAD 2>/dev/null))
 SIGNOFF_CORES ?= 8
 SLICE_CORES   ?= 8
 TOP_CORES     ?= 7
@@ -71,6 +74,7 @@ ECO_CHECK_CORES ?= 4
 .PHONY: signoff-top-layout signoff-eco-checks signoff-after
 
 signoff:
+	@[ -n "$(signoff_run)" ] || { echo "signoff: no run name; give RUN, for example RUN=r14, or run in a git checkout"; exit 1; }
 	$(MAKE) slice-final FLOW_CORES=$(SLICE_CORES)
 	$(MAKE) slice-abstract FLOW_CORES=$(SLICE_CORES)
 	$(MAKE) signoff-level-rfc_slice & slice=$$!; \
@@ -82,7 +86,7 @@ signoff:
 	wait $$eco; \
 	exit $$ctrl
 	status=0; \
-	$(MAKE) -k -j $(CHECK_JOBS) signoff-after || status=1; \
+	$(MAKE) -k -j $(CHECK_JOBS) signoff-after RUN=$(signoff_run) || status=1; \
 	$(MAKE) ir-map || status=1; \
 	for level in $(LEVELS) manacor_rfc_eco manacor_rfc_grid; do \
 	  if [ -e build/signoff/$$level.failed ]; then echo "signoff: $$level did not pass"; status=1; fi; \
