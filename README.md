@@ -393,7 +393,7 @@ Other targets are listed in the following table.
 | `make handover-reach` | the slice's pass hand-over by exhaustive reachability (REACH_JOBS searches at once, up to 3 GB each) |
 | `python3 scripts/slice_bench.py --test NAME` | one run of the slice's extra bench on the RTL, outside the sign-off command (its fault back_end_slow uses it) |
 | `make overflow-map` | map of the top's global-route overflow report         |
-| `make signoff RUN=rNN` | every level to GDS, sign-off, hand-off and the own checks (without -j) |
+| `make signoff [RUN=rNN]` | every level to GDS, sign-off, hand-off and the own checks (without -j); the hand-off's manifest names the run RUN, or the commit's short id |
 
 ## Tools
 
