@@ -81,7 +81,12 @@ whole sign-off run, the own checks and the hand-off; its slack is the
 sign-off command's, and it is recorded in r34_ctrl_signoff. r35 lays
 out the control interface ECO again, with Test-Logic-Reset clearing on
 the edge that enters it, and signs it off in the same build; it is
-recorded in r35_tap_reset_entry.
+recorded in r35_tap_reset_entry. r36 is one plain make signoff (no RUN,
+no release bars) from a fresh clone of f90323e beside the locked
+specification with build/ empty, which rebuilt r32's and r35's databases
+file for file and ended with the hand-off named by the commit; its rows
+give the sign-off command's figures, and it is recorded in
+r36_plain_signoff.
 
 =====  ===========  ==========  ========  ========  ========  ========  =====  ==========  ========
 Run    Level        Stage       WNS       TNS       Hold      Overflow  DRC    Area (um2)  Commit
@@ -127,4 +132,6 @@ r33    rfc_slice    routed      +23.9     0         +9.1      --        0      4
 r33    manacor_rfc  ctrl. ECO   +3.8      0         +10.0     --        0      --          58a9858
 r34    manacor_rfc  ctrl. ECO   +3.8      0         +9.8      --        0      2,406       dca173c
 r35    manacor_rfc  ctrl. ECO   +3.8      0         +9.8      --        0      2,407       d3c2501
+r36    rfc_slice    routed      +23.9     0         +9.1      --        0      4,416       f90323e
+r36    manacor_rfc  ctrl. ECO   +3.8      0         +9.8      --        0      2,407       f90323e
 =====  ===========  ==========  ========  ========  ========  ========  =====  ==========  ========

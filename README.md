@@ -71,8 +71,18 @@ the ECO'd top (manacor_rfc_ctrl: 31 passed, with frozen against release
 13 of 13; without the release bars, since it is no release run), passed
 every own check on it and built its hand-off. The earlier layout of the
 change in runs r33 and r34 (23 cells) comes from eco/ctrl/ctrl_faults.tcl
-at commit 51187fc. No release run from a fresh clone has rebuilt the
-change yet.
+at commit 51187fc. No release run has rebuilt the change yet.
+
+One plain `make signoff`, with no RUN and no release bars, from a fresh
+clone of f90323e beside the locked specification with build/ empty (run
+r36, runs/r36_plain_signoff.rst), rebuilt every database of the change
+file for file (SHA-256: the same files as runs r32 and r35), gave
+SIGNOFF PASS at rfc_slice (30 passed) and at manacor_rfc_ctrl (32
+passed, LOCK PASS, frozen, equiv and faults 13 of 13) with run r35's
+figures, built the hand-off under the commit's short id as its run name
+and passed every own check; make exited with status 0 after 379
+minutes. Without RUN, make signoff names the run by the checkout's
+commit, and it stops before any flow step where neither names one.
 
 The following table gives each target of the requirements against its
 figure in the final design, with the check and the run that measured it:
@@ -209,7 +219,9 @@ Closed:
   r29) files, and its start database release 1.0's (run r24); and the
   control interface change in a working build: the slice under its new
   constraints (run r33, SIGNOFF PASS, 29 passed) and the ECO'd top (run
-  r35, SIGNOFF PASS at manacor_rfc_ctrl, 31 passed, LOCK PASS)
+  r35, SIGNOFF PASS at manacor_rfc_ctrl, 31 passed, LOCK PASS), both
+  rebuilt file for file by one plain make signoff from a fresh clone of
+  f90323e without the release bars (run r36, make's exit status 0)
 - top clock structure: trunk to the hub, a symmetric spine to the eight
   slice pins, one delayed root per group of top registers with one more
   delay cell after the balance, and long leaves split at the tree stage
@@ -278,7 +290,9 @@ interface change meet every target, and the following weaknesses stand):
 
 - the control interface change is no release: no release run from a
   fresh clone has rebuilt the ECO and signed it off with the release
-  bars (runs r33 and r35 are working builds on release 1.2's databases)
+  bars (runs r33 and r35 are working builds on release 1.2's databases,
+  and run r36 rebuilt the change from a fresh clone without the release
+  bars)
 - the top's views give the two combinational arcs from aresetn the late
   delay in the fast view too, since the top's constraints time no hold
   from aresetn; no simulation with the layout's delays shows the valids
